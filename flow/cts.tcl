@@ -46,12 +46,56 @@ proc split_points {points parts} {
             [split_points [lrange $sorted $cut end] [expr {$parts - $first_parts}]]]
 }
 
+# VDD straps on M5, each as {x_centre y_low y_high}
+proc supply_straps {} {
+  set straps {}
+  foreach swire [[[ord::get_db_block] findNet VDD] getSWires] {
+    foreach wire [$swire getWires] {
+      if {![$wire isVia] && [[$wire getTechLayer] getName] eq "M5"} {
+        lappend straps [list [expr {([$wire xMin] + [$wire xMax]) / 2}] [$wire yMin] [$wire yMax]]
+      }
+    }
+  }
+  if {![llength $straps]} {
+    error "no VDD straps on M5"
+  }
+  return $straps
+}
+
+# A clock buffer sits on the nearest strap pair that passes its row. Its current then takes the
+# via stack at once, not micrometres of 18 nm rail, which put the worst drop of the first routed
+# partitions under a buffer 3 um from a strap.
+proc strap_x {x y width} {
+  if {![info exists ::straps]} {
+    set ::straps [supply_straps]
+  }
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set pair_offset [expr {round(0.096 * $dbu)}]
+  set best ""
+  foreach strap $::straps {
+    lassign $strap centre low high
+    if {$y < $low || $y > $high} {
+      continue
+    }
+    set distance [expr {abs($centre + $pair_offset - ($x + $width / 2))}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best [expr {$centre + $pair_offset - $width / 2}]
+      set best_distance $distance
+    }
+  }
+  if {$best eq "" || $best_distance > 5.4 * $dbu} {
+    return $x
+  }
+  return $best
+}
+
 # A clock buffer at (x, y) in DBU, pulled into the core, driving a new net of its name with
 # _net added. A net named like an instance makes its SPEF nodes read as that instance's pins.
 proc add_clock_buffer {name master x y input} {
   set block [ord::get_db_block]
   set core [$block getCoreArea]
   set cell [[ord::get_db] findMaster $master]
+  set x [strap_x [expr {int($x)}] [expr {int($y)}] [$cell getWidth]]
   set x [expr {min(max(int($x), [$core xMin]), [$core xMax] - [$cell getWidth])}]
   set y [expr {min(max(int($y), [$core yMin]), [$core yMax] - [$cell getHeight])}]
   set inst [odb::dbInst_create $block $cell $name]

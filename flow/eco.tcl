@@ -7,7 +7,10 @@
 
 source flow/backend.tcl
 load_clocked_stage
-set margin 3
+
+# Hold inside a partition reads a few ps worse in flat timing than alone, and the full reroute
+# moves it by as much again, so the ECO repairs to 10 ps.
+set margin 10
 
 # Pins over their slew limit, from the timer's report
 proc slew_violators {} {

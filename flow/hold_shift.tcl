@@ -11,6 +11,10 @@ report_corner_timing before_
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 repair_timing_open -hold -hold_margin 10 -verbose
 mend_hold 10 {} {estimate_parasitics -placement}
+
+# The scan inputs keep 25 ps. Their slack hangs on the chain head's clock against the mean, and
+# the routed partitions came out 7 ps short at the fast corner after a 10 ps margin here.
+mend_hold 25 {} {estimate_parasitics -placement} [all_inputs]
 detailed_placement
 check_placement -verbose
 global_connect_all
