@@ -88,6 +88,13 @@ set_false_path -hold -from [get_ports scan_in*]
 set_max_delay 888.9 -ignore_clock_latency -to [get_ports scan_out*]
 set_false_path -hold -to [get_ports scan_out*]
 
+# A partition's scan_out reaches, at the top, only the lockup latch that opens the chain's top
+# segment, and that latch only the scan input of the segment's first flop (the stitch stage
+# fails on any other load of either). With scan_en held at 0 here, no flop takes its scan input,
+# so nothing through these pins is observed. The partitions spend up to a core cycle inside on
+# them, so timed here they came out 440 ps short; shift times them at test_clk.
+set_false_path -through [get_pins {u_srf0/scan_out* u_srf1/scan_out* u_srf2/scan_out* u_srf3/scan_out* u_switch/scan_out*}]
+
 # Clock crossings
 # The register port and the core trade toggle requests with held data, each toggle through a
 # two-flop synchronizer. The held data is bounded to one core cycle, less than the synchronizer's two.

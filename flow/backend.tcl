@@ -22,8 +22,7 @@ proc load_clocked_stage {} {
     reserve_top_m6
   }
   set_wire_rc -clock -layers $::clock_layers
-  set_routing_layers -signal M2-$::top_signal_layer \
-    -clock [lindex $::clock_layers 0]-[lindex $::clock_layers end]
+  set_level_routing_layers [lindex $::clock_layers 0]-[lindex $::clock_layers end]
 }
 
 # Slack by corner

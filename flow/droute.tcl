@@ -19,6 +19,7 @@ global_connect_all
 # is cleared the top stops after those two rounds (end_iter 1) and its markers are listed.
 set drc_file $build_dir/reports/$stage.drc
 set rounds [expr {$level eq "kangaroo_srf" ? [list -droute_end_iter 1] : {}}]
+set_detailed_route_layers
 detailed_route -output_drc $drc_file -drc_report_iter_step 10 -verbose 1 {*}$rounds
 if {![design_is_routed]} {
   error "some nets are left unrouted"

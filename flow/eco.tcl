@@ -9,8 +9,9 @@ source flow/backend.tcl
 load_clocked_stage
 
 # Hold inside a partition reads a few ps worse in flat timing than alone, and the full reroute
-# moves it by as much again, so the ECO repairs to 10 ps.
-set margin 10
+# moves it by up to 13 ps (srf_part ended 3 ps short after a 10 ps margin), so the ECO repairs
+# to 20 ps.
+set margin 20
 
 # Pins over their slew limit, from the timer's report
 proc slew_violators {} {
@@ -105,6 +106,7 @@ if {$hold_short || $slew_misses > 0 || $cap_misses > 0} {
 
   # Route, fill, and the checks of the routed stage
   set drc_file $build_dir/reports/eco.drc
+  set_detailed_route_layers
   detailed_route -output_drc $drc_file -drc_report_iter_step 10 -verbose 1
   if {![design_is_routed]} {
     error "some nets are left unrouted after the ECO"

@@ -29,17 +29,25 @@ proc build_fanout_tree {net buffer_master max_loads} {
       lappend points [list $iterm $x $y]
     }
   }
+  # A tree behind an input port goes on until its top level has at most four buffers, each of
+  # the upper levels of a stronger buffer: with 14 first-level buffers spread over cs_switch on
+  # the port buffer's one net, they saw 520 ps of slew.
+  set ports [$net getBTerms]
+  set port_driven [expr {[llength $ports] == 1 && [[lindex $ports 0] getIoType] eq "INPUT"}]
+  set upper_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_$::primary_vt]
   set level 0
   set buffers 0
-  while {[llength $points] > $max_loads} {
+  while {[llength $points] > $max_loads || ($port_driven && $level > 0 && [llength $points] > 4)} {
     set next {}
-    foreach cluster [split_clusters $points $max_loads] {
+    set limit [expr {$level == 0 ? $max_loads : 4}]
+    set master [expr {$level == 0 ? $buffer_master : $upper_master}]
+    foreach cluster [split_clusters $points $limit] {
       set xs [lmap point $cluster {lindex $point 1}]
       set ys [lmap point $cluster {lindex $point 2}]
       set x [expr {round(([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0)}]
       set y [expr {round(([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2.0)}]
       set name "fanout_[$net getId]_${level}_$buffers"
-      set buffer [odb::dbInst_create $block $buffer_master $name]
+      set buffer [odb::dbInst_create $block $master $name]
       $buffer setLocation $x $y
       $buffer setPlacementStatus PLACED
       set branch [odb::dbNet_create $block "${name}_net"]
@@ -62,8 +70,7 @@ proc build_fanout_tree {net buffer_master max_loads} {
   # An input port under case analysis (scan_en) gets no port buffer from repair, so the outside
   # driver would see the tree's top level spread over the block (660 ps of slew in cs_switch). A
   # strong buffer at the port drives it instead.
-  set ports [$net getBTerms]
-  if {[llength $ports] == 1 && [[lindex $ports 0] getIoType] eq "INPUT"} {
+  if {$port_driven} {
     set box [[lindex $ports 0] getBBox]
     set name "fanout_[$net getId]_port"
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx16f_ASAP7_75t_$::primary_vt] $name]

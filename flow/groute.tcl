@@ -2,7 +2,6 @@
 
 source flow/backend.tcl
 load_clocked_stage
-set_global_routing_layer_adjustment M2-$top_signal_layer 0.25
 
 pin_access
 

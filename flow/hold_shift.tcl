@@ -12,9 +12,10 @@ unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 repair_timing_open -hold -hold_margin 10 -verbose
 mend_hold 10 {} {estimate_parasitics -placement}
 
-# The scan inputs keep 25 ps. Their slack hangs on the chain head's clock against the mean, and
-# the routed partitions came out 7 ps short at the fast corner after a 10 ps margin here.
-mend_hold 25 {} {estimate_parasitics -placement} [all_inputs]
+# The scan inputs keep 40 ps. Their slack hangs on the chain head's clock against the mean, and
+# the routed partitions came out 7 ps short at the fast corner after 10 ps here, and cs_switch
+# 0.4 ps short after 25.
+mend_hold 40 {} {estimate_parasitics -placement} [all_inputs]
 detailed_placement
 check_placement -verbose
 global_connect_all

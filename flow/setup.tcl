@@ -114,11 +114,33 @@ proc set_parasitics {} {
 }
 
 # Routing layers: M1 to M6 in a partition and M1 to M7 at the top
+# The global router copies a block's obstruction on the layer below the top routing layer onto
+# the top layer, taking vias down there as impossible. The partitions obstruct M6 over their
+# SRAM rows, so with M7 on top the router saw no M7 over the rows and reported 35,000 overflows
+# there, although the top's M7 crosses them freely. The top therefore names M8 as its top layer
+# with no capacity, and the detailed router stops at M7.
+proc set_level_routing_layers {clock_layers} {
+  global level
+  if {$level eq "kangaroo_srf"} {
+    set_routing_layers -signal M2-M8 -clock $clock_layers
+    set_global_routing_layer_adjustment M2-M7 0.25
+    set_global_routing_layer_adjustment M8 1.0
+  } else {
+    set_routing_layers -signal M2-M6 -clock $clock_layers
+    set_global_routing_layer_adjustment M2-M6 0.25
+  }
+}
+
 proc set_placement_layers {} {
   global level
-  set top_layer [expr {$level eq "kangaroo_srf" ? "M7" : "M6"}]
-  set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
-  set_global_routing_layer_adjustment M2-$top_layer 0.25
+  set_level_routing_layers [expr {$level eq "kangaroo_srf" ? "M4-M7" : "M4-M6"}]
+}
+
+# The detailed router takes its layers from the same setting, so the top drops M8 before it.
+proc set_detailed_route_layers {} {
+  if {$::level eq "kangaroo_srf"} {
+    set_routing_layers -signal M2-M7 -clock M6-M7
+  }
 }
 
 set place_density 0.55

@@ -8,6 +8,9 @@ module srf_reset_sync (
   logic meta_q;
   logic sync_q;
 
+  // Kept, so that two synchronizers of one reset stay apart: merged, seq_ready's was placed with
+  // the register target's, 750 um from its pin.
+  (* keep *)
   always_ff @(posedge clk or negedge rst_n_in) begin
     if (!rst_n_in) begin
       meta_q <= 1'b0;

@@ -89,8 +89,8 @@ reason = "outside reset pins, each asserted asynchronously and released by a two
 [[crossing]]
 scheme = "reset"
 from = ["u_pll.lock", "u_pll_control.pll_hold", "u_pll_control.u_ref_reset_sync.rst_n_out"]
-to = ["u_core_reset.u_request_sync.*", "u_core_reset.u_lock_sync.*", "u_target_reset_sync.*"]
-reason = "loss of lock, a reconfiguration and the reference reset each assert the core reset request at once, which the core's reset synchronizer releases on the ungated core clock"
+to = ["u_core_reset.u_request_sync.*", "u_core_reset.u_lock_sync.*", "u_target_reset_sync.*", "u_seq_ready_sync.*"]
+reason = "loss of lock, a reconfiguration and the reference reset each assert the core reset request at once, which the core's reset synchronizers (seq_ready's among them) release on the ungated core clock"
 
 [[crossing]]
 scheme = "reset"

@@ -32,7 +32,7 @@ lassign [master_size cs_switch] switch_w switch_h
 lassign [master_size srf_pll] pll_w pll_h
 
 # Outline
-# West and east margins of 6 um, channels of 12 um between the blocks, a south channel of
+# A west margin of 6 um, channels of 12 um between the blocks and beside the column, a south channel of
 # 10.08 um for the command bus, status and sequencer nets, and a north channel of 11.84 um for
 # the memory-side registers, the switch nets of the outer partitions and the clock trunk. An
 # unmirrored block needs an x origin on the M5 grid (0.048 um), a mirrored one an odd multiple
@@ -48,7 +48,10 @@ set switch_x [expr {$srf1_x + $part_w + $channel}]
 set srf2_x [expr {$switch_x + $switch_w + $channel}]
 set srf2_x [expr {(2 * floor(($srf2_x / 0.024 - 1) / 2) + 1) * 0.024}]
 set srf3_x [expr {$srf2_x + $part_w + $channel}]
-set pll_x [expr {ceil(($srf3_x + $part_w + $margin + $ring) / 0.048) * 0.048}]
+# Every net between the column and the north channel passes beside u_srf3, since the ring closes
+# the column's top. At 6 um that channel held 30 to 50% cells and most of the detailed router's
+# markers (run kangaroo_srf-route-2), so it is a full channel.
+set pll_x [expr {ceil(($srf3_x + $part_w + $channel + $ring) / 0.048) * 0.048}]
 set die_w [expr {$pll_x + $pll_w + $ring}]
 set die_h [expr {$south_channel + $part_h + $north_channel}]
 set pll_y [expr {$die_h - $ring - $pll_h}]

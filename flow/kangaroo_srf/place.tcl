@@ -16,32 +16,115 @@ set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set core [$block getCoreArea]
 
-# Logic region
-# The scan swap rebuilt the column's flops, which left its group, so its patterns are taken
+# Regions
+# The scan swap rebuilt the regions' flops, which left their groups, so their patterns are taken
 # again.
-set group [$block findGroup control]
-if {$group eq "NULL"} {
-  error "no control group from the floorplan"
+set region_patterns {
+  control {^u_stream_control\. ^u_reg_port\. ^u_reg_target\. ^u_pll_control\. ^u_core_reset\.
+           ^u_pll_clock ^u_core_clock}
 }
-set patterns {^u_stream_control\. ^u_reg_port\. ^u_reg_target\. ^u_pll_control\. ^u_core_reset\.
-              ^u_pll_clock ^u_core_clock}
-set joined 0
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock] || [$inst getGroup] ne "NULL"} {
-    continue
+set region_boxes [dict create]
+dict for {name patterns} $region_patterns {
+  set group [$block findGroup $name]
+  if {$group eq "NULL"} {
+    error "no $name group from the floorplan"
   }
-  set name [string map {\\ {}} [$inst getName]]
-  foreach pattern $patterns {
-    if {[regexp $pattern $name]} {
-      $group addInst $inst
-      incr joined
-      break
+  set joined 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] || [$inst getGroup] ne "NULL"} {
+      continue
+    }
+    set inst_name [string map {\\ {}} [$inst getName]]
+    foreach pattern $patterns {
+      if {[regexp $pattern $inst_name]} {
+        $group addInst $inst
+        incr joined
+        break
+      }
     }
   }
+  report_value ${name}_rejoined $joined
+  set boundary [lindex [[$group getRegion] getBoundaries] 0]
+  dict set region_boxes $group [list [$boundary xMin] [$boundary yMin] [$boundary xMax] [$boundary yMax]]
 }
-report_value control_rejoined $joined
-set boundary [lindex [[$group getRegion] getBoundaries] 0]
-set region_box [list [$boundary xMin] [$boundary yMin] [$boundary xMax] [$boundary yMax]]
+
+# Unnamed logic of a set of registers
+# Synthesis leaves the logic of named registers unnamed, so the column's logic stayed out of its
+# region and was packed into the 6 um channel beside it (30 to 50% of the channel's area, against
+# 6% in the column). An unnamed cell joins a set when more of the cells on its nets are in the set
+# than are named cells, blocks and ports. Other unnamed cells count on neither side, so the logic
+# joins over a few rounds from the registers. The rounds add fewer
+# cells each time while a set's own logic closes (3,636, 1,962, 443 and 317 for the column on the
+# frozen netlist), then more again as they reach other modules' logic, so they stop at the first
+# round that would add more than the one before.
+proc absorb_logic {members} {
+  set previous 0
+  for {set round 0} {$round < 12} {incr round} {
+    set added {}
+    foreach inst [[ord::get_db_block] getInsts] {
+      set name [$inst getName]
+      if {[[$inst getMaster] isBlock] || [dict exists $members $name] ||
+          ![regexp {^_\d+_$} $name]} {
+        continue
+      }
+      set inside 0
+      set outside 0
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
+          continue
+        }
+        if {[llength [$net getITerms]] > 40} {
+          continue
+        }
+        incr outside [llength [$net getBTerms]]
+        foreach other [$net getITerms] {
+          set other_inst [$other getInst]
+          set other_name [$other_inst getName]
+          if {$other_inst eq $inst} {
+            continue
+          }
+          if {[dict exists $members $other_name]} {
+            incr inside
+          } elseif {[[$other_inst getMaster] isBlock] || ![regexp {^_\d+_$} $other_name]} {
+            incr outside
+          }
+        }
+      }
+      if {$inside > $outside} {
+        lappend added $name
+      }
+    }
+    if {![llength $added] || ($round > 0 && [llength $added] > $previous)} {
+      break
+    }
+    set previous [llength $added]
+    foreach name $added {
+      dict set members $name 1
+    }
+  }
+  return $members
+}
+
+# The column's logic joins its region.
+set group [$block findGroup control]
+set column [dict create]
+foreach inst [$group getInsts] {
+  dict set column [$inst getName] 1
+}
+set registers [dict size $column]
+set column [absorb_logic $column]
+foreach name [dict keys $column] {
+  set inst [$block findInst $name]
+  if {[$inst getGroup] eq "NULL"} {
+    $group addInst $inst
+  }
+}
+report_value control_absorbed [expr {[dict size $column] - $registers}]
+
+
+set group [$block findGroup control]
+set region_box [dict get $region_boxes $group]
 
 # Obstacles: the blocks and the placement blockage of the PLL ring
 set obstacles {}
@@ -159,8 +242,9 @@ foreach inst [$block getInsts] {
     incr unseeded
   }
   if {[$inst getGroup] ne "NULL"} {
-    set x [expr {min(max($x, $region_x1), $region_x2)}]
-    set y [expr {min(max($y, $region_y1), $region_y2)}]
+    lassign [dict get $region_boxes [$inst getGroup]] box_x1 box_y1 box_x2 box_y2
+    set x [expr {min(max($x, $box_x1), $box_x2)}]
+    set y [expr {min(max($y, $box_y1), $box_y2)}]
   }
   lassign [free_point $x $y] x y
   $inst setLocation $x $y
@@ -171,6 +255,64 @@ report_value unseeded $unseeded
 # Global placement
 global_placement -skip_initial_place -density $place_density -timing_driven -routability_driven \
   -pad_left 1 -pad_right 1
+
+# Sequencer outputs
+# seq_ready, seq_stall and seq_active leave registers beside their west-edge pins, so the output
+# budget covers only the pad side; seq_ready's synchronizer had been placed in the column, 750 um
+# from its pin. A region of their own in the 6 um west channel stopped the placer (GPL-0304), so
+# they move there after it, at the height of their pin, with any inverter between them and the
+# pin and the first stage of a synchronizer, and are legalized with the rest.
+# The cells from a net back to its register, through inverters and buffers
+proc trace_register {net} {
+  set cells {}
+  while {$net ne "NULL"} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return {}
+    }
+    lappend cells $driver
+    if {[$driver findITerm CLK] ne "NULL"} {
+      return $cells
+    }
+    if {![regexp {^(INV|BUF)} [[$driver getMaster] getName]]} {
+      return {}
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return {}
+}
+set west_x [expr {round(3.0 * $dbu)}]
+set moved {}
+foreach bterm [$block getBTerms] {
+  if {![string match seq_* [$bterm getName]] || [$bterm getIoType] ne "OUTPUT"} {
+    continue
+  }
+  set box [$bterm getBBox]
+  set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set cells [trace_register [$bterm getNet]]
+  if {![llength $cells]} {
+    error "[$bterm getName] is not driven by a register through inverters and buffers"
+  }
+  set register [lindex $cells end]
+  if {[$register findITerm RESETN] ne "NULL"} {
+    lappend cells {*}[trace_register [[$register findITerm D] getNet]]
+  }
+  foreach inst $cells {
+    lappend moved [list $inst $pin_y]
+  }
+}
+foreach entry $moved {
+  lassign $entry inst y
+  $inst setLocation $west_x $y
+}
+report_value sequencer_moved "[llength $moved] cells: [lsort -unique [lmap entry $moved {
+  regsub {[.\[].*} [[lindex $entry 0] getName] {}
+}]]"
 
 estimate_parasitics -placement
 report_timing_summary

@@ -88,16 +88,35 @@ set enders [lrange $core_flops end-[expr {[llength $chains] - 1}] end]
 set core_flops [lrange $core_flops 0 end-[llength $chains]]
 
 # Tail segments
-# The core flops are cut in west-to-east order into one group a chain, and the chains are taken
-# in the order of their partition pins, so each group sits near its chain's partition. The
-# register-port flops go behind the switch's chains, the shortest of the partitions'.
+# The core flops are cut into one compact group a chain by halving the set along its longer side,
+# and the groups, in west-to-east order of their centres, go to the chains in the order of their
+# partition pins. Cut in west-to-east strips, the groups spanned both channels and the column,
+# and functional timing, which reaches the scan inputs, met walks of 800 um between neighbours.
+# The register-port flops go behind the switch's chains, the shortest of the partitions'.
 set switch_chains [lsearch -all -index 2 $chains cs_switch]
 if {[llength $reg_flops] > 0 && [llength $switch_chains] == 0} {
   error "no chain of cs_switch takes the register-port flops"
 }
 set reg_flops [lsort -integer -index 1 $reg_flops]
 set per_reg [expr {int(ceil(double([llength $reg_flops]) / max(1, [llength $switch_chains])))}]
-set per_core [expr {int(ceil(double([llength $core_flops]) / [llength $chains]))}]
+proc bisect {points parts} {
+  if {$parts <= 1} {
+    return [list $points]
+  }
+  set xs [lmap point $points {lindex $point 1}]
+  set ys [lmap point $points {lindex $point 2}]
+  set wide [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
+                  [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set sorted [lsort -integer -index [expr {$wide ? 1 : 2}] $points]
+  set first_parts [expr {$parts / 2}]
+  set cut [expr {int(round(double([llength $points]) * $first_parts / $parts))}]
+  return [concat [bisect [lrange $sorted 0 [expr {$cut - 1}]] $first_parts] \
+            [bisect [lrange $sorted $cut end] [expr {$parts - $first_parts}]]]
+}
+set core_groups [lsort -real -index 0 [lmap group [bisect $core_flops [llength $chains]] {
+  list [expr {[tcl::mathop::+ {*}[lmap flop $group {lindex $flop 1}]] / double([llength $group])}] $group
+}]]
+set core_groups [lmap entry $core_groups {lindex $entry 1}]
 
 set latches 0
 proc add_latch {name clock_net data_net location} {
@@ -148,7 +167,7 @@ proc join_flops {previous flops} {
 set reg_index 0
 for {set index 0} {$index < [llength $chains]} {incr index} {
   lassign [lindex $chains $index] scan_out block_name block_master pin_x pin_y
-  set group [lrange $core_flops [expr {$index * $per_core}] [expr {($index + 1) * $per_core - 1}]]
+  set group [lindex $core_groups $index]
   set group [walk_from $group $pin_x $pin_y]
   set ender [lindex $enders $index]
   set bit [regsub {.*\[(\d+)\]} [$scan_out getName] {\1}]
@@ -159,6 +178,8 @@ for {set index 0} {$index < [llength $chains]} {incr index} {
   set previous [$scan_out getNet]
   $scan_out disconnect
   $previous rename scan_chain_${bit}_block
+  # The latch opens on the falling edge, so its Q side has half a cycle in the functional mode and
+  # it sits at the group's first flop. Its D side is a false path there (the functional SDC).
   set first [expr {[llength $group] > 0 ? [lindex $group 0] : $ender}]
   set previous [add_latch scan_lockup_${bit}_core $core_net $previous [lrange $first 1 2]]
   set previous [join_flops $previous $group]
@@ -184,6 +205,46 @@ if {$reg_index != [llength $reg_flops]} {
   error "[expr {[llength $reg_flops] - $reg_index}] register-port flops left off the chains"
 }
 report_value lockup_latches $latches
+
+# The functional SDC's false path through the partitions' scan_out pins holds only while each pin
+# reaches, through buffers, a lockup latch alone and each latch only scan inputs.
+proc check_scan_join {net} {
+  if {[llength [$net getBTerms]]} {
+    error "[$net getName] still reaches a port"
+  }
+  foreach load [$net getITerms] {
+    if {[$load isOutputSignal]} {
+      continue
+    }
+    set inst [$load getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^BUF} $master]} {
+      check_scan_join [[$inst findITerm Y] getNet]
+      continue
+    }
+    if {![string match scan_lockup_* [$inst getName]] || [[$load getMTerm] getName] ne "D"} {
+      error "[$net getName] reaches [$inst getName]/[[$load getMTerm] getName]"
+    }
+    foreach next [[[$inst findITerm Q] getNet] getITerms] {
+      if {![$next isOutputSignal] && [[$next getMTerm] getName] ne "SI"} {
+        error "[$inst getName] reaches [[$next getInst] getName]/[[$next getMTerm] getName]"
+      }
+    }
+  }
+}
+set joins 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {[string match scan_out* [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL"} {
+      check_scan_join [$iterm getNet]
+      incr joins
+    }
+  }
+}
+report_value scan_joins_checked $joins
 
 # High-fanout trees, scan_en among them
 build_fanout_trees BUFx4f_ASAP7_75t_$primary_vt 24
