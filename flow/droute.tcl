@@ -14,11 +14,10 @@ check_placement -verbose
 global_connect_all
 
 # Detailed route
-# The top's global route leaves overflow over the SRAM rows (runs/top-2.rst). Its first round
-# took 35 minutes and left 40,399 markers, and the second about as long, so until that overflow
-# is cleared the top stops after those two rounds (end_iter 1) and its markers are listed.
+# At the top a round took 35 minutes when its global route still overflowed over the SRAM rows
+# (runs/top-2.rst), so it stops after 15 rounds and lists what is left.
 set drc_file $build_dir/reports/$stage.drc
-set rounds [expr {$level eq "kangaroo_srf" ? [list -droute_end_iter 1] : {}}]
+set rounds [expr {$level eq "kangaroo_srf" ? [list -droute_end_iter 14] : {}}]
 set_detailed_route_layers
 detailed_route -output_drc $drc_file -drc_report_iter_step 10 -verbose 1 {*}$rounds
 if {![design_is_routed]} {

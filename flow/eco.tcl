@@ -8,10 +8,12 @@
 source flow/backend.tcl
 load_clocked_stage
 
-# Hold inside a partition reads a few ps worse in flat timing than alone, and the full reroute
-# moves it by up to 13 ps (srf_part ended 3 ps short after a 10 ps margin), so the ECO repairs
-# to 20 ps.
-set margin 20
+# Hold inside a partition reads a few ps worse in flat timing than alone, so the ECO repairs to
+# 10 ps. The input paths keep 30 ps: their slack hangs on the registers' clock against the mean,
+# which the full reroute moves, and after 20 ps on every path (7,022 hold cells in srf_part)
+# seven switch inputs still came out 3 ps short.
+set margin 10
+set input_margin 30
 
 # Pins over their slew limit, from the timer's report
 proc slew_violators {} {
@@ -53,7 +55,8 @@ report_value before_cap_misses $cap_misses
 
 # The margin is in the SDC's unit (ps).
 set hold_short [expr {[sta::worst_slack -min] < [sta::time_sta_ui [expr {$margin * 1e-12}]]}]
-if {$hold_short || $slew_misses > 0 || $cap_misses > 0} {
+set setup_short [expr {[sta::worst_slack -max] < 0}]
+if {$hold_short || $setup_short || $slew_misses > 0 || $cap_misses > 0} {
   set block [ord::get_db_block]
   set before [net_pins]
   remove_fillers
@@ -77,9 +80,18 @@ if {$hold_short || $slew_misses > 0 || $cap_misses > 0} {
   }
   report_value eco_upsized_drivers $upsized
 
+  # Setup, by resizing only
+  # The reroute of the ECO itself moves setup by a few ps (cs_switch came out of its detailed
+  # route 7 ps short on 5 endpoints), so the misses get larger or faster cells with 5 ps to spare.
+  if {$setup_short} {
+    repair_timing_open -setup -setup_margin 5 -skip_buffering -skip_gate_cloning \
+      -skip_buffer_removal -skip_pin_swap -verbose
+  }
+
   # Hold
   unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
   mend_hold $margin {} {}
+  mend_hold $input_margin {} {} [all_inputs]
   detailed_placement
 
   # Every signal net loses its wires and is routed again along the incremental global route.
@@ -100,7 +112,7 @@ if {$hold_short || $slew_misses > 0 || $cap_misses > 0} {
       incr rerouted
     }
   }
-  global_route -end_incremental
+  global_route -end_incremental {*}[expr {$level eq "kangaroo_srf" ? {-congestion_iterations 2 -allow_congestion} : {}}]
   report_value eco_changed_nets $changed
   report_value eco_rerouted_nets $rerouted
 

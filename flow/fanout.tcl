@@ -69,12 +69,15 @@ proc build_fanout_tree {net buffer_master max_loads} {
 
   # An input port under case analysis (scan_en) gets no port buffer from repair, so the outside
   # driver would see the tree's top level spread over the block (660 ps of slew in cs_switch). A
-  # strong buffer at the port drives it instead.
+  # strong buffer at the centre of the top level drives it instead: placed at the port, on the
+  # block's edge, it left 370 ps on the farthest of four top buffers in cs_switch.
   if {$port_driven} {
-    set box [[lindex $ports 0] getBBox]
+    set xs [lmap point $points {lindex $point 1}]
+    set ys [lmap point $points {lindex $point 2}]
     set name "fanout_[$net getId]_port"
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx16f_ASAP7_75t_$::primary_vt] $name]
-    $buffer setLocation [$box xMin] [$box yMin]
+    $buffer setLocation [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}] \
+      [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
     $buffer setPlacementStatus PLACED
     set top [odb::dbNet_create $block "${name}_net"]
     foreach point $points {

@@ -5,12 +5,14 @@ load_clocked_stage
 
 pin_access
 
-# The top's route keeps an overflow over the partitions' SRAM rows that its extra rounds, three
-# minutes each on a loaded machine, did not clear, and every incremental route after a repair
-# began them again while it took the clock's wide rule off one net at a time. The top therefore
-# takes two rounds, no repair here, and goes to the detailed router as it is.
-# The stock subtrees' wide rules go too, since the router also began its rounds again each
-# time that it took one of them off; only the trunk keeps its double width.
+# The clock subtrees' wide rules go at the top, where the router began its extra rounds again each
+# time that it took one of them off during the repairs' incremental routes; only the trunk keeps
+# its double width. The top takes two extra rounds, three minutes each on a loaded machine, in
+# every route of the stage: an incremental route without the option goes back to 50 rounds, and
+# one of them after the electrical repair had not ended after 15 minutes. Its critical nets take
+# the low-resistance layers, which moved the worst slow-corner path from -564 to -499 ps and the
+# fast corner's from -338 to -64 ps on the same tree.
+set ::route_options {}
 if {$level eq "kangaroo_srf"} {
   foreach net [[ord::get_db_block] getNets] {
     set rule [$net getNonDefaultRule]
@@ -18,18 +20,11 @@ if {$level eq "kangaroo_srf"} {
       $net setNonDefaultRule NULL
     }
   }
-  global_route_report groute_first -congestion_iterations 2
-  estimate_parasitics -global_routing
-  report_corner_timing
-  report_clock_tree
-  report_clock_slew
-  report_cells
-  report_paths groute 50
-  write_stage
-  exit
+  set ::route_options {-congestion_iterations 2 -allow_congestion -resistance_aware \
+                       -critical_nets_percentage 10}
 }
 
-global_route_report groute_first
+global_route_report groute_first {*}$::route_options
 estimate_parasitics -global_routing
 report_corner_timing first_
 
@@ -37,7 +32,7 @@ report_corner_timing first_
 repair_design -verbose
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental
+global_route -end_incremental {*}$::route_options
 
 # Setup and hold repair at both corners
 # Every change is routed incrementally, and that route is kept for the detailed router: a fresh
@@ -45,25 +40,36 @@ global_route -end_incremental
 # stays off, since it took out the hold cells of the tree stage for a few ps of setup.
 estimate_parasitics -global_routing
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
-repair_timing_open -setup_margin 5 -hold_margin 10 -repair_tns 100 -skip_buffer_removal -verbose
+# At the top the setup repair here moved its worst path from -524 to -493 ps in 130 rounds on
+# 1,056 endpoints, too slow to finish: what is left there is wire of the memory handshakes, so the
+# top repairs only hold here.
+if {$level eq "kangaroo_srf"} {
+  repair_timing_open -hold -hold_margin 10 -skip_buffer_removal -verbose
+} else {
+  repair_timing_open -setup_margin 5 -hold_margin 10 -repair_tns 100 -skip_buffer_removal -verbose
+}
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental
+global_route -end_incremental {*}$::route_options
 estimate_parasitics -global_routing
-mend_hold 10 {global_route -start_incremental} {
-  detailed_placement
-  global_route -end_incremental
-  estimate_parasitics -global_routing
-}
 
 # Input paths keep 25 ps of hold here. Their slack hangs on the gap between the register's clock
 # and the mean, which moved by up to 15 ps from this estimate to the extracted layout and left
-# 32 switch inputs 12 ps short at the fast corner.
-mend_hold 25 {global_route -start_incremental} {
-  detailed_placement
-  global_route -end_incremental
-  estimate_parasitics -global_routing
-} [all_inputs]
+# 32 switch inputs 12 ps short at the fast corner. At the top an incremental route after the
+# input hold cells stopped in the crowded south channel (GRT-0232), so the top leaves its remaining
+# hold to the ECO stage.
+if {$level ne "kangaroo_srf"} {
+  mend_hold 10 {global_route -start_incremental} {
+    detailed_placement
+    global_route -end_incremental {*}$::route_options
+    estimate_parasitics -global_routing
+  }
+  mend_hold 25 {global_route -start_incremental} {
+    detailed_placement
+    global_route -end_incremental {*}$::route_options
+    estimate_parasitics -global_routing
+  } [all_inputs]
+}
 check_placement -verbose
 global_connect_all
 check_overflow
