@@ -70,9 +70,21 @@ RTL freeze
 
 The RTL of every level is frozen at commit dce09b2, after the first full pass of the flow. From
 here on an RTL change needs a reason from a report, a review finding or a failing test, and its
-commit says which. The first such candidates are in the top's placed timing: ``load_records``
-counted on ``mem_ld_valid`` from above the switch, and ``seq_ready`` leaving a synchronizer in the
-logic column for a west-edge pin.
+commit says which.
+
+.. list-table::
+   :header-rows: 1
+
+   * - commit
+     - change
+     - reason
+   * - 6566d30
+     - the reset synchronizer keeps its flops (``(* keep *)``)
+     - synthesis merged ``seq_ready``'s synchronizer with the register target's, which was placed
+       in the logic column 750 um from its west-edge pin (output path -157 ps placed, -165 ps
+       routed, run ``kangaroo_srf-route-2``)
+
+The load control's miss from ``mem_ld_valid`` (runs/top-3.rst) is the next candidate.
 
 Clocks and modes
 ----------------
@@ -138,10 +150,10 @@ toward the switch, which reverses their lanes. The PLL sits in the northeast cor
 8 um ring inside the die, and the column below it is the top's logic region.
 
 The top's floorplan script computes the die from the partition abstracts. It leaves a 6 um
-margin on the west, 12 um channels between the blocks, a south channel of 10.080 um and a north
-channel of 11.840 um, and puts the PLL ring against the north and east die edges. With the
-partitions at 209.250 um the result is the following (build report of the top floorplan at
-commit 1033418).
+margin on the west, 12 um channels between the blocks and between ``u_srf3`` and the logic
+column, a south channel of 10.080 um and a north channel of 11.840 um, and puts the PLL ring
+against the north and east die edges. With the partitions at 221.670 um the result is the
+following (build report of the top floorplan, flow at commit 6566d30).
 
 =========== =========== ================ ===========================
 instance    orientation origin (um)      clusters on lanes 0 and 1
@@ -149,16 +161,23 @@ instance    orientation origin (um)      clusters on lanes 0 and 1
 u_srf0      R0          6.000, 10.080    0, 1
 u_srf1      R0          183.984, 10.080  2, 3
 u_switch    R0          361.968, 10.080
-u_srf2      MY          408.360, 10.080  5, 4
-u_srf3      MY          586.344, 10.080  7, 6
-u_pll       R0          766.368, 193.170
+u_srf2      MY          406.440, 10.080  5, 4
+u_srf3      MY          584.424, 10.080  7, 6
+u_pll       R0          770.448, 205.590
 =========== =========== ================ ===========================
 
-The die is then 814.368 x 231.170 um. Its height is the partition height plus the two channels,
+The die is then 818.448 x 243.590 um. Its height is the partition height plus the two channels,
 so it grows with the partitions at D = 3. The kit's M4 and M5 tracks start at 0.012 um with a
 pitch of 0.048 um. An unmirrored copy therefore needs an x origin that is a multiple of
 0.048 um, a mirrored copy an odd multiple of 0.024 um, and every copy a y origin that is a
 multiple of 0.048 um.
+
+The channel between ``u_srf3`` and the column was first 6 um. Every net between the column and
+the north channel passes it, since the PLL ring closes the column's top, and the placer filled it
+with the column's own logic, which synthesis leaves unnamed and so outside the column's region.
+That corner held most of the top's detailed-route markers (run ``kangaroo_srf-route-2``). The
+channel is now a full 12 um, and the column's unnamed logic joins its region before placement
+(runs/top-3.rst).
 
 Partition pins
 ~~~~~~~~~~~~~~
@@ -218,8 +237,8 @@ direction.
      - mirror of A
    * - E
      - ``u_srf3`` and the logic column
-     - 6.040
-     - power
+     - 12.040
+     - the column's nets to the north channel
    * - north
      - partitions and the die's north edge
      - 11.84
@@ -383,12 +402,18 @@ reprograms the PLL and no chain starts or ends in a synchronizer.
 
 ``u_srf0`` to ``u_srf3`` take ``scan_in[7:0]`` to ``scan_in[31:24]`` and the switch takes
 ``scan_in[39:32]``, one to one, so all 40 top-level ports start in a partition. The top's own
-flops are joined behind the partitions' chains. The core flops are cut west to east into one group
-for each chain, and each group is walked by nearest neighbour from its partition's ``scan_out``
-pin. A lockup latch (``DLLx1``, transparent while the clock is low) sits at every change of level
-or of clock tree, and each chain ends on a flop of the logic column next to its ``scan_out`` pin,
-so the port's output path stays short. The register-port flops, on their own tree in shift mode,
-go behind the switch's chains between two more latches.
+flops are joined behind the partitions' chains. The core flops are cut into one compact group for
+each chain by halving along the longer side, the groups go to the chains in west-to-east order,
+and each group is walked by nearest neighbour from its partition's ``scan_out`` pin. A lockup
+latch (``DLLx1``, transparent while the clock is low) sits at every change of level or of clock
+tree, at the first flop behind it, and each chain ends on a flop of the logic column next to its
+``scan_out`` pin, so the port's output path stays short. The register-port flops, on their own
+tree in shift mode, go behind the switch's chains between two more latches.
+
+In the functional mode the paths through the partitions' ``scan_out`` pins are false. Each pin
+reaches one lockup latch, and the latch only scan inputs, which the stitch stage checks, and
+``scan_en`` is held at 0, so no flop takes what they carry. Timed, they came out 440 ps short,
+since a partition may spend a cycle inside on the pin. The shift mode times them at ``test_clk``.
 
 =================== ============ ======== ================= ==========================
 level               scan flops   chains   top-level ports   flops per chain

@@ -56,7 +56,15 @@ report_value before_cap_misses $cap_misses
 # The margin is in the SDC's unit (ps).
 set hold_short [expr {[sta::worst_slack -min] < [sta::time_sta_ui [expr {$margin * 1e-12}]]}]
 set setup_short [expr {[sta::worst_slack -max] < 0}]
-if {$hold_short || $setup_short || $slew_misses > 0 || $cap_misses > 0} {
+
+# The top's ECO would cost it a full detailed route again (its first round alone takes 25 to 35
+# minutes), while its setup still misses by hundreds of ps on the memory handshakes. Until that is
+# closed it passes through unchanged and its misses stand in the pending list.
+set repair [expr {$hold_short || $setup_short || $slew_misses > 0 || $cap_misses > 0}]
+if {$level eq "kangaroo_srf"} {
+  set repair 0
+}
+if {$repair} {
   set block [ord::get_db_block]
   set before [net_pins]
   remove_fillers
