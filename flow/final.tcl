@@ -5,6 +5,9 @@ load_clocked_stage
 global_connect_all
 check_placement -verbose
 
+# The database records the layers that the detailed router used, not the global router's M8.
+set_detailed_route_layers
+
 # The database and DEF go out ahead of extraction, which drops the router's patches.
 write_stage
 set stem [file rootname $::env(OUTPUT)]

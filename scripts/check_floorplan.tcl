@@ -143,7 +143,11 @@ if {$signal_top <= 0} {
 } else {
     pass "signals route on M1 to [layer_name $signal_top], clocks up to [layer_name $clock_top]"
 }
+# Supply pins are the bumps' landing straps on M8 and M9, which the routing layers don't cover.
 foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} {
+        continue
+    }
     foreach bpin [$bterm getBPins] {
         foreach box [$bpin getBoxes] {
             set layer [$box getTechLayer]

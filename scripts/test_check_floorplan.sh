@@ -56,7 +56,8 @@ expect_fail kangaroo_srf top_bad \
     "ring_buffer (BUFx2_ASAP7_75t_R) lies in the PLL's 8 um ring" \
     "the channel east of u_srf3 is 16.09 um wide" \
     "port mem_ld_valid is on the east edge" \
-    "flop chain0 on clk_ref is on the chain"
+    "flop chain0 on clk_ref is on the chain" \
+    "pin reg_ack is on M8, above M7"
 expect_fail srf_part missing_database "FAIL missing input"
 
 if [ $failed -ne 0 ]; then

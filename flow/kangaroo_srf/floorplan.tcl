@@ -51,7 +51,7 @@ set srf3_x [expr {$srf2_x + $part_w + $channel}]
 # Every net between the column and the north channel passes beside u_srf3, since the ring closes
 # the column's top. At 6 um that channel held 30 to 50% cells and most of the detailed router's
 # markers (run kangaroo_srf-route-2), so it is a full channel.
-set pll_x [expr {ceil(($srf3_x + $part_w + $channel + $ring) / 0.048) * 0.048}]
+set pll_x [expr {floor(($srf3_x + $part_w + $channel + $ring) / 0.048) * 0.048}]
 set die_w [expr {$pll_x + $pll_w + $ring}]
 set die_h [expr {$south_channel + $part_h + $north_channel}]
 set pll_y [expr {$die_h - $ring - $pll_h}]

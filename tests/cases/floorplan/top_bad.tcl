@@ -1,6 +1,6 @@
 # Top with faults the floorplan check must find: u_srf3 shifted west (channels of 2 and 16 um),
-# u_srf2 unmirrored, a buffer in the PLL's ring, a memory pin on the east edge, and a flop of
-# the reference clock on a scan chain
+# u_srf2 unmirrored, a buffer in the PLL's ring, a memory pin on the east edge, a flop of the
+# reference clock on a scan chain and a register-port pin on M8
 source [file dirname [info script]]/build.tcl
 
 outline kangaroo_srf 810.000 185.000
@@ -20,6 +20,7 @@ for {set cluster 0} {$cluster < 8} {incr cluster} {
 pin seq_stall OUTPUT west 60.0 M4
 pin mem_ld_valid INPUT east 90.0 M4
 pin reg_req INPUT north 700.0
+pin reg_ack OUTPUT north 720.0 M8
 foreach {name direction y} {ref_clk INPUT 120 scan_in[0] INPUT 100 scan_out[0] OUTPUT 98} {
     pin $name $direction east $y M4
 }

@@ -20,6 +20,11 @@ pin seq_stall OUTPUT west 60.0 M4
 pin mem_ld_valid INPUT north 300.0
 pin mem_st_ready INPUT north 500.0
 pin reg_req INPUT north 700.0
+
+# A supply pin on M9, where the bumps land, is above the routing layers and allowed.
+pin VDD INOUT north 400.0 M9
+[[$block findBTerm VDD] getNet] setSigType POWER
+[$block findBTerm VDD] setSigType POWER
 foreach {name direction y} {ref_clk INPUT 120 reg_clk INPUT 118 test_clk INPUT 116 rst_core_n INPUT 110
                             rst_reg_n INPUT 108 rst_ref_n INPUT 106 test_mode INPUT 104 scan_en INPUT 102
                             scan_in[0] INPUT 100 scan_out[0] OUTPUT 98 core_clk_out OUTPUT 96} {
