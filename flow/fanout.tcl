@@ -29,9 +29,10 @@ proc build_fanout_tree {net buffer_master max_loads} {
       lappend points [list $iterm $x $y]
     }
   }
-  # A tree behind an input port goes on until its top level has at most four buffers, each of
-  # the upper levels of a stronger buffer: with 14 first-level buffers spread over cs_switch on
-  # the port buffer's one net, they saw 520 ps of slew.
+  # A tree behind an input port goes on until its top level has at most four buffers, of a
+  # stronger buffer: with 14 first-level buffers spread over cs_switch on the port buffer's one
+  # net, they saw 520 ps of slew. Only the top levels are cut so fine; cut into fours at every
+  # level, the trees took 0.3 points of cs_switch's utilization.
   set ports [$net getBTerms]
   set port_driven [expr {[llength $ports] == 1 && [[lindex $ports 0] getIoType] eq "INPUT"}]
   set upper_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_$::primary_vt]
@@ -39,8 +40,8 @@ proc build_fanout_tree {net buffer_master max_loads} {
   set buffers 0
   while {[llength $points] > $max_loads || ($port_driven && $level > 0 && [llength $points] > 4)} {
     set next {}
-    set limit [expr {$level == 0 ? $max_loads : 4}]
-    set master [expr {$level == 0 ? $buffer_master : $upper_master}]
+    set limit [expr {[llength $points] > $max_loads ? $max_loads : 4}]
+    set master [expr {$limit == 4 ? $upper_master : $buffer_master}]
     foreach cluster [split_clusters $points $limit] {
       set xs [lmap point $cluster {lindex $point 1}]
       set ys [lmap point $cluster {lindex $point 2}]
