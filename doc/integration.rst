@@ -3,8 +3,8 @@ Kangaroo-SRF integration notes
 
 Kangaroo-SRF is handed over as one hard block, ``kangaroo_srf``, which contains four copies of the
 SRF partition (``srf_part``), the conditional-stream switch (``cs_switch``) and the PLL
-(``srf_pll``). The die is 814.368 x 231.170 um with the partitions at their depth-2 size, and its
-height grows with the partitions at the present stream-buffer depth of 3. Signals use M1 to M7,
+(``srf_pll``). The die is 818.400 x 243.590 um with the partitions at the stream-buffer depth of
+3 (818.448 um in the runs up to ``kangaroo_srf-route-3``). Signals use M1 to M7,
 and the power mesh on M8 and M9 is fed from bumps over the whole die. The ports, registers and
 protocols are defined in the Kangaroo-SRF interface, and the floorplan and budgets in the
 Kangaroo-SRF plan.
@@ -133,8 +133,9 @@ Open items
 The block is not signed off. Sizes are those of the flow's synthesis, and power and bump counts
 are still first estimates. The following are known to be open:
 
-- Clock insertion is about 670 ps from the PLL pin at the top before extraction, against
-  595 ps, and the skew among the top's registers about 114 ps, against 100 ps.
-- Each partition's static drop misses its 0.5% share (0.87% and 0.72%); the top's drop, the
-  ``VDDPLL`` drop, the PLL's output load and flat timing wait for the routed top.
-- The top misses setup by about 260 ps after its tree, on pins that steer the whole die.
+- Clock insertion is about 730 ps from the PLL pin at the top at global route, against 595 ps,
+  and the skew among the top's registers about 140 ps, against 100 ps.
+- The partitions meet their 0.5% drop share; the top's drop, the ``VDDPLL`` drop, the PLL's
+  output load and flat timing wait for the routed top.
+- The top misses setup by about 500 ps at global route, in the column's register target and on
+  the memory port's load control, and each partition by a few ps of hold on switch inputs.

@@ -29,6 +29,15 @@ kangaroo_srf-place-2     top        repair       -0.227    -21.1       +0.012   
 kangaroo_srf-cts-1       top        clock tree   -0.261    -55.0       +0.010    n/a        n/a   4,427      dce09b2
 kangaroo_srf-route-1     top        global route -0.640    -146.9      -0.025    46,906     n/a   4,427      616f9cc
 kangaroo_srf-route-2     top        final        -0.756    -142.4      -0.030    n/a        12741 4,474      3d46aaf
+srf_part-route-2         srf_part   final        +0.006    0.000       -0.003    0          0     8,165      c0ae387
+cs_switch-route-2        cs_switch  final        -0.000    -0.000      +0.004    0          0     4,178      c0ae387
+srf_part-route-3         srf_part   final        +0.009    0.000       -0.006    0          0     8,630      6566d30
+cs_switch-route-3        cs_switch  final        +0.001    0.000       -0.000    0          0     4,526      6566d30
+kangaroo_srf-place-3     top        detail place -0.242    -28.2       -0.028    n/a        n/a   3,987      6566d30
+kangaroo_srf-cts-2       top        clock tree   -0.287    -41.9       -0.005    n/a        n/a   4,508      6566d30
+kangaroo_srf-route-3     top        global route -0.497    -91.4       +0.010    5,771      n/a   4,679      cbafc41
+srf_part-route-4         srf_part   final        +0.005    0.000       -0.005    0          0     8,226      cbafc41
+cs_switch-route-4        cs_switch  final        -0.011    -0.037      +0.003    0          0     4,285      cbafc41
 ======================== ========== ============ ========= =========== ========= ========== ===== ========== ===========
 
 Records
@@ -46,6 +55,12 @@ Records
 - ``srf_part-route-m5``, ``*-route-1``: the partitions' M6, their routed ECO and their first full
   sign-off (records: Partition routing layers and the top's M6; Routed partitions and their ECO;
   First sign-off of every level).
-- ``kangaroo_srf-place-2``, ``kangaroo_srf-cts-1`` and ``kangaroo_srf-route-*``: the top's seeded
-  placement, scan joins, own clock tree and first route (record: The top from placement to its
-  tree).
+- ``kangaroo_srf-place-2``, ``kangaroo_srf-cts-1``, ``kangaroo_srf-route-1`` and
+  ``kangaroo_srf-route-2``: the top's seeded placement, scan joins, own clock tree and first
+  route (record: The top from placement to its tree).
+- ``*-route-2`` to ``*-route-4`` of the partitions: drop under the clock buffers, hold margins and
+  the ``scan_en`` tree (record: Partition drop, hold and the scan_en tree).
+- ``kangaroo_srf-place-3``, ``kangaroo_srf-cts-2`` and ``kangaroo_srf-route-3``: the global
+  router's copy of the partitions' M6 obstruction onto M7, the column's logic and the channel
+  beside it, the sequencer registers and the scan joins (record: The top's global route over the
+  SRAM rows, and its placement).

@@ -3,33 +3,33 @@ cs_switch,bench_cond_read_cycles,128
 cs_switch,bench_cond_write_cycles,128
 cs_switch,bench_index_cycles,1024
 cs_switch,bench_seq_cycles,1024
-cs_switch,cell_area_um2,3903.2
+cs_switch,cell_area_um2,4526.35
 cs_switch,core_area_um2,7159.03
 cs_switch,die_area_um2,7203.39
 cs_switch,excepted_endpoints,32
 cs_switch,exceptions,7
-cs_switch,hold_slack_ns,0.000354
+cs_switch,hold_slack_ns,-0.001796
 cs_switch,max_delays_ns,0.4
 cs_switch,period_ns,0.8889
-cs_switch,power_mw,12.2272
-cs_switch,setup_slack_ns,0.008234
+cs_switch,power_mw,12.6819
+cs_switch,setup_slack_ns,0.00074
 cs_switch,synth_cells,22370
 cs_switch,timed_endpoints,26287
-cs_switch,wire_length_um,193292
+cs_switch,wire_length_um,203156
 srf_part,bench_cond_read_cycles,128
 srf_part,bench_cond_write_cycles,128
 srf_part,bench_index_cycles,1024
 srf_part,bench_seq_cycles,1024
-srf_part,cell_area_um2,8172.13
+srf_part,cell_area_um2,8226.23
 srf_part,core_area_um2,36605.1
 srf_part,die_area_um2,36793.7
 srf_part,excepted_endpoints,32
 srf_part,exceptions,7
-srf_part,hold_slack_ns,-0.007034
+srf_part,hold_slack_ns,-0.00372
 srf_part,max_delays_ns,0.4
 srf_part,period_ns,0.8889
-srf_part,power_mw,79.9675
-srf_part,setup_slack_ns,0.008776
+srf_part,power_mw,79.9786
+srf_part,setup_slack_ns,0.002759
 srf_part,synth_cells,55237
 srf_part,timed_endpoints,51756
-srf_part,wire_length_um,484262
+srf_part,wire_length_um,485736

@@ -11,9 +11,12 @@ copies of the SRF partition `srf_part` and one switch partition `cs_switch`, wit
 
 ![Routed top: four SRF partitions and the switch in a row, the PLL in the northeast corner, the top's cells in the channels and the logic column](runs/kangaroo_srf_routed.png)
 
-The design is **not signed off**. Every level is routed and has a GDS, and both partitions have
-had a full sign-off run. The top's detailed route was stopped after two rounds with 12,741 markers,
-so its figures after routing are those of a first, dirty pass. RTL is frozen at commit dce09b2.
+The design is **not signed off**. Both partitions have been rebuilt to GDS and signed off in full
+several times this pass; `srf_part` (run `srf_part-route-2`) passed every check but two pending
+rows that no longer applied, and the latest runs miss by a few ps of hold on switch inputs (see the
+table). The top is rebuilt from its floorplan with a global route that no longer overflows over
+the SRAM rows; its detailed route and sign-off are described below. RTL is frozen at commit
+dce09b2, with one change after it for a report (commit 6566d30, `doc/plan.rst`).
 
 ## Targets and results
 
@@ -23,24 +26,24 @@ typical-only or hand-written, so every timing figure that involves them is an es
 
 | target | specification | measured | run |
 |---|---|---|---|
-| setup, SS | met at every level (0.8889 ns) | `srf_part` and `cs_switch` pass at every mode and corner in sign-off; top -261 ps after its tree, -756 ps routed with markers | srf_part-route-1, cs_switch-route-1 (6662490); kangaroo_srf-cts-1 (dce09b2), kangaroo_srf-route-2 (3d46aaf) |
-| hold, FF | met at every level | `cs_switch` passes; `srf_part` -0.9 ps in func and -7.0 ps in shift (3 endpoints); top -30 ps routed | same |
-| conditional write, 1,024 records | 128 cycles | 128 | bench workload, dce09b2 |
-| conditional read, 1,024 records | 128 cycles | 128 | bench workload, dce09b2 |
-| three reads and a write per cluster, 1,024 records each | 1,024 cycles | 1,024 | bench workload, dce09b2 |
-| index reads beside them, 1,024 per port | 1,024 cycles | 1,024 | bench workload, dce09b2 |
-| mutants caught | 85% of 30, 70% of 20 in control | 93% and 100% (top); both partitions pass | signoff mutants, b05dab6 and dce09b2 |
-| coverage | 90% of lines and branches | 99.6% of lines, 98.8% of branches | signoff coverage, b05dab6 |
-| SLVT share | at most 25% of cells | 6.7% `srf_part`, 16.3% `cs_switch` routed; top 6.1% at placement | make slvt, route-1 runs; kangaroo_srf-place-2 |
-| utilization at RTL freeze | `srf_part` 52%, `cs_switch` 50% | 53.4% and 55.4% routed, with the tree and hold cells (52.5% and 51.9% at placement) | route-1 runs, place-4 runs |
-| top channels | at most 12 um | 12.0, 12.0, 11.976, 12.0, 6.04 and 6.0 um between blocks and edges, 11.84 um north, 10.08 um south; the PLL column is the one region that is not a channel | kangaroo_srf-place-2 |
-| clock insertion from the PLL pin | at most 595 ps | partitions 222 ps (`srf_part`) and 187 ps (`cs_switch`) from their pins; partition pins 416 to 479 ps and top registers 659 ps mean, extracted: **missed** | route-1 runs, kangaroo_srf-route-2 |
-| clock skew | at most 100 ps | 38.6 ps in `srf_part`, 12.7 ps in `cs_switch`; 132 ps among the top's registers, extracted: **missed** | same |
-| static IR drop | 3% (0.5% a partition, 2.5% top), 2% VDDPLL | `srf_part` 0.87%, `cs_switch` 0.72%: **missed**; top not measured | sign-off ir, route-1 runs |
-| scan | chains of at most 1,500 flops, shift simulation through every chain | 8 chains of 1,204 to 1,208 flops in `srf_part`, 623 to 630 in `cs_switch`, both shift clean; top 40 chains up to 1,328 flops with 56 lockup latches | make scan-shift, route-1 runs; kangaroo_srf-place-2 |
-| four-state simulation | no unknown control output after reset | 81 control outputs known over 500 cycles | make four-state, dce09b2 |
-| PLL keep-out, output load, configuration timing | clear ring, at most 12 fF, 120/60 ps | ring free of cells at placement; load, wires and timing wait for the routed top | none yet |
-| cells | about 23,000 / 20,000 / 11,000 | 59,420 / 26,064 / 31,986 routed | route-1 runs, kangaroo_srf-route-2 |
+| setup, SS | met at every level (0.8889 ns) | in sign-off `srf_part` +2.8 ps (+3.5 ps in route-2) and `cs_switch` -0.1 ps on one endpoint (route-2; -11 ps in the flow's report of route-4); top -287 ps after its tree and -497 ps at global route | srf_part-route-4 (cbafc41), srf_part-route-2 and cs_switch-route-2 (c0ae387), cs_switch-route-4 (cbafc41); kangaroo_srf-cts-2, kangaroo_srf-route-3 (6566d30, cbafc41) |
+| hold, FF | met at every level | in sign-off `srf_part` -3.7 ps on nine switch inputs (+0.4 ps in route-2), `cs_switch` -0.4 ps on `scan_in[6]` in shift (route-2); top +10 ps at global route | same |
+| conditional write, 1,024 records | 128 cycles | 128 | bench workload, dce09b2 and 6566d30 |
+| conditional read, 1,024 records | 128 cycles | 128 | bench workload, dce09b2 and 6566d30 |
+| three reads and a write per cluster, 1,024 records each | 1,024 cycles | 1,024 | bench workload, dce09b2 and 6566d30 |
+| index reads beside them, 1,024 per port | 1,024 cycles | 1,024 | bench workload, dce09b2 and 6566d30 |
+| mutants caught | 85% of 30, 70% of 20 in control | pass at every level | signoff mutants in CI, cbafc41 |
+| coverage | 90% of lines and branches | pass at every level (99.6% of lines, 98.8% of branches at the top at b05dab6) | signoff coverage in CI, cbafc41 |
+| SLVT share | at most 25% of cells | 6.7% `srf_part`, 16.3% `cs_switch` routed; top 10.4% at global route | make slvt, route-1 runs; kangaroo_srf-route-3 |
+| utilization at RTL freeze | `srf_part` 52%, `cs_switch` 50% | 52.5% and 51.9% at placement; 53.4% and 59.2% routed with the tree and hold cells | place-4 runs, route-2 runs |
+| top channels | at most 12 um | 12.0, 12.0, 11.976, 12.0 and 12.04 um between the blocks and beside the column (11.992 from commit 86bb135 on), 6.0 um west, 11.84 um north, 10.08 um south; the PLL column is the one region that is not a channel | kangaroo_srf-place-3 |
+| clock insertion from the PLL pin | at most 595 ps | partitions 240 ps (`srf_part`) and 195 ps (`cs_switch`) from their pins; top registers 732 ps mean at global route: **missed** | route-2 runs, kangaroo_srf-route-3 |
+| clock skew | at most 100 ps | 36 ps in `srf_part`, 20 ps in `cs_switch`; 142 ps among the top's registers at global route: **missed** | same |
+| static IR drop | 3% (0.5% a partition, 2.5% top), 2% VDDPLL | both partitions within their share in sign-off; top not measured | sign-off ir, route-2 runs and srf_part-route-4 |
+| scan | chains of at most 1,500 flops, shift simulation through every chain | 8 chains of 1,204 to 1,208 flops in `srf_part`, 623 to 630 in `cs_switch`, both shift clean (route-1 runs); top 40 chains up to 133 top flops behind a partition, 56 lockup latches | make scan-shift; kangaroo_srf-place-3 |
+| four-state simulation | no unknown control output after reset | 81 control outputs known over 500 cycles | make four-state, CI at cbafc41 |
+| PLL keep-out, output load, configuration timing | clear ring, at most 12 fF, 120/60 ps | ring free of cells (floorplan check on the top's global route); load, wires and timing wait for a routed top | kangaroo_srf-route-3 |
+| cells | about 23,000 / 20,000 / 11,000 | 59,398 / 30,149 routed; top 33,418 at global route | route-2 runs, kangaroo_srf-route-3 |
 
 ## What is closed and what is open
 
@@ -49,35 +52,36 @@ Closed:
 - The specification (`doc/interface.rst`), the plan (`doc/plan.rst`), the integration notes and
   the design review table (`doc/design_review.rst`).
 - Full-size RTL of every level, frozen at commit dce09b2, with the PLL's LEF, Liberty at three
-  corners and simulation model. The bench passes its 12 runs at every level with the four
+  corners and simulation model. The bench passes its runs at every level with the four
   throughput figures at their bounds.
 - Both partitions from synthesis to GDS with their own clock trees, scan chains, a routed ECO and
-  their hand-off views (LEF, Liberty at slow, typical and fast, netlist, SPEF). In sign-off
-  `srf_part` passes 25 checks and `cs_switch` 24, among them gate-level simulation, equivalence,
-  DRC, LVS, routing, crossings and every setup check.
-- The top from placement to GDS: its flops on the partitions' chains behind lockup latches, its
-  own clock tree, a first detailed route (two rounds, 12,741 markers left) and a final database.
-  A full sign-off run of the routed top was started: when the session closed, 20 checks had passed
-  (among them bench, mutants, gate-level simulation, equivalence, crossings, macros, grid, power and
-  the constraint checks), electrical, slack, clocks and routing had failed, and DRC, LVS and drop
-  had not finished.
+  their hand-off views (LEF, Liberty at slow, typical and fast, netlist, SPEF), each with a full
+  sign-off run (records: Partition drop, hold and the scan_en tree; First sign-off of every level).
+  Their static drop now meets the 0.5% share: the clock buffers sit on their strap pairs.
+- The top's global route over the SRAM rows: the global router copied the partitions' M6
+  obstruction onto M7, which left no capacity over the rows (record: The top's global route over
+  the SRAM rows, and its placement). With M8 named as an empty top layer the overflow fell from
+  46,906 to 5,771, and the detailed router's markers from 40,399 to 14,228 after its first round.
+- The top's placement: the column's logic in its region, the channel beside it widened to 12 um,
+  the sequencer outputs' registers beside their pins, compact scan segments, and the scan joins
+  false in the functional mode with a structural check.
 - The project's own checks, each with cases that it must fail: scan shift simulation, four-state
   simulation, flat timing, clock insertion and skew, SLVT share, PLL keep-out and load, the drop
   on VDDPLL, and the floorplan and scan check. `make signoff` runs them with the sign-off command.
 - CI: lock, configurations, bench, mutants and coverage at every level, both partitions through
-  placement, early sign-off of every level, the floorplan check and the four-state simulation.
+  placement, early sign-off of every level, the floorplan check and its cases, the four-state
+  simulation and the other checks' cases.
 
 Open (each is listed in `signoff/pending` with its figure):
 
-- The top's routing: its global route keeps 46,906 overflows over the partitions' SRAM rows, and
-  the detailed router's 12,741 markers were left after two rounds. With them go the top's
-  sign-off results after routing (timing, slew, DRC, drop), flat timing, the VDDPLL drop, and the
-  PLL's load and keep-out wires, which are figures of this dirty pass at best.
-- Clock insertion (659 ps against 595) and skew (132 ps against 100) at the top; the top's setup
-  (-261 ps after its tree, on pins that steer the whole die).
-- The partitions' static drop (0.87% and 0.72% against their 0.5% share), `srf_part`'s hold at the
-  fast corner (-7 ps), and the `scan_en` tree's slew in `cs_switch`, whose fix is in the flow but
-  not yet rebuilt.
+- The top's setup: -497 ps at global route, on the register target's data from the register port
+  and its reset, and on the memory port's load control from `mem_ld_valid`, whose gates and
+  registers lie 300 um or more from the pin.
+- Clock insertion (732 ps against 595) and skew (142 ps against 100) at the top.
+- The partitions' last few ps of hold on switch inputs, and the slew of the top buffers of
+  `cs_switch`'s `scan_en` tree.
+- The top's routed sign-off: DRC, LVS, drop, flat timing, the VDDPLL drop and the PLL's load and
+  keep-out wires wait for a routed top.
 
 ## Layout of the repository
 
@@ -110,5 +114,5 @@ The test command, which CI runs, is
 `build/signoff/LEVEL` and then the project's own checks. `build/` is a scratch folder that can be
 a link to a cache.
 
-Figures in this file come from the runs named in the table: the partitions from the flow at commit
-6662490, the top from the flow and RTL at commit dce09b2.
+Figures in this file come from the runs named in the table and the commits given there; the
+README itself is of the commit that carries it.
