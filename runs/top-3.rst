@@ -118,5 +118,9 @@ Detailed route
    3                                       270
    12                                       27
 
-The detailed router's first round took about 40 minutes on five threads of a loaded machine.
+The detailed router's first round took about 40 minutes on five threads of a loaded machine. In
+its 14th and last round, with 26 markers left, the kernel stopped it for memory (32 GB resident,
+``Out of memory: Killed process ... (openroad.bin)``) while two partition runs and CI shared the
+48 GB machine, so the run wrote no database. A top route needs the machine to itself, or at
+most one partition beside it.
 
