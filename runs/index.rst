@@ -38,6 +38,7 @@ kangaroo_srf-cts-2       top        clock tree   -0.287    -41.9       -0.005   
 kangaroo_srf-route-3     top        global route -0.497    -91.4       +0.010    5,771      n/a   4,679      cbafc41
 srf_part-route-4         srf_part   final        +0.005    0.000       -0.005    0          0     8,226      cbafc41
 cs_switch-route-4        cs_switch  final        -0.011    -0.037      +0.003    0          0     4,285      cbafc41
+cs_switch-route-5        cs_switch  final        -0.002    -0.003      +0.005    0          0     4,254      7970c4c
 ======================== ========== ============ ========= =========== ========= ========== ===== ========== ===========
 
 Records
@@ -58,7 +59,7 @@ Records
 - ``kangaroo_srf-place-2``, ``kangaroo_srf-cts-1``, ``kangaroo_srf-route-1`` and
   ``kangaroo_srf-route-2``: the top's seeded placement, scan joins, own clock tree and first
   route (record: The top from placement to its tree).
-- ``*-route-2`` to ``*-route-4`` of the partitions: drop under the clock buffers, hold margins and
+- ``*-route-2`` to ``*-route-5`` of the partitions: drop under the clock buffers, hold margins and
   the ``scan_en`` tree (record: Partition drop, hold and the scan_en tree).
 - ``kangaroo_srf-place-3``, ``kangaroo_srf-cts-2`` and ``kangaroo_srf-route-3``: the global
   router's copy of the partitions' M6 obstruction onto M7, the column's logic and the channel

@@ -63,6 +63,7 @@ Runs route-3 and route-4
    cs_switch-route-3   20 ps             4,645        64.1%        hold -1.8 ps on 3 inputs, slew 370 ps on 2 pins
    srf_part-route-4    10 ps, inputs 30  169          53.6%        hold -3.7 ps on 9 switch inputs; drop passes
    cs_switch-route-4   10 ps, inputs 30  461          60.7%        not run: the partition was rebuilt
+   cs_switch-route-5   10 ps, inputs 30  332          60.3%        hold -0.64 ps on 2 switch inputs; slew, setup (+4.5 ps) and drop pass
 
 A margin of 20 ps on every path (route-3) bought 7,022 hold cells in ``srf_part`` and left the
 switch inputs short all the same: their slack hangs on the registers' clock against the mean,
@@ -72,5 +73,6 @@ buffer at the centre of its tree left no slew miss before the ECO (route-4), but
 route left setup 18 ps short on five endpoints, which the ECO's resizing brought to -11 ps.
 Cut into fours at every upper level, the port trees had also taken 0.3 points of ``cs_switch``'s
 placed utilization (52.2%, over the floorplan check's 2 points); commit 7970c4c cuts only the top
-levels so, and ``cs_switch`` is being rebuilt with it.
+levels so. ``cs_switch-route-5`` is built with it: its sign-off passes 24 checks, among them
+electrical and drop, and misses hold by 0.64 ps on two switch inputs.
 

@@ -3,19 +3,19 @@ cs_switch,bench_cond_read_cycles,128
 cs_switch,bench_cond_write_cycles,128
 cs_switch,bench_index_cycles,1024
 cs_switch,bench_seq_cycles,1024
-cs_switch,cell_area_um2,4526.35
+cs_switch,cell_area_um2,4254.2
 cs_switch,core_area_um2,7159.03
 cs_switch,die_area_um2,7203.39
 cs_switch,excepted_endpoints,32
 cs_switch,exceptions,7
-cs_switch,hold_slack_ns,-0.001796
+cs_switch,hold_slack_ns,-0.000636
 cs_switch,max_delays_ns,0.4
 cs_switch,period_ns,0.8889
-cs_switch,power_mw,12.6819
-cs_switch,setup_slack_ns,0.00074
+cs_switch,power_mw,12.5322
+cs_switch,setup_slack_ns,0.004541
 cs_switch,synth_cells,22370
 cs_switch,timed_endpoints,26287
-cs_switch,wire_length_um,203156
+cs_switch,wire_length_um,198981
 srf_part,bench_cond_read_cycles,128
 srf_part,bench_cond_write_cycles,128
 srf_part,bench_index_cycles,1024

@@ -12,11 +12,12 @@ copies of the SRF partition `srf_part` and one switch partition `cs_switch`, wit
 ![Routed top: four SRF partitions and the switch in a row, the PLL in the northeast corner, the top's cells in the channels and the logic column](runs/kangaroo_srf_routed.png)
 
 The design is **not signed off**. Both partitions have been rebuilt to GDS and signed off in full
-several times this pass; `srf_part` (run `srf_part-route-2`) passed every check but two pending
-rows that no longer applied, and the latest runs miss by a few ps of hold on switch inputs (see the
-table). The top is rebuilt from its floorplan with a global route that no longer overflows over
-the SRAM rows; its detailed route and sign-off are described below. RTL is frozen at commit
-dce09b2, with one change after it for a report (commit 6566d30, `doc/plan.rst`).
+several times this pass. Their latest runs (`srf_part-route-4`, `cs_switch-route-5`) pass every
+check but hold on a few switch inputs, by 3.7 ps and 0.64 ps, and `srf_part-route-2` passed
+everything but two pending rows that no longer applied. The top is rebuilt from its floorplan with
+a global route that no longer overflows over the SRAM rows; its detailed route and sign-off are
+described below. RTL is frozen at commit dce09b2, with one change after it for a report (commit
+6566d30, `doc/plan.rst`).
 
 ## Targets and results
 
@@ -26,8 +27,8 @@ typical-only or hand-written, so every timing figure that involves them is an es
 
 | target | specification | measured | run |
 |---|---|---|---|
-| setup, SS | met at every level (0.8889 ns) | in sign-off `srf_part` +2.8 ps (+3.5 ps in route-2) and `cs_switch` -0.1 ps on one endpoint (route-2; -11 ps in the flow's report of route-4); top -287 ps after its tree and -497 ps at global route | srf_part-route-4 (cbafc41), srf_part-route-2 and cs_switch-route-2 (c0ae387), cs_switch-route-4 (cbafc41); kangaroo_srf-cts-2, kangaroo_srf-route-3 (6566d30, cbafc41) |
-| hold, FF | met at every level | in sign-off `srf_part` -3.7 ps on nine switch inputs (+0.4 ps in route-2), `cs_switch` -0.4 ps on `scan_in[6]` in shift (route-2); top +10 ps at global route | same |
+| setup, SS | met at every level (0.8889 ns) | in sign-off `srf_part` +2.8 ps (+3.5 ps in route-2) and `cs_switch` +4.5 ps; top -287 ps after its tree and -497 ps at global route | srf_part-route-4 (cbafc41), srf_part-route-2 (c0ae387), cs_switch-route-5 (7970c4c); kangaroo_srf-cts-2, kangaroo_srf-route-3 (6566d30, cbafc41) |
+| hold, FF | met at every level | in sign-off `srf_part` -3.7 ps on nine switch inputs (+0.4 ps in route-2), `cs_switch` -0.64 ps on two switch inputs; top +10 ps at global route | same |
 | conditional write, 1,024 records | 128 cycles | 128 | bench workload, dce09b2 and 6566d30 |
 | conditional read, 1,024 records | 128 cycles | 128 | bench workload, dce09b2 and 6566d30 |
 | three reads and a write per cluster, 1,024 records each | 1,024 cycles | 1,024 | bench workload, dce09b2 and 6566d30 |
@@ -35,11 +36,11 @@ typical-only or hand-written, so every timing figure that involves them is an es
 | mutants caught | 85% of 30, 70% of 20 in control | pass at every level | signoff mutants in CI, cbafc41 |
 | coverage | 90% of lines and branches | pass at every level (99.6% of lines, 98.8% of branches at the top at b05dab6) | signoff coverage in CI, cbafc41 |
 | SLVT share | at most 25% of cells | 6.7% `srf_part`, 16.3% `cs_switch` routed; top 10.4% at global route | make slvt, route-1 runs; kangaroo_srf-route-3 |
-| utilization at RTL freeze | `srf_part` 52%, `cs_switch` 50% | 52.5% and 51.9% at placement; 53.4% and 59.2% routed with the tree and hold cells | place-4 runs, route-2 runs |
+| utilization at RTL freeze | `srf_part` 52%, `cs_switch` 50% | 52.5% and 51.9% at placement; 53.6% and 60.3% routed with the tree and hold cells | place-4 runs; srf_part-route-4, cs_switch-route-5 |
 | top channels | at most 12 um | 12.0, 12.0, 11.976, 12.0 and 12.04 um between the blocks and beside the column (11.992 from commit 86bb135 on), 6.0 um west, 11.84 um north, 10.08 um south; the PLL column is the one region that is not a channel | kangaroo_srf-place-3 |
-| clock insertion from the PLL pin | at most 595 ps | partitions 240 ps (`srf_part`) and 195 ps (`cs_switch`) from their pins; top registers 732 ps mean at global route: **missed** | route-2 runs, kangaroo_srf-route-3 |
-| clock skew | at most 100 ps | 36 ps in `srf_part`, 20 ps in `cs_switch`; 142 ps among the top's registers at global route: **missed** | same |
-| static IR drop | 3% (0.5% a partition, 2.5% top), 2% VDDPLL | both partitions within their share in sign-off; top not measured | sign-off ir, route-2 runs and srf_part-route-4 |
+| clock insertion from the PLL pin | at most 595 ps | partitions 240 ps (`srf_part`) and 200 ps (`cs_switch`) from their pins; top registers 732 ps mean at global route: **missed** | srf_part-route-4, cs_switch-route-5, kangaroo_srf-route-3 |
+| clock skew | at most 100 ps | 31 ps in `srf_part`, 20 ps in `cs_switch`; 142 ps among the top's registers at global route: **missed** | same |
+| static IR drop | 3% (0.5% a partition, 2.5% top), 2% VDDPLL | both partitions within their share in sign-off; top not measured | sign-off ir, route-2 runs, srf_part-route-4, cs_switch-route-5 |
 | scan | chains of at most 1,500 flops, shift simulation through every chain | 8 chains of 1,204 to 1,208 flops in `srf_part`, 623 to 630 in `cs_switch`, both shift clean (route-1 runs); top 40 chains up to 133 top flops behind a partition, 56 lockup latches | make scan-shift; kangaroo_srf-place-3 |
 | four-state simulation | no unknown control output after reset | 81 control outputs known over 500 cycles | make four-state, CI at cbafc41 |
 | PLL keep-out, output load, configuration timing | clear ring, at most 12 fF, 120/60 ps | ring free of cells (floorplan check on the top's global route); load, wires and timing wait for a routed top | kangaroo_srf-route-3 |
@@ -78,8 +79,8 @@ Open (each is listed in `signoff/pending` with its figure):
   and its reset, and on the memory port's load control from `mem_ld_valid`, whose gates and
   registers lie 300 um or more from the pin.
 - Clock insertion (732 ps against 595) and skew (142 ps against 100) at the top.
-- The partitions' last few ps of hold on switch inputs, and the slew of the top buffers of
-  `cs_switch`'s `scan_en` tree.
+- The partitions' last few ps of hold on switch inputs (3.7 ps in `srf_part`, 0.64 ps in
+  `cs_switch`).
 - The top's routed sign-off: DRC, LVS, drop, flat timing, the VDDPLL drop and the PLL's load and
   keep-out wires wait for a routed top.
 
