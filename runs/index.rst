@@ -36,6 +36,7 @@ cs_switch-route-3        cs_switch  final        +0.001    0.000       -0.000   
 kangaroo_srf-place-3     top        detail place -0.242    -28.2       -0.028    n/a        n/a   3,987      6566d30
 kangaroo_srf-cts-2       top        clock tree   -0.287    -41.9       -0.005    n/a        n/a   4,508      6566d30
 kangaroo_srf-route-3     top        global route -0.497    -91.4       +0.010    5,771      n/a   4,679      cbafc41
+kangaroo_srf-route-3     top        final        -0.430    -90.4       -0.030    n/a        25    4,679      86bb135
 srf_part-route-4         srf_part   final        +0.005    0.000       -0.005    0          0     8,226      cbafc41
 cs_switch-route-4        cs_switch  final        -0.011    -0.037      +0.003    0          0     4,285      cbafc41
 cs_switch-route-5        cs_switch  final        -0.002    -0.003      +0.005    0          0     4,254      7970c4c

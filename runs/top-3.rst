@@ -121,6 +121,22 @@ Detailed route
 The detailed router's first round took about 40 minutes on five threads of a loaded machine. In
 its 14th and last round, with 26 markers left, the kernel stopped it for memory (32 GB resident,
 ``Out of memory: Killed process ... (openroad.bin)``) while two partition runs and CI shared the
-48 GB machine, so the run wrote no database. A top route needs the machine to itself, or at
-most one partition beside it.
+48 GB machine, so that try wrote no database. The same route again on eight threads, with the
+machine nearly to itself, gave the same counts (14,228, then 2,225) and ended with 25 markers and
+no antenna violation after about 75 minutes; its resident size swung between 20 and 44 GB in the
+late rounds, so a top route needs the machine to itself.
+
+.. code-block:: text
+
+   final (extracted)   setup_wns_slow_ns -0.430   setup_tns_slow_ns -90.405   setup_failing 1091
+                       setup_wns_fast_ns -0.136   hold_wns_fast_ns  -0.030    hold_failing  110
+                       insertion_clk_core_slow_ps mean 697.1 min 649.5 max 799.8 (4825 registers)
+                       macro_clock_clk_core_slow_ps min 426.7 max 485.1 (5 pins)
+                       skew_clk_core_slow_ps 150.3   clock_pin_slew_ps 59.7
+
+The 25 markers are mostly M6 shorts over the partitions' SRAM rows, where the partitions' M6
+pins run. The ECO stage, which passes the top through unchanged, was replaced by a copy of its
+input to save its extraction. Against run ``kangaroo_srf-route-2`` the routed setup went from
+-756 to -430 ps and the markers from 12,741 to 25; hold (-30 ps) is as before, since the top's
+hold repair after the tree is left to an ECO that does not run yet.
 

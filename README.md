@@ -15,8 +15,8 @@ The design is **not signed off**. Both partitions have been rebuilt to GDS and s
 several times this pass. Their latest runs (`srf_part-route-4`, `cs_switch-route-5`) pass every
 check but hold on a few switch inputs, by 3.7 ps and 0.64 ps, and `srf_part-route-2` passed
 everything but two pending rows that no longer applied. The top is rebuilt from its floorplan with
-a global route that no longer overflows over the SRAM rows; its detailed route and sign-off are
-described below. RTL is frozen at commit dce09b2, with one change after it for a report (commit
+a global route that no longer overflows over the SRAM rows, and routed with 25 markers; it has
+had no sign-off run of this pass. RTL is frozen at commit dce09b2, with one change after it for a report (commit
 6566d30, `doc/plan.rst`).
 
 ## Targets and results
@@ -27,24 +27,24 @@ typical-only or hand-written, so every timing figure that involves them is an es
 
 | target | specification | measured | run |
 |---|---|---|---|
-| setup, SS | met at every level (0.8889 ns) | in sign-off `srf_part` +2.8 ps (+3.5 ps in route-2) and `cs_switch` +4.5 ps; top -287 ps after its tree and -497 ps at global route | srf_part-route-4 (cbafc41), srf_part-route-2 (c0ae387), cs_switch-route-5 (7970c4c); kangaroo_srf-cts-2, kangaroo_srf-route-3 (6566d30, cbafc41) |
-| hold, FF | met at every level | in sign-off `srf_part` -3.7 ps on nine switch inputs (+0.4 ps in route-2), `cs_switch` -0.64 ps on two switch inputs; top +10 ps at global route | same |
+| setup, SS | met at every level (0.8889 ns) | in sign-off `srf_part` +2.8 ps (+3.5 ps in route-2) and `cs_switch` +4.5 ps; top -287 ps after its tree and -430 ps routed and extracted | srf_part-route-4 (cbafc41), srf_part-route-2 (c0ae387), cs_switch-route-5 (7970c4c); kangaroo_srf-cts-2, kangaroo_srf-route-3 (6566d30 to 86bb135) |
+| hold, FF | met at every level | in sign-off `srf_part` -3.7 ps on nine switch inputs (+0.4 ps in route-2), `cs_switch` -0.64 ps on two switch inputs; top -30 ps routed (110 endpoints) | same |
 | conditional write, 1,024 records | 128 cycles | 128 | bench workload, dce09b2 and 6566d30 |
 | conditional read, 1,024 records | 128 cycles | 128 | bench workload, dce09b2 and 6566d30 |
 | three reads and a write per cluster, 1,024 records each | 1,024 cycles | 1,024 | bench workload, dce09b2 and 6566d30 |
 | index reads beside them, 1,024 per port | 1,024 cycles | 1,024 | bench workload, dce09b2 and 6566d30 |
 | mutants caught | 85% of 30, 70% of 20 in control | pass at every level | signoff mutants in CI, cbafc41 |
 | coverage | 90% of lines and branches | pass at every level (99.6% of lines, 98.8% of branches at the top at b05dab6) | signoff coverage in CI, cbafc41 |
-| SLVT share | at most 25% of cells | 6.7% `srf_part`, 16.3% `cs_switch` routed; top 10.4% at global route | make slvt, route-1 runs; kangaroo_srf-route-3 |
+| SLVT share | at most 25% of cells | 6.8% `srf_part`, 17.9% `cs_switch`, 10.3% top, routed | make slvt on srf_part-route-4, cs_switch-route-5, kangaroo_srf-route-3 |
 | utilization at RTL freeze | `srf_part` 52%, `cs_switch` 50% | 52.5% and 51.9% at placement; 53.6% and 60.3% routed with the tree and hold cells | place-4 runs; srf_part-route-4, cs_switch-route-5 |
 | top channels | at most 12 um | 12.0, 12.0, 11.976, 12.0 and 12.04 um between the blocks and beside the column (11.992 from commit 86bb135 on), 6.0 um west, 11.84 um north, 10.08 um south; the PLL column is the one region that is not a channel | kangaroo_srf-place-3 |
-| clock insertion from the PLL pin | at most 595 ps | partitions 240 ps (`srf_part`) and 200 ps (`cs_switch`) from their pins; top registers 732 ps mean at global route: **missed** | srf_part-route-4, cs_switch-route-5, kangaroo_srf-route-3 |
-| clock skew | at most 100 ps | 31 ps in `srf_part`, 20 ps in `cs_switch`; 142 ps among the top's registers at global route: **missed** | same |
+| clock insertion from the PLL pin | at most 595 ps | partitions 240 ps (`srf_part`) and 200 ps (`cs_switch`) from their pins; top registers 697 ps mean (650 to 800), extracted: **missed** | srf_part-route-4, cs_switch-route-5, kangaroo_srf-route-3 |
+| clock skew | at most 100 ps | 31 ps in `srf_part`, 20 ps in `cs_switch`; 150 ps among the top's registers, extracted: **missed** | same |
 | static IR drop | 3% (0.5% a partition, 2.5% top), 2% VDDPLL | both partitions within their share in sign-off; top not measured | sign-off ir, route-2 runs, srf_part-route-4, cs_switch-route-5 |
 | scan | chains of at most 1,500 flops, shift simulation through every chain | 8 chains of 1,204 to 1,208 flops in `srf_part`, 623 to 630 in `cs_switch`, both shift clean (route-1 runs); top 40 chains up to 133 top flops behind a partition, 56 lockup latches | make scan-shift; kangaroo_srf-place-3 |
 | four-state simulation | no unknown control output after reset | 81 control outputs known over 500 cycles | make four-state, CI at cbafc41 |
-| PLL keep-out, output load, configuration timing | clear ring, at most 12 fF, 120/60 ps | ring free of cells (floorplan check on the top's global route); load, wires and timing wait for a routed top | kangaroo_srf-route-3 |
-| cells | about 23,000 / 20,000 / 11,000 | 59,398 / 30,149 routed; top 33,418 at global route | route-2 runs, kangaroo_srf-route-3 |
+| PLL keep-out, output load, configuration timing | clear ring, at most 12 fF, 120/60 ps | make pll-keepout passes on the routed top: no cell in the ring and no M1-M7 signal wire but the 19 nets to its south-edge pins; make pll-load passes on the views; load and configuration timing in sign-off wait for its run | kangaroo_srf-route-3 |
+| cells | about 23,000 / 20,000 / 11,000 | 59,398 / 30,149 routed (route-2 runs); top 33,644 routed | route-2 runs, kangaroo_srf-route-3 |
 
 ## What is closed and what is open
 
@@ -62,7 +62,8 @@ Closed:
 - The top's global route over the SRAM rows: the global router copied the partitions' M6
   obstruction onto M7, which left no capacity over the rows (record: The top's global route over
   the SRAM rows, and its placement). With M8 named as an empty top layer the overflow fell from
-  46,906 to 5,771, and the detailed router's markers from 40,399 to 14,228 after its first round.
+  46,906 to 5,771, and the detailed router's markers from 12,741 (stopped after two rounds) to 25
+  after fifteen (run `kangaroo_srf-route-3`).
 - The top's placement: the column's logic in its region, the channel beside it widened to 12 um,
   the sequencer outputs' registers beside their pins, compact scan segments, and the scan joins
   false in the functional mode with a structural check.
@@ -75,14 +76,15 @@ Closed:
 
 Open (each is listed in `signoff/pending` with its figure):
 
-- The top's setup: -497 ps at global route, on the register target's data from the register port
-  and its reset, and on the memory port's load control from `mem_ld_valid`, whose gates and
-  registers lie 300 um or more from the pin.
-- Clock insertion (732 ps against 595) and skew (142 ps against 100) at the top.
+- The top's setup: -430 ps routed (-497 ps at global route, on the register target's data from the
+  register port and its reset, and on the memory port's load control from `mem_ld_valid`, whose
+  gates and registers lie 300 um or more from the pin), and its hold (-30 ps), which waits for an
+  ECO.
+- Clock insertion (697 ps against 595) and skew (150 ps against 100) at the top.
 - The partitions' last few ps of hold on switch inputs (3.7 ps in `srf_part`, 0.64 ps in
   `cs_switch`).
-- The top's routed sign-off: DRC, LVS, drop, flat timing, the VDDPLL drop and the PLL's load and
-  keep-out wires wait for a routed top.
+- The top's sign-off on its routed database, its 25 detailed-route markers and the VDDPLL drop,
+  which reads sign-off's drop map.
 
 ## Layout of the repository
 
