@@ -140,3 +140,34 @@ input to save its extraction. Against run ``kangaroo_srf-route-2`` the routed se
 -756 to -430 ps and the markers from 12,741 to 25; hold (-30 ps) is as before, since the top's
 hold repair after the tree is left to an ECO that does not run yet.
 
+Partial sign-off and flat timing
+--------------------------------
+
+A sign-off run of the routed top with drop, DRC, LVS, the benches and equivalence left out for time
+(``--only`` on the layout and timing checks) gave:
+
+.. code-block:: text
+
+   SIGNOFF PARTIAL kangaroo_srf (not signed off): 11 passed; open: routing, slack, clocks, electrical
+   fail setup/func/SS: -0.4296 ns, u_reg_target.u_req_sync.q/QN to u_reg_target.access_addr[5]/D; 1179 of 12151 endpoints
+   fail recovery/func/SS: -0.07633 ns, u_pll/lock to u_seq_ready_sync.rst_n_out/RESETN
+   fail hold/func/FF: -0.029692 ns, fire_mid_q[4]/QN to u_stream_control.fire_q[2][3]/D; 107 of 12083 endpoints
+   fail slew/func/SS: 160 pins over; worst fanout_25955_3_336/A 2.234 ns (at most 0.32)
+   fail port_skew/func/SS/clk_core: 0.047634 ns (at most 0.044445); 2 of 629 port registers over
+   fail rules/Short/M6: 27 (the partitions' supply pins over their SRAM rows)
+
+Placement, structure, crossings, grid, macros, parasitics, corners, constraints, exceptions and
+the SDC pass. The worst slew sits on the top level of a port's fanout tree, whose four buffers
+span the die from one port buffer at their centre; the top needs repeaters there. The PLL's
+``lock`` now reaches ``seq_ready``'s synchronizer at the west edge, 76 ps over its bound.
+
+Flat timing on the routed hierarchy (this top, ``srf_part-route-4`` and ``cs_switch-route-5``):
+
+.. code-block:: text
+
+   mode   corner   setup WNS   endpoints   hold WNS   endpoints
+   func   slow     -482.7 ps   2,866       -26.1 ps   16
+   func   fast     -167.5 ps   118         -29.7 ps   107
+   shift  slow     -76.3 ps    2           -26.1 ps   16
+   shift  fast     met                     -29.7 ps   107
+

@@ -15,8 +15,8 @@ The design is **not signed off**. Both partitions have been rebuilt to GDS and s
 several times this pass. Their latest runs (`srf_part-route-4`, `cs_switch-route-5`) pass every
 check but hold on a few switch inputs, by 3.7 ps and 0.64 ps, and `srf_part-route-2` passed
 everything but two pending rows that no longer applied. The top is rebuilt from its floorplan with
-a global route that no longer overflows over the SRAM rows, and routed with 25 markers; it has
-had no sign-off run of this pass. RTL is frozen at commit dce09b2, with one change after it for a report (commit
+a global route that no longer overflows over the SRAM rows, and routed with 25 markers; a partial
+sign-off run of it (layout and timing checks) and flat timing show what is left. RTL is frozen at commit dce09b2, with one change after it for a report (commit
 6566d30, `doc/plan.rst`).
 
 ## Targets and results
@@ -83,8 +83,10 @@ Open (each is listed in `signoff/pending` with its figure):
 - Clock insertion (697 ps against 595) and skew (150 ps against 100) at the top.
 - The partitions' last few ps of hold on switch inputs (3.7 ps in `srf_part`, 0.64 ps in
   `cs_switch`).
-- The top's sign-off on its routed database, its 25 detailed-route markers and the VDDPLL drop,
-  which reads sign-off's drop map.
+- The top's routed sign-off: 36 routing-rule misses (mostly M6 shorts with the partitions' supply
+  pins), 160 slew misses on a port tree that spans the die, port-register skew (47.6 ps against
+  44.4), and drop, DRC and LVS, which the partial run left out, with the VDDPLL drop that reads
+  sign-off's drop map. Flat timing: func slow setup -482.7 ps, hold -29.7 ps.
 
 ## Layout of the repository
 
