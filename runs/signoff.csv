@@ -16,6 +16,23 @@ cs_switch,setup_slack_ns,0.004541
 cs_switch,synth_cells,22370
 cs_switch,timed_endpoints,26287
 cs_switch,wire_length_um,198981
+kangaroo_srf,bench_cond_read_cycles,128
+kangaroo_srf,bench_cond_write_cycles,128
+kangaroo_srf,bench_index_cycles,1024
+kangaroo_srf,bench_seq_cycles,1024
+kangaroo_srf,cell_area_um2,4678.84
+kangaroo_srf,core_area_um2,197030
+kangaroo_srf,die_area_um2,199366
+kangaroo_srf,excepted_endpoints,574
+kangaroo_srf,exceptions,32
+kangaroo_srf,hold_slack_ns,-0.029692
+kangaroo_srf,max_delays_ns,0.8889
+kangaroo_srf,period_ns,8
+kangaroo_srf,power_mw,359.623
+kangaroo_srf,setup_slack_ns,-0.429596
+kangaroo_srf,synth_cells,23387
+kangaroo_srf,timed_endpoints,33179
+kangaroo_srf,wire_length_um,778438
 srf_part,bench_cond_read_cycles,128
 srf_part,bench_cond_write_cycles,128
 srf_part,bench_index_cycles,1024
