@@ -32,6 +32,8 @@ kangaroo_srf_MACRO_GDS = $(foreach part,$(PARTITIONS),$(BUILD)/$(part)/final.gds
 
 # The top's tree balances to the partitions' own insertion, read from their final reports.
 kangaroo_srf_cts_INPUTS = $(foreach part,$(PARTITIONS),$(BUILD)/$(part)/reports/final.rpt)
+# The top's shift stage balances the register port's test clock first.
+kangaroo_srf_hold_shift_INPUTS = flow/kangaroo_srf/test_clock.tcl
 
 .PHONY: $(foreach level,$(LEVELS),$(level)-backend $(level)-gds $(level)-final-shift) \
 	$(foreach part,$(PARTITIONS),$(part)-views)

@@ -29,7 +29,9 @@ estimate_parasitics -global_routing
 report_corner_timing first_
 
 # Electrical repair on the routed estimate
-repair_design -verbose
+# The top's long nets read about 1.6 times slower extracted than here (run kangaroo_srf-route-3),
+# so it repairs to 60% of the limit.
+repair_design {*}[expr {$level eq "kangaroo_srf" ? {-slew_margin 40} : {}}] -verbose
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental {*}$::route_options
@@ -43,8 +45,11 @@ unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 # At the top the setup repair here moved its worst path from -524 to -493 ps in 130 rounds on
 # 1,056 endpoints, too slow to finish: what is left there is wire of the memory handshakes, so the
 # top repairs only hold here.
+# The top's fast-corner hold read up to 40 ps worse extracted than here (+10 ps here, -30 ps on 107
+# endpoints routed, run kangaroo_srf-route-3), so it repairs hold to 20 ps. A margin of 40 ps put
+# 6,034 endpoints under repair at a buffer each, which had not ended after 1,100.
 if {$level eq "kangaroo_srf"} {
-  repair_timing_open -hold -hold_margin 10 -skip_buffer_removal -verbose
+  repair_timing_open -hold -hold_margin 20 -skip_buffer_removal -verbose
 } else {
   repair_timing_open -setup_margin 5 -hold_margin 10 -repair_tns 100 -skip_buffer_removal -verbose
 }

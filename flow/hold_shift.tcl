@@ -6,6 +6,9 @@ if {$::env(MODE) ne "shift"} {
 }
 load_clocked_stage
 estimate_parasitics -placement
+if {$level eq "kangaroo_srf"} {
+  source flow/kangaroo_srf/test_clock.tcl
+}
 report_corner_timing before_
 
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]

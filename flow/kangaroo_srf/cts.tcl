@@ -162,10 +162,20 @@ foreach point $registers {
   dict lappend segment_groups $best $point
 }
 
+# A group in the column has its centroid east of the trunk's end, under the PLL ring, where no
+# cell may stand: the legalizer had stacked five such taps and their delay chains in the channel's
+# corner beside the ring, the top's worst VDD drop (2.7%, run kangaroo_srf-route-3). Such taps
+# now stand on the trunk 4 um apart westward from its end.
+set column_taps 0
 proc add_group_tap {name points input_net tap_y} {
   set x [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]] / [llength $points]}]
   set y [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / [llength $points]}]
-  set output [add_clock_buffer clock_tap_$name BUFx12f_ASAP7_75t_SL $x $tap_y $input_net]
+  set tap_x $x
+  if {$x > $::east_x && $tap_y == $::north_y} {
+    set tap_x [expr {$::east_x - [um 4.0] * $::column_taps}]
+    incr ::column_taps
+  }
+  set output [add_clock_buffer clock_tap_$name BUFx12f_ASAP7_75t_SL $tap_x $tap_y $input_net]
   if {abs($y - $tap_y) > [um 30.0]} {
     set output [add_clock_buffer clock_drop_$name BUFx12f_ASAP7_75t_SL $x $y $output]
   }

@@ -1,5 +1,5 @@
 # Top power: taps, the grid of the channels and the column, M7 straps onto the partitions' M6
-# pins, an M8/M9 mesh for the bumps, and VDDPLL on M8/M9 over the PLL
+# pins, an M8/M9 mesh for the bumps, VDDPLL on M8/M9 over the PLL, and bumps on its M9 VSS straps
 
 source flow/setup.tcl
 load_stage
@@ -87,6 +87,13 @@ if {[$pll getOrient] ne "R0"} {
   error "the PLL supply straps are taken for an R0 PLL"
 }
 lassign [$pll getOrigin] pll_x pll_y
+# The PLL's own VSS also lands on bumps, on its M9 VSS straps: fed only over the M8 joins across the
+# ring, its straps read 62.8 mV (9.0%) of drop in sign-off (run kangaroo_srf-route-3).
+set vss_bterm [$block findBTerm VSS]
+if {$vss_bterm eq "NULL"} {
+  error "VSS has no pins from the grid"
+}
+set pll_vss_pins 0
 set pll_straps {}
 foreach {net_name pin_name} {VDDPLL VDDPLL VSS VSS} {
   foreach mpin [[[$pll getMaster] findMTerm $pin_name] getMPins] {
@@ -101,6 +108,12 @@ foreach {net_name pin_name} {VDDPLL VDDPLL VSS VSS} {
       }
       if {$net_name eq "VSS" && $layer eq "M8"} {
         lappend pll_straps $box
+      }
+      if {$net_name eq "VSS" && $layer eq "M9"} {
+        set pin [odb::dbBPin_create $vss_bterm]
+        odb::dbBox_create $pin [$shape getTechLayer] {*}$box
+        $pin setPlacementStatus FIRM
+        incr pll_vss_pins
       }
     }
   }
@@ -143,6 +156,10 @@ if {$joins == 0} {
   error "the PLL's VSS is joined to the core grid nowhere"
 }
 report_value pll_vss_joins $joins
+if {$pll_vss_pins == 0} {
+  error "no M9 VSS strap of the PLL became a pin"
+}
+report_value pll_vss_pins $pll_vss_pins
 
 foreach net {VDD VSS VDDPLL} {
   check_power_grid -net $net

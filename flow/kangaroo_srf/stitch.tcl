@@ -249,6 +249,107 @@ report_value scan_joins_checked $joins
 # High-fanout trees, scan_en among them
 build_fanout_trees BUFx4f_ASAP7_75t_$primary_vt 24
 
+# Repeaters on the trees' long nets
+# A tree's top level spans the die here: the port buffer of scan_en drove its four top buffers
+# across 690 um (2.2 ns of slew in sign-off, run kangaroo_srf-route-3), and the next level's nets
+# spanned 300 um (0.34 to 0.43 ns). Each load of a tree net farther than max_length from its
+# driver gets a chain of repeaters on the straight line to it, one every max_length, moved off the
+# partitions to the nearer channel edge; the legalizer then takes them into the rows.
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+proc off_blocks {x y} {
+  set margin [expr {round(1.0 * $::dbu)}]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set box [$inst getBBox]
+    if {$x > [$box xMin] && $x < [$box xMax] && $y > [$box yMin] && $y < [$box yMax]} {
+      set below [expr {$y - [$box yMin]}]
+      set above [expr {[$box yMax] - $y}]
+      set y [expr {$below < $above ? [$box yMin] - $margin : [$box yMax] + $margin}]
+    }
+  }
+  set core [[ord::get_db_block] getCoreArea]
+  set x [expr {min(max($x, [$core xMin]), [$core xMax] - 2 * $margin)}]
+  set y [expr {min(max($y, [$core yMin]), [$core yMax] - 2 * $margin)}]
+  return [list $x $y]
+}
+
+proc add_tree_repeaters {master_name max_length} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $master_name]
+  set limit [expr {round($max_length * $::dbu)}]
+  set added 0
+  set new_nets {}
+  set nets {}
+  foreach net [$block getNets] {
+    if {![$net isDoNotTouch] || [$net getSigType] in {POWER GROUND CLOCK}} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {[string match fanout_* [[$iterm getInst] getName]]} {
+        lappend nets $net
+        break
+      }
+    }
+  }
+  foreach net $nets {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver ne ""} {
+      lassign [$driver getLocation] x0 y0
+    } else {
+      set bterms [$net getBTerms]
+      if {[llength $bterms] != 1} {
+        continue
+      }
+      set box [[lindex $bterms 0] getBBox]
+      set x0 [expr {([$box xMin] + [$box xMax]) / 2}]
+      set y0 [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    # Nets are opened for the edit and closed again after it.
+    $net setDoNotTouch 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      lassign [[$iterm getInst] getLocation] x1 y1
+      set distance [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+      set count [expr {int(ceil(double($distance) / $limit)) - 1}]
+      if {$count < 1} {
+        continue
+      }
+      $iterm disconnect
+      set input $net
+      for {set index 1} {$index <= $count} {incr index} {
+        set fraction [expr {double($index) / ($count + 1)}]
+        lassign [off_blocks [expr {round($x0 + ($x1 - $x0) * $fraction)}] \
+                   [expr {round($y0 + ($y1 - $y0) * $fraction)}]] x y
+        set name "repeater_[$net getId]_${added}"
+        set inst [odb::dbInst_create $block $master $name]
+        $inst setLocation $x $y
+        $inst setPlacementStatus PLACED
+        [$inst findITerm A] connect $input
+        set input [odb::dbNet_create $block ${name}_net]
+        [$inst findITerm Y] connect $input
+        lappend new_nets $input
+        incr added
+      }
+      $iterm connect $input
+    }
+    $net setDoNotTouch 1
+  }
+  foreach net $new_nets {
+    $net setDoNotTouch 1
+  }
+  report_value tree_repeaters "$added at most [format %.0f $max_length] um apart"
+}
+add_tree_repeaters BUFx12f_ASAP7_75t_$primary_vt 120
+
 estimate_parasitics -placement
 report_timing_summary
 report_cells
