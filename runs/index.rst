@@ -40,6 +40,10 @@ kangaroo_srf-route-3     top        final        -0.430    -90.4       -0.030   
 srf_part-route-4         srf_part   final        +0.005    0.000       -0.005    0          0     8,226      cbafc41
 cs_switch-route-4        cs_switch  final        -0.011    -0.037      +0.003    0          0     4,285      cbafc41
 cs_switch-route-5        cs_switch  final        -0.002    -0.003      +0.005    0          0     4,254      7970c4c
+kangaroo_srf-place-4     top        detail place -0.375    -30.8       -0.029    n/a        n/a   4,199      524349c
+kangaroo_srf-cts-3       top        clock tree   -0.449    -62.6       -0.005    n/a        n/a   4,708      524349c
+kangaroo_srf-route-4     top        global route -0.355    -106.8      +0.016    5,144      n/a   5,225      524349c
+kangaroo_srf-route-4     top        final        -0.364    -113.1      -0.038    n/a        7     5,225      524349c
 ======================== ========== ============ ========= =========== ========= ========== ===== ========== ===========
 
 Records
@@ -66,3 +70,7 @@ Records
   router's copy of the partitions' M6 obstruction onto M7, the column's logic and the channel
   beside it, the sequencer registers and the scan joins (record: The top's global route over the
   SRAM rows, and its placement).
+- ``kangaroo_srf-route-3`` (full sign-off run), ``kangaroo_srf-place-4``, ``kangaroo_srf-cts-3`` and
+  ``kangaroo_srf-route-4``: the register port's test clock, repeaters on the fanout trees, slew
+  and hold margins, the PLL's VSS bumps and the column taps (record: The top's test clock, slew,
+  drop and hold).
