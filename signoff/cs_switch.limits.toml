@@ -21,3 +21,8 @@ name = ["clk_test"]
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.027]
+
+# outline at RTL freeze (50% utilization at placement)
+[[goal]]
+figure = "die_area_um2"
+max = 7210

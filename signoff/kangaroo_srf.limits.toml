@@ -95,3 +95,8 @@ max = 1024
 [[goal]]
 figure = "bench_index_cycles"
 max = 1024
+
+# outline at RTL freeze: the partitions in a row with channels of at most 12 um, the PLL column
+[[goal]]
+figure = "die_area_um2"
+max = 199400

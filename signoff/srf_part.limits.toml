@@ -24,3 +24,8 @@ name = ["clk_test"]
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.027]
+
+# outline at RTL freeze (52% utilization at placement, stream buffers three lines deep)
+[[goal]]
+figure = "die_area_um2"
+max = 36800
