@@ -23,6 +23,10 @@ SYNTH_ARGS ?= -noabc
 DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 SYNTH_SETTINGS = $(ASAP7_USE_VT)|$(SYNTH_ARGS)|$(DONT_USE_CELLS)
 
+# Registers marked keep in the top are copies placed apart, each beside the pins it feeds. Its
+# synthesis fails when the netlist holds fewer flops of any of them than the RTL.
+COPIES_LEVELS := kangaroo_srf
+
 # Stages after synthesis, in order
 STAGES := floorplan power scan place stitch repair detail
 floorplan_FROM := synth.v
@@ -80,6 +84,9 @@ $(BUILD)/$(1)/synth.v: $(BUILD)/$(1)/stamps/synth
 	$(PYTHON) flow/strip_block_parameters.py $$@
 	flow/synth_report.sh $$($(1)_ORFS)/reports/asap7/$(1)/base/synth_stat.txt > $(BUILD)/$(1)/reports/synth.rpt
 	@cat $(BUILD)/$(1)/reports/synth.rpt
+	$$(if $$(filter $(1),$(COPIES_LEVELS)),$(PYTHON) scripts/check_copies.py $(1) \
+		$$($(1)_ORFS)/results/asap7/$(1)/base/1_1_yosys_canonicalize.rtlil $$@ > $(BUILD)/$(1)/reports/copies.rpt \
+		|| { cat $(BUILD)/$(1)/reports/copies.rpt; rm -f $$@; exit 1; }; tail -1 $(BUILD)/$(1)/reports/copies.rpt)
 
 $(1)-synth: $(BUILD)/$(1)/synth.v
 $(1): $(BUILD)/$(1)/detail.odb

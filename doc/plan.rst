@@ -83,8 +83,22 @@ commit says which.
      - synthesis merged ``seq_ready``'s synchronizer with the register target's, which was placed
        in the logic column 750 um from its west-edge pin (output path -157 ps placed, -165 ps
        routed, run ``kangaroo_srf-route-2``)
-
-The load control's miss from ``mem_ld_valid`` (runs/top-3.rst) is the next candidate.
+   * - (this change)
+     - every register stage placed for distance is kept (``srf_pipe``, the status and tap-sum
+       stages, the transfer taps), and the top's synthesis checks that none is merged
+     - the worst setup path of the top starts at ``u_cmd_switch.q[5]`` and ends at
+       ``u_srf0/cmd_length[5]``, 750 um away, because synthesis had merged the five command copies
+       into one flop (setup -364 ps at the top and -566 ps flat, run ``kangaroo_srf-route-4``)
+   * - proposed
+     - one release pipeline from the column's reset synchronizer to every group of core
+       registers (section Reset release), not built before its review
+     - recovery -316 ps at ``seq_ready``'s synchronizer, whose clear comes from a gate in the
+       logic column 775 um away (run ``kangaroo_srf-route-4``), and review finding C-5
+   * - proposed
+     - memory port with ``mem_ld_valid`` and ``mem_ld_data`` ending in pin registers, and output
+       registers that drive only their pins (section Memory port), not built before its review
+     - setup -210 ps at TT and -122 ps at FF from ``mem_ld_valid``, and -129 ps on the
+       ``mem_st_last`` output (run ``kangaroo_srf-route-4``), and review findings C-3 and C-4
 
 Clocks and modes
 ----------------
@@ -324,6 +338,216 @@ lane's refills stop at cycle t, the lane must still hold the seven records alrea
 their way in plus the one of cycle t. A refill from the bank's read stream buffer takes about four
 cycles from ``ex_pop`` to the data, so each lane's expansion buffer holds L + 4 = 12 records. A
 1,024-record conditional read then takes 128 cycles with no refill gap.
+
+Stages placed apart
+-------------------
+
+Long runs of the top are cut by register stages along the channels. Where one stage feeds several
+distant consumers, it is copied, with one copy beside each consumer's pins. The command bus has a
+middle stage and then one copy for each partition and the switch, and the reset tree ends in one
+leaf for each partition, the switch, the memory port, the stream controller and ``seq_ready``.
+The copies of a stage share their input, so synthesis merged them into one flop. In the first
+full pass one command flop (``u_cmd_switch``) fed every partition and the switch, and its path to
+``u_srf0``'s command pins was 750 um long.
+
+Every register placed for distance is therefore marked keep: ``srf_pipe``, the status and
+tap-sum stages, the transfer taps, the reset synchronizers and the store slices' valid bits. The
+top's synthesis fails when its netlist holds fewer flops of any kept register than the
+elaborated RTL (``scripts/check_copies.py``, with a merged case under ``tests/cases``). The
+top's synthesis went from 4,948 to 5,084 flops, which are the four command copies (128 flops) and
+eight reset leaves that had been merged away.
+
+The placement script gives each copy a region beside the pins that it feeds. Names are those of
+the synthesized netlist, where ``p`` is the partition and the bit index follows the name.
+
+.. list-table::
+   :header-rows: 1
+
+   * - registers
+     - flops
+     - source
+     - feeds
+   * - ``u_cmd_mid.q``
+     - 32
+     - stream controller in the column
+     - the five copies below and the memory port's command decode
+   * - ``g_cmd_part[p].u_cmd_part.q``
+     - 32 each
+     - ``u_cmd_mid``
+     - ``u_srf<p>/cmd_*`` on the partition's south edge
+   * - ``u_cmd_switch.q``
+     - 32
+     - ``u_cmd_mid``
+     - ``u_switch/cmd_*``
+   * - ``u_reset_root.q``, ``u_reset_east.q``, ``u_reset_mid.q``
+     - 1 each
+     - core reset control
+     - the leaves below
+   * - ``u_reset_control.q``
+     - 1
+     - ``u_reset_east``
+     - stream controller and the register target's synchronizer, in the column
+   * - ``g_reset_part[p].u_reset_part.q``
+     - 1 each
+     - ``u_reset_mid``
+     - ``u_srf<p>/rst_n``
+   * - ``u_reset_switch.q``, ``u_reset_mem.q``, ``u_reset_ready.q``
+     - 1 each
+     - ``u_reset_mid``
+     - ``u_switch/rst_n``, the memory port, ``seq_ready``'s synchronizer at the west edge
+   * - ``g_tap[p].u_tap.lane0_q``, ``lane1_q``
+     - 5 each
+     - cluster pins of ``u_srf<p>``'s two lanes
+     - ``g_tap[p].u_tap.sum``
+   * - ``g_tap[p].u_tap.sum``
+     - 10 each
+     - the tap's lane registers
+     - ``fire_mid_q``
+   * - ``busy_part_q[p]``
+     - 6 each
+     - ``u_srf<p>/lane0_busy``, ``lane1_busy``
+     - ``busy_mid_q``, then ``busy_east_q`` and the stream controller
+   * - ``switch_status_mid_q``, ``switch_status_east_q``
+     - 18 each
+     - ``u_switch/busy``, ``cw_count``
+     - the stream controller
+   * - ``mem_status_east_q``
+     - 33
+     - memory port counters
+     - the stream controller
+   * - ``fire_mid_q``
+     - 40
+     - the four taps' sums
+     - the stream controller
+   * - ``u_active_east.q`` to ``u_active_pin.q``
+     - 16 each
+     - the stream controller, in that order (east, mid, centre, west, pin)
+     - ``seq_active`` on the west edge
+   * - ``u_stall_mid.q``, ``u_stall_pin.q``
+     - 1 each
+     - ``u_switch/stall``
+     - ``seq_stall`` on the west edge
+
+Reset release
+-------------
+
+This section is a proposal under review and is not built yet.
+
+Today the core reset leaves the column's counter (``u_core_reset``) through a tree of three plain
+flops on the gated clock, and ``seq_ready`` and the register target each have a synchronizer of
+their own, cleared by the raw reset request. The clear of ``seq_ready``'s synchronizer is a gate
+of ``core_request_n``, the counter's release and a tree leaf, which stands in the column 775 um
+from the west edge, so recovery misses by 316 ps. A synchronizer beside each group would shorten
+the path, but two synchronizers can release a cycle apart, and a conditional write sent in the
+first cycle after reset would then be lost where ``u_srf0`` is still in reset (review finding
+C-5).
+
+We keep one synchronizer and the 64-cycle release count in the column. The count's release and
+the request gate clear a root stage, and every group of core registers is reached from the root
+through a release pipeline. Every stage is a non-scan flop with its D input tied high and an
+asynchronous clear taken from the stage before it. A reset request clears the root, and the
+clear ripples through every stage with no clock edge, so it also reaches every group while the
+core clock is gated for a PLL relock. A release moves one stage a cycle. Every group's last stage
+is at the same depth, so every group leaves reset at the same edge, and each stage's clear comes
+only from the stage before it, at most about 250 um away, so no recovery path is longer than one
+stage. The partitions register their reset at the pin, so their top-level leaf is one stage
+shallower and their entry register is the last stage.
+
+If the counter releases at edge R, every group's registers make their first update out of reset
+at edge R + 6, and ``seq_ready`` rises at that edge, as it does now relative to the partitions.
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - reset
+     - stages from the root
+     - where the stages stand
+   * - ``u_srf0`` to ``u_srf3``
+     - ``rst_n`` pin
+     - 3 in the top, then the partition's entry register
+     - south channel at x of about 560 and 330 um, then beside each partition's pin (stages
+       shared up to the point where the paths part)
+   * - ``u_switch``
+     - ``rst_n``
+     - 4
+     - south channel, the last beside the switch's pin
+   * - memory port
+     - ``rst_n``
+     - 4
+     - north channel, the last beside the port's control above the switch
+   * - stream controller, register target
+     - ``control_rst_n``, the target's reset
+     - 4
+     - logic column
+   * - ``seq_ready``
+     - the pin is the last stage
+     - 5
+     - south channel, then the west edge beside the pin
+
+The tree has about 22 stages, against the 15 flops of today's tree and of the two synchronizers
+that it replaces. Each stage is kept, which the synthesis check covers, and each stays off the scan
+chains, as the synchronizers do. The minimum length of a reset pin stays 40 ns, because the
+assertion no longer waits for the tree. A release takes one cycle more than today.
+
+The tests are those of the review's finding C-5 and of every reset: each reset alone in
+mid-traffic and at its minimum length, a loss of lock and a reconfiguration in mid-traffic, an
+access at every cluster in the first cycle after ``seq_ready`` rises (a conditional write from all
+eight clusters, a write stream record and an index read), and the reset sweeps across every
+phase of a register access and of a PLL configuration load. Sign-off's recovery and removal
+checks at SS and FF cover the stages.
+
+Memory port
+-----------
+
+This section is a proposal under review and is not built yet.
+
+Today ``mem_ld_valid`` enters the load control directly: the accepted beat updates the beat
+count, the record count, the ready register and one valid register in each of the eight slices,
+which span the north channel. That path misses by 210 ps at TT and still by 122 ps at FF, so it
+is too long by placement and not by sizing. ``mem_st_last`` misses its output budget by 129 ps,
+because its register also feeds the store control and is not placed at its pin.
+
+Load side. ``mem_ld_valid`` ends in one register beside its pin, which takes ``mem_ld_valid``
+and ``mem_ld_ready`` together, and ``mem_ld_data`` ends in a register under its pins in each
+slice, as it does now. The accepted beat then updates the load control a cycle later, and a
+second register in each slice passes the record and its valid to the partition. The ready
+register is computed from registers beside it alone: the beat count, the accepted beat of the
+cycle before and one credit flag for each lane. Since the count lags by one accepted beat, the
+ready logic treats a ready cycle as a beat taken. With ``mem_ld_valid`` held high that is exact,
+and after a cycle with no beat ready may stay low for one cycle near the end of a stream.
+
+The credit flags are the load lanes' ready flags. They reach the ready register through two
+stages, one above each bank and one beside the ready register, as today's pair and all stages
+do. The round trip from a lane's flag to the last record at the partition pin is then five
+cycles instead of four. A flag that falls in cycle t stops ``mem_ld_ready`` from cycle t + 3, a
+beat accepted in cycle t + 2 is registered at the pin in t + 3 and in its slice in t + 4, and its
+record is at the partition pin in cycle t + 4. The partition's load lane therefore raises its flag
+only with seven free places instead of six (room for five more records, and two not yet
+counted). The lane keeps its three lines of 12 places, so a sender that stops three records
+into a line still leaves nine places and the lane never hangs on its own rule.
+
+A beat accepted in the cycle of a STOP reaches the load lane in the same cycle as the STOP
+itself, one cycle later than now. The load lane therefore applies a STOP one cycle late, so that
+the beat is written before the partial line, as the interface requires.
+
+Store side. ``mem_st_valid``, ``mem_st_last`` and ``mem_ld_ready`` each get a kept register that
+drives its pin alone and is placed beside it, with the copies that the store and load control
+read next to them. ``mem_st_data`` already starts in each slice's output register under its pins.
+``mem_st_ready`` keeps driving each slice's hold select and the output stage's valid bits directly,
+since a registered ``mem_st_ready`` would tell the slices a cycle late that a beat was taken, and
+every beat would then be sent twice or the port would run at half rate (review finding C-3). Each
+slice's output registers stand under their pins, at most about 365 um from the handshake pins.
+
+The port's handshake is unchanged: a beat moves in a cycle in which valid and ready are both 1.
+What changes at the ports is given in the Kangaroo-SRF interface. The change adds about 270
+flops to the top (the second slice registers and the pin registers). None of the four bench
+figures uses the memory port, and the bench must still show each at its bound.
+
+The tests are a store with ``mem_st_ready`` held high and one with ready toggling every cycle,
+each checked beat by beat (C-3), a load with ``mem_ld_valid`` held high while the lanes' line
+grants are withheld by stream and index traffic on the same sub-banks (C-4), and a load STOP in a
+cycle in which a beat moves. Sign-off's setup and output checks at SS and FF cover the paths.
 
 Clock tree
 ----------

@@ -145,5 +145,5 @@ vddpll-drop:
 
 # Good and bad inputs of every check
 pd-check-cases:
-	@status=0; for check in flat_timing clock_tree slvt pll vddpll; do \
+	@status=0; for check in flat_timing clock_tree slvt pll vddpll copies; do \
 		sh tests/cases/$$check/run.sh || status=1; done; exit $$status

@@ -815,7 +815,7 @@ module kangaroo_srf (
     .active        (active)
   );
 
-  // Command bus along the south channel
+  // Command bus along the south channel, one copy beside each partition and the switch
   srf_pipe #(
     .WIDTH ($bits(command_t))
   ) u_cmd_mid (
@@ -842,7 +842,9 @@ module kangaroo_srf (
     .q   (switch_cmd)
   );
 
-  // Status back from the banks, the switch and the memory port
+  // Status back from the banks, the switch and the memory port. The stages are kept, as
+  // srf_pipe's are, so that each stays a register of its own beside its source.
+  (* keep *)
   always_ff @(posedge clk_core) begin
     for (int p = 0; p < 4; p++) begin
       busy_part_q[p] <= lane_busy[cluster_of(p, 0)] | lane_busy[cluster_of(p, 1)];

@@ -7,6 +7,9 @@ module srf_pipe #(
   output logic [WIDTH-1:0] q
 );
 
+  // Kept, so that copies of one stage stay apart. Copies that share an input are merged by
+  // synthesis otherwise, and the one flop left drives consumers far from where it is placed.
+  (* keep *)
   always_ff @(posedge clk) begin
     q <= d;
   end

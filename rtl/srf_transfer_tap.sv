@@ -9,12 +9,14 @@ module srf_transfer_tap (
   logic [4:0] lane0_q;
   logic [4:0] lane1_q;
 
-  // Taps next to the cluster pins
+  // Taps next to the cluster pins, kept like the other stages placed for distance
+  (* keep *)
   always_ff @(posedge clk) begin
     lane0_q <= lane0_fire;
     lane1_q <= lane1_fire;
   end
 
+  (* keep *)
   always_ff @(posedge clk) begin
     for (int k = 0; k < 5; k++) begin
       sum[k] <= 2'(lane0_q[k]) + 2'(lane1_q[k]);
