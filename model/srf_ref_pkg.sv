@@ -8,6 +8,10 @@ package srf_ref_pkg;
   localparam int DESCRIPTORS = 16;
   localparam int MAX_LENGTH = 32768;
 
+  // memory port: a partition's load lane holds three lines
+  localparam int LOAD_LANE_RECORDS = 12;
+  localparam int LOAD_LANE_LINES = LOAD_LANE_RECORDS / 4;
+
   // register map
   localparam logic [7:0] ADDR_START = 8'h40;
   localparam logic [7:0] ADDR_STOP = 8'h41;

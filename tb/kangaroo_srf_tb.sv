@@ -332,9 +332,17 @@ module kangaroo_srf_tb;
     logic [255:0] ld_beat [$];
     int ld_index = 0;
     bit ld_pending = 0;
+    int ld_held_low = 0;
     int st_mode = 0;
     int st_percent = 100;
+    int st_phase = 0;
     int st_index = 0;
+    int st_first_cycle = -1;
+    int st_last_cycle = -1;
+
+    // index reads that follow a memory stream's lines: the load's line that many lines back, or
+    // the store's that many lines ahead
+    int ix_lag = 0;
 
     // reset probes: valid inputs held high whatever runs, and the first cycle out of reset
     bit force_valid = 0;
@@ -408,6 +416,15 @@ module kangaroo_srf_tb;
       case (ix_pattern)
         1: sub = rotation % 4;
         2: sub = $urandom % 4;
+        3, 4: begin
+          int target;
+          target = 0;
+          if (ix_pattern == 3 && load_owner >= 0)
+            target = model.run_base[load_owner] + ld_index / 4 - ix_lag;
+          if (ix_pattern == 4 && store_owner >= 0)
+            target = model.run_base[store_owner] + st_index / 4 + ix_lag;
+          sub = ((target - ix_low_line) % 4 + 4) % 4;
+        end
         default: begin
           // The ports drift apart when one is held, so a read that would meet the other port's
           // waiting request on its sub-bank moves to the next one.
@@ -477,15 +494,16 @@ module kangaroo_srf_tb;
         drive.cr_req[c] = flags[c];
 
       // memory load, each beat held until the rising edge that moves it
-      if (!ld_pending && ld_mode != 0 && load_owner >= 0 && stream_state[load_owner] >= ACTIVE
-          && ld_index < ld_beat.size() && (ld_mode == 1 || chance(ld_percent))) begin
+      if (!ld_pending && ld_mode != 0 && load_owner >= 0
+          && (stream_state[load_owner] >= ACTIVE || (ld_mode == 3 && stream_state[load_owner] == STARTING))
+          && ld_index < ld_beat.size() && (ld_mode != 2 || chance(ld_percent))) begin
         ld_pending = 1;
         drive.mem_ld_data = ld_beat[ld_index];
       end
       drive.mem_ld_valid = ld_pending;
 
       // memory store
-      drive.mem_st_ready = (st_mode == 1) || (st_mode == 2 && chance(st_percent));
+      drive.mem_st_ready = (st_mode == 1) || (st_mode == 2 && chance(st_percent)) || (st_mode == 3 && (cycle + st_phase) % 2 == 0);
 
       if (force_valid) begin
         for (int c = 0; c < 8; c++) begin
@@ -765,9 +783,13 @@ module kangaroo_srf_tb;
       int d;
 
       d = load_owner;
+      if (d >= 0 && ld_pending && drive.mem_ld_valid && ld_index > 0 && sense.mem_ld_ready !== 1'b1)
+        ld_held_low++;
       if (sense.mem_ld_ready === 1'b1) begin
         if (d < 0)
           fail("mem_ld_ready with no memory load");
+        else if (ld_beat.size() > 0 && ld_index >= ld_beat.size())
+          fail($sformatf("mem_ld_ready high after the last of %0d beats", ld_beat.size()), "load ready after the last beat");
         else if (ld_pending && drive.mem_ld_valid) begin
           model.load_beat(d, ld_index, drive.mem_ld_data);
           if (trace && (ld_index % 128 == 0 || ld_index + 1 == ld_beat.size()))
@@ -802,6 +824,9 @@ module kangaroo_srf_tb;
             note($sformatf("store beat %0d taken after STOP", st_index));
           model.store_taken(d, st_index);
           st_index++;
+          if (st_first_cycle < 0)
+            st_first_cycle = cycle;
+          st_last_cycle = cycle;
         end
       end
     endfunction
@@ -856,10 +881,18 @@ module kangaroo_srf_tb;
     endfunction
 
     task core_cycle();
+      logic [258:0] memory_outputs;
+      logic ready_before;
       @(negedge sense.core_clk_out);
       cycle++;
+      memory_outputs = {sense.mem_ld_ready, sense.mem_st_valid, sense.mem_st_last, sense.mem_st_data};
+      ready_before = sense.seq_ready;
       drive_inputs();
       #0.02;
+      if (checks_on && ready_before === 1'b1 && sense.seq_ready === 1'b1
+          && {sense.mem_ld_ready, sense.mem_st_valid, sense.mem_st_last, sense.mem_st_data} !== memory_outputs)
+        fail("mem_ld_ready, mem_st_valid, mem_st_last or mem_st_data moved with the inputs between clock edges",
+             "memory outputs not from registers");
       if (checks_on) begin
         if (sense.seq_ready !== 1'b1) begin
           cycles_down++;
@@ -1084,6 +1117,8 @@ module kangaroo_srf_tb;
         KIND_STORE: begin
           store_owner = d;
           st_index = 0;
+          st_first_cycle = -1;
+          st_last_cycle = -1;
         end
         default: ;
       endcase
@@ -1744,6 +1779,16 @@ module kangaroo_srf_tb;
       wr_mode = 0;
       index_check(512, 32);
       readback(128, 4);
+
+      // A record that a cluster presented in the first cycles with no conditional write running
+      // would show here as one record too many at the front of the stream.
+      set_descriptor(13, KIND_COND_WRITE, 0, 136, 77);
+      start_stream(13, accepted);
+      cw_mode = 1;
+      wait_moved(13, 77);
+      cw_mode = 0;
+      finish_stream(13);
+      readback(136, 4);
     endtask
 
     // A request that the background traffic raised after the reset started is withdrawn, since it
@@ -1966,6 +2011,79 @@ module kangaroo_srf_tb;
       check_recovery();
     endtask
 
+    // The reference period whose rising edge follows the next falling one is 5% long.
+    task one_long_reference_period();
+      @(negedge drive.ref_clk);
+      #1;
+      drive.ref_scale = 1.05;
+      @(negedge drive.ref_clk);
+      #1;
+      drive.ref_scale = 1.0;
+    endtask
+
+    // Loss of lock at its shortest: one reference period 5% long in mid-traffic. Lock falls at
+    // the edge that ends it and returns after 20 steady periods, and the core leaves reset 64
+    // cycles later with an access at every cluster in its first cycle.
+    task test_lock_min();
+      int checked;
+      real start;
+      preload(0, 0, 64);
+      for (int n = 0; n < 2; n++) begin
+        background_traffic();
+        wait_cycles(100 + $urandom % 200);
+        core_reset_expected = 1;
+        checked = first_cycles_checked;
+        one_long_reference_period();
+        start = $realtime;
+        while (sense.seq_ready !== 1'b0 && $realtime - start < 2.0 * ref_period)
+          #0.1;
+        if (sense.seq_ready !== 1'b0)
+          fail("seq_ready stayed high after one reference period 5% long");
+        probe_core_reset();
+        wait_core_up();
+        end_probe();
+        core_reset_expected = 0;
+        if (first_cycles_checked == checked)
+          fail("first cycle after the loss of lock was not probed");
+        reg_expect(ADDR_PLL_STATUS, 32'h1);
+        reg_expect(ADDR_PLL_CONFIG, {16'd0, model.pll_config});
+        check_recovery();
+      end
+    endtask
+
+    // A reconfiguration alone in mid-traffic, first to the loaded value, which never drops lock
+    // and so is the shortest, then to a new one, each with an access at every cluster in the first
+    // cycle after the core leaves reset.
+    task test_reset_pll();
+      int checked;
+      real start;
+      logic [15:0] values [2];
+      values = '{model.pll_config, model.pll_config ^ 16'h0010};
+      preload(0, 0, 64);
+      foreach (values[n]) begin
+        background_traffic();
+        wait_cycles(100 + $urandom % 200);
+        core_reset_expected = 1;
+        checked = first_cycles_checked;
+        reg_write(ADDR_PLL_CONFIG, {16'd0, values[n]});
+        start = $realtime;
+        while (sense.seq_ready !== 1'b0 && $realtime - start < 2000.0)
+          #0.1;
+        if (sense.seq_ready !== 1'b0)
+          fail($sformatf("seq_ready stayed high after a PLL_CONFIG write of %h", values[n]));
+        probe_core_reset();
+        wait_core_up();
+        end_probe();
+        core_reset_expected = 0;
+        if (first_cycles_checked == checked)
+          fail($sformatf("first cycle after the reconfiguration to %h was not probed", values[n]));
+        repeat (4) @(negedge drive.reg_clk);
+        reg_expect(ADDR_PLL_STATUS, 32'h1);
+        reg_expect(ADDR_PLL_CONFIG, {16'd0, values[n]});
+        check_recovery();
+      end
+    endtask
+
     // ------------------------------------------------------------------
     // minimum-length resets across every cycle of a register access
 
@@ -2119,19 +2237,139 @@ module kangaroo_srf_tb;
       ix_low_line = 0;
       ix_lines = 16;
       preload(0, 0, 16);
+
+      // every cluster has an access waiting whenever the core leaves reset
+      force_valid = 1;
+      cw_mode = 1;
+      cr_mode = 1;
+      check_first_cycle = 1;
       for (int s = 0; s < 2; s++)
         for (int access = 0; access < 2; access++)
           for (real offset = 0.0; offset < window; offset += step) begin
-            index_traffic(2, 4 + $urandom % 20, 0, 50);
+            index_traffic(2, 1000, 0, 50);
             reset_during_access(sets[s][2], sets[s][1], sets[s][0], access == 1, offset + ($urandom % 100) / 200.0,
                                 iteration);
             iteration++;
           end
+      probe_every_cycle(0);
       all_traffic_off();
       wait_index_idle();
       preload(0, 0, 4);
       index_check(0, 64);
-      note($sformatf("%0d reset cases", iteration));
+      note($sformatf("%0d reset cases, %0d first cycles out of reset checked", iteration, first_cycles_checked));
+      test_reset_sweep_ref();
+    endtask
+
+    // ------------------------------------------------------------------
+    // resets across every phase of the reference-clock control
+
+    // Every cluster keeps index reads, conditional writes and reads waiting, and the memory and
+    // write inputs valid, so whenever the core leaves reset its first cycle is checked.
+    task probe_every_cycle(bit on);
+      ix_low_line = 0;
+      ix_lines = 16;
+      if (on)
+        index_traffic(0, 100000, INDEX_LATENCY);
+      else
+        index_off();
+      force_valid = on;
+      cw_mode = on;
+      cr_mode = on;
+      check_first_cycle = on;
+      if (!on) begin
+        drive.mem_ld_valid = 0;
+        for (int c = 0; c < 8; c++)
+          drive.wr_valid[c] = 0;
+      end
+    endtask
+
+    // Time from a PLL_CONFIG write's acknowledge to the core leaving reset once more.
+    task measure_reconfiguration(output real span);
+      real start;
+      core_reset_expected = 1;
+      reg_write(ADDR_PLL_CONFIG, 32'h0099);
+      start = $realtime;
+      while (sense.seq_ready !== 1'b0 && $realtime - start < 2000.0)
+        #0.1;
+      while (sense.seq_ready !== 1'b1 && $realtime - start < 20000.0)
+        #0.1;
+      span = $realtime - start;
+      wait_settled();
+      core_reset_expected = 0;
+    endtask
+
+    // One reset (0 rst_core_n, 1 rst_reg_n, 2 rst_ref_n, 3 a loss of lock) at the given time after
+    // a PLL_CONFIG write is acknowledged, each pin reset at its minimum length.
+    task reset_during_reconfiguration(int kind, real offset, int iteration);
+      logic [15:0] value;
+      logic [15:0] expected;
+      int checked;
+      value = 16'h0009 + 16'h10 * (iteration % 15 + 1);
+      if (value == model.pll_config)
+        value = value ^ 16'h0100;
+      checked = first_cycles_checked;
+      core_reset_expected = 1;
+      reg_write(ADDR_PLL_CONFIG, {16'd0, value});
+      #(offset);
+      case (kind)
+        0: drive.rst_core_n = 0;
+        1: drive.rst_reg_n = 0;
+        2: drive.rst_ref_n = 0;
+        default: one_long_reference_period();
+      endcase
+      if (kind <= 2) begin
+        #(RESET_MIN_NS);
+        drive.rst_core_n = 1;
+        drive.rst_reg_n = 1;
+        drive.rst_ref_n = 1;
+      end
+      expected = value;
+      if (kind == 1) begin
+        model.pll_config = PLL_CONFIG_RESET;
+        expected = PLL_CONFIG_RESET;
+      end
+      #60;
+      wait_settled();
+      core_reset_expected = 0;
+      if (first_cycles_checked == checked)
+        fail($sformatf("first cycle out of reset not probed (reset %0d at %0.1f ns into a reconfiguration)", kind, offset));
+      reg_expect(ADDR_PLL_STATUS, 32'h1);
+      reg_expect(ADDR_PLL_CONFIG, {16'd0, expected});
+    endtask
+
+    task test_reset_sweep_ref();
+      string reset_names [4] = '{"rst_core_n", "rst_reg_n", "rst_ref_n", "a loss of lock"};
+      real span;
+      real step;
+      int iteration;
+      int kinds [2];
+
+      // seed 1 sweeps the core and register resets, seed 2 the reference reset and a loss of lock
+      kinds = (seed % 2 == 1) ? '{0, 1} : '{2, 3};
+      preload(0, 0, 16);
+      measure_reconfiguration(span);
+      note($sformatf("a reconfiguration keeps the core in reset for %0.1f ns after its write", span));
+      probe_every_cycle(1);
+      iteration = 0;
+      step = 7.3;
+      foreach (kinds[k])
+        for (real offset = 0.0; offset < span + 80.0; offset += step) begin
+          int errors_before;
+          real at;
+          errors_before = errors;
+          at = offset + ($urandom % 100) / 500.0;
+          reset_during_reconfiguration(kinds[k], at, iteration);
+          if (errors != errors_before)
+            note($sformatf("the failures above: %s at %0.2f ns after a PLL_CONFIG write",
+                           reset_names[kinds[k]], at));
+          iteration++;
+        end
+      probe_every_cycle(0);
+      all_traffic_off();
+      preload(0, 0, 4);
+      index_check(0, 64);
+      note($sformatf("%0d resets across a reconfiguration, %0d first cycles out of reset checked in all", iteration,
+                     first_cycles_checked));
     endtask
 
     // ------------------------------------------------------------------
@@ -2481,6 +2719,167 @@ module kangaroo_srf_tb;
     endtask
 
     // ------------------------------------------------------------------
+    // memory port handshakes, beat by beat
+
+    task index_off();
+      ix_mode = 0;
+      for (int c = 0; c < 8; c++)
+        for (int p = 0; p < 2; p++)
+          ix_remaining[c][p] = 0;
+      wait_index_idle();
+    endtask
+
+    // One store, run to its end. sample_memory compares each beat taken with the model and
+    // checks mem_st_last, so a beat sent twice or skipped shows as wrong data or as a beat past
+    // the end. Here the beats taken and the count must come to the whole length.
+    // With nothing else running, every beat is ready in time, so ready held high takes one new
+    // beat every cycle and ready toggling one every other cycle (expected_cycles; 0 for no check).
+    task store_beats(int d, int base, int length, string how, int expected_cycles = 0);
+      bit accepted;
+      set_descriptor(d, KIND_STORE, 0, base, length);
+      start_stream(d, accepted);
+      finish_stream(d);
+      if (st_index != (length + 7) / 8 || model.count[d] != length)
+        fail($sformatf("store of %0d records, %s: %0d beats taken and count %0d, expected %0d beats", length, how,
+                       st_index, model.count[d], (length + 7) / 8), "store beats");
+      else begin
+        note($sformatf("store of %0d records, %s: %0d beats in %0d cycles", length, how, st_index,
+                       st_last_cycle - st_first_cycle + 1));
+        if (expected_cycles > 0 && st_last_cycle - st_first_cycle + 1 != expected_cycles)
+          fail($sformatf("store of %0d records, %s: %0d beats took %0d cycles, expected %0d", length, how, st_index,
+                         st_last_cycle - st_first_cycle + 1, expected_cycles), "store rate");
+      end
+    endtask
+
+    task test_store_ready();
+      int lengths [4] = '{1, 8, 9, 17};
+
+      // lines that the clusters wrote, so every record of every beat is compared
+      preload(0, 320, 80);
+
+      st_mode = 1;
+      store_beats(2, 320, 2048 + 13, "ready held high", 258);
+      foreach (lengths[n])
+        store_beats(3, 330, lengths[n], "ready held high", (lengths[n] + 7) / 8);
+
+      // ready toggling every cycle, from either phase of the store's first beat
+      st_mode = 3;
+      for (int phase = 0; phase < 2; phase++) begin
+        st_phase = phase;
+        store_beats(4, 321 + phase, 1024 + 5 * phase, $sformatf("ready toggling, phase %0d", phase), 2 * (128 + phase) - 1);
+        foreach (lengths[n])
+          store_beats(5, 331, lengths[n], $sformatf("ready toggling, phase %0d", phase), 2 * ((lengths[n] + 7) / 8) - 1);
+      end
+
+      // ready held high while index reads wait on the sub-banks of the store's next lines, so
+      // that beats come out with gaps
+      st_mode = 1;
+      ix_low_line = 0;
+      ix_lines = 64;
+      for (int lag = 0; lag < 3; lag++) begin
+        ix_lag = lag;
+        index_traffic(4, 100000, 0);
+        store_beats(6, 320, 2048, $sformatf("ready held high, index reads %0d lines ahead", lag));
+        index_off();
+      end
+      st_mode = 3;
+      ix_lag = 1;
+      index_traffic(4, 100000, 0);
+      store_beats(7, 322, 2040, "ready toggling, index reads 1 line ahead");
+      index_off();
+      all_traffic_off();
+    endtask
+
+    // Loads with mem_ld_valid held high from the START on, while index reads keep waiting on the
+    // sub-bank of a line that the lanes still hold, so each lane's line write loses to them until
+    // it runs out of slack and the lanes fill. Every beat accepted must reach the SRAMs.
+    // The index reads stop once the last beat is in, since a line that still has slack may wait
+    // behind them for as long as they last.
+    task load_beats(int d, int base, int length, string how);
+      bit accepted;
+      int low_before;
+      low_before = ld_held_low;
+      set_descriptor(d, KIND_LOAD, 0, base, length);
+      start_stream(d, accepted);
+      for (int n = 0; n < 20 * length && ld_index < (length + 7) / 8 && stream_state[d] != ENDED; n++)
+        @(cycle_done);
+      index_off();
+      finish_stream(d);
+      if (ld_index != (length + 7) / 8 || model.count[d] != length)
+        fail($sformatf("load of %0d records, %s: %0d beats taken and count %0d, expected %0d beats", length, how,
+                       ld_index, model.count[d], (length + 7) / 8), "load beats");
+      note($sformatf("load of %0d records, %s: mem_ld_ready low for %0d cycles with a beat waiting", length, how,
+                     ld_held_low - low_before));
+    endtask
+
+    task test_load_full();
+      bit accepted;
+      int lines;
+      lines = (2048 + 3 + 31) / 32;
+
+      // the index reads take known lines
+      preload(0, 0, 64);
+      ld_mode = 3;
+      ld_held_low = 0;
+      ix_low_line = 0;
+      ix_lines = 64;
+
+      // the index reads follow every line that a lane can hold
+      for (int lag = 0; lag <= LOAD_LANE_LINES; lag++) begin
+        ix_lag = lag;
+        index_traffic(3, 100000, 0);
+        load_beats(1, 256 + 96 * (lag % 2), 2048 + 3, $sformatf("index reads %0d lines back", lag));
+        readback(256 + 96 * (lag % 2), lines);
+      end
+
+      // with three reads and a write at full rate besides, which outrank the lanes once urgent
+      for (int k = 0; k < 3; k++)
+        rd_mode[k] = 1;
+      wr_mode = 1;
+      set_descriptor(5, KIND_SEQ_READ, 0, 512, 8192);
+      set_descriptor(6, KIND_SEQ_READ, 1, 640, 8192);
+      set_descriptor(7, KIND_SEQ_READ, 2, 768, 8192);
+      set_descriptor(8, KIND_SEQ_WRITE, 0, 896, 4096);
+      for (int d = 5; d <= 8; d++)
+        start_stream(d, accepted);
+      ix_lag = 1;
+      index_traffic(3, 100000, 0);
+      load_beats(2, 256, 4096, "index reads 1 line back, three reads and a write");
+      for (int d = 5; d <= 8; d++) begin
+        stop_stream(d);
+        finish_stream(d);
+      end
+      all_traffic_off();
+      readback(256, 128);
+
+      // STOP in mid-load with mem_ld_valid held high: the beat that moves in the STOP's cycle and
+      // every one before it reach the banks, and the count says so
+      ld_mode = 3;
+      for (int n = 0; n < 4; n++) begin
+        int base;
+        base = 256 + 32 * n;
+        ix_lag = 1;
+        if (n % 2 == 1)
+          index_traffic(3, 100000, 0);
+        set_descriptor(3, KIND_LOAD, 0, base, 4096);
+        start_stream(3, accepted);
+        for (int k = 0; k < 2000 && ld_index < 40 + 37 * n; k++)
+          @(cycle_done);
+        stop_stream(3);
+        index_off();
+        finish_stream(3);
+        note($sformatf("load stopped after %0d beats, count %0d", ld_index, model.count[3]));
+        if (ld_index == 0)
+          fail("no load beat moved before the STOP");
+        readback(base, (model.count[3] + 31) / 32 + 1);
+      end
+      all_traffic_off();
+
+      if (ld_held_low == 0)
+        fail("mem_ld_ready never fell with a beat waiting: the lanes did not fill, so the test proves nothing");
+    endtask
+
+    // ------------------------------------------------------------------
     // sequential streams, refused STARTs and STOP
 
     task test_streams();
@@ -2627,15 +3026,28 @@ module kangaroo_srf_tb;
       case (name)
         "workload": test_workload();
         "registers": test_registers();
-        "lock_loss": test_lock_loss();
+        "lock_loss": begin
+          test_lock_loss();
+          test_lock_min();
+          test_reset_pll();
+        end
         "reset_core": test_reset_core();
         "reset_reg": test_reset_reg();
         "reset_ref": test_reset_ref();
         "reset_sweep": test_reset_sweep();
         "index": test_index();
         "conditional": test_conditional();
-        "memory": test_memory();
+        "memory": begin
+          test_memory();
+          test_store_ready();
+          test_load_full();
+        end
         "streams": test_streams();
+        "store_ready": test_store_ready();
+        "lock_min": test_lock_min();
+        "reset_sweep_ref": test_reset_sweep_ref();
+        "reset_pll": test_reset_pll();
+        "load_full": test_load_full();
         default: fail($sformatf("unknown test %s", name));
       endcase
     endtask
@@ -2725,7 +3137,7 @@ module kangaroo_srf_tb;
     bench.trace = $test$plusargs("trace");
     // about twice each run's length, so that a hang ends the run early
     case (test_name)
-      "reset_sweep": limit_ns = 250000.0;
+      "reset_sweep", "reset_sweep_ref": limit_ns = 600000.0;
       "workload", "memory": limit_ns = 60000.0;
       default: limit_ns = 40000.0;
     endcase
