@@ -42,13 +42,13 @@ global_route -end_incremental {*}$::route_options
 # stays off, since it took out the hold cells of the tree stage for a few ps of setup.
 estimate_parasitics -global_routing
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
-# At the top the setup repair here moved its worst path from -524 to -493 ps in 130 rounds on
-# 1,056 endpoints, too slow to finish: what is left there is wire of the memory handshakes, so the
-# top repairs only hold here.
 # The top's fast-corner hold read up to 40 ps worse extracted than here (+10 ps here, -30 ps on 107
 # endpoints routed, run kangaroo_srf-route-3), so it repairs hold to 20 ps. A margin of 40 ps put
 # 6,034 endpoints under repair at a buffer each, which had not ended after 1,100.
+# Its setup repair is bounded in passes: with 1,056 failing endpoints it took 130 rounds to move the
+# worst path from -524 to -493 ps (run kangaroo_srf-route-3).
 if {$level eq "kangaroo_srf"} {
+  repair_timing_open -setup -setup_margin 5 -repair_tns 100 -max_passes 400 -skip_buffer_removal -verbose
   repair_timing_open -hold -hold_margin 20 -skip_buffer_removal -verbose
 } else {
   repair_timing_open -setup_margin 5 -hold_margin 10 -repair_tns 100 -skip_buffer_removal -verbose

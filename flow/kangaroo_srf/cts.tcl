@@ -81,9 +81,11 @@ foreach iterm [$root_net getITerms] {
 report_value clock_sinks "[llength $partitions] partitions, [llength $registers] registers and latches"
 
 # Trunk
-# The trunk runs west along the middle of the north channel from above channel E to the clock
-# pin of u_srf0, with a BUFx24 at each node about 130 um apart, where the stock repair put a
-# buffer every 47 um.
+# An express line runs west along the middle of the north channel from above channel E to the
+# clock pin of u_srf0, with a BUFx24 at each node about 130 um apart. Its nets carry only the next
+# node, the partitions' taps and one branch buffer a segment, which drives the register taps of
+# that segment from its middle. With every tap on the line itself (run kangaroo_srf-route-4) each
+# node drove 11 to 24 loads, a stage took 60 ps and u_srf0's pin was reached at 463 ps.
 set north_y [expr {([[[$block findInst u_srf0] getBBox] yMax] + [$core yMax]) / 2}]
 set east_x [expr {[[[$block findInst u_srf3] getBBox] xMax] + [um 2.0]}]
 set west_x [tcl::mathfunc::min {*}[lmap point $partitions {lindex $point 0}]]
@@ -95,18 +97,27 @@ set input $root_net
 for {set index 0} {$index <= $segments} {incr index} {
   set x [expr {round($east_x - $index * $step)}]
   set input [add_clock_buffer clock_trunk_$index $trunk_buffer $x $north_y $input]
-  lappend nodes [list $x $input]
+  set branch ""
+  if {$index < $segments} {
+    set branch [add_clock_buffer clock_branch_$index $trunk_buffer [expr {round($x - $step / 2)}] \
+      [expr {$north_y + [um 1.08]}] $input]
+  }
+  lappend nodes [list $x $input $branch]
 }
 
 # The trunk's nets get double width and spacing on M6 and M7, which halves their resistance.
 create_ndr -name clock_trunk -width {M6:0.064 M7:0.064} -spacing {M6:0.064 M7:0.064}
 foreach node $nodes {
-  assign_ndr -ndr clock_trunk -net [[lindex $node 1] getName]
+  foreach net [lrange $node 1 2] {
+    if {$net ne ""} {
+      assign_ndr -ndr clock_trunk -net [$net getName]
+    }
+  }
 }
 assign_ndr -ndr clock_trunk -net [$root_net getName]
 report_value trunk [format "%d nodes, %.1f um apart" [llength $nodes] [expr {$step / $dbu}]]
 
-# The trunk net that passes x: the one driven from the node east of it
+# The express net at x, and the branch whose segment holds x
 proc trunk_net_at {x} {
   foreach node $::nodes {
     lassign $node node_x net
@@ -117,8 +128,14 @@ proc trunk_net_at {x} {
   return [lindex $::nodes end 1]
 }
 
+proc branch_net_at {x} {
+  set index [expr {int(floor(($::east_x - $x) / $::step))}]
+  set index [expr {min(max($index, 0), $::segments - 1)}]
+  return [lindex $::nodes $index 2]
+}
+
 # Partition taps
-# Each clock pin gets a buffer in the north channel straight above it.
+# Each clock pin gets a buffer in the north channel straight above it, on the express line.
 set taps {}
 foreach point $partitions {
   lassign $point x y iterm
@@ -147,6 +164,61 @@ proc split_group {points} {
             [split_group [lrange $sorted $half end]]]
 }
 
+# Registers on the core ports' paths are grouped apart, so that their taps are balanced on their
+# own: sign-off holds each of them within 44.4 ps of the mean. They are found by walking the
+# logic from each port, forward from inputs and back from outputs, to the first register.
+proc is_register {inst} {
+  return [expr {[$inst findITerm CLK] ne "NULL"}]
+}
+
+proc port_registers {} {
+  set found [dict create]
+  set seen [dict create]
+  set front {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[regexp {^(cl|seq_|mem_)} [$bterm getName]] && [$bterm getNet] ne "NULL"} {
+      lappend front [list [$bterm getNet] [$bterm getIoType]]
+    }
+  }
+  while {[llength $front]} {
+    set next {}
+    foreach entry $front {
+      lassign $entry net direction
+      if {[dict exists $seen [$net getName]]} {
+        continue
+      }
+      dict set seen [$net getName] 1
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[[$inst getMaster] isBlock]} {
+          continue
+        }
+        set forward [expr {$direction eq "INPUT" && [$iterm isInputSignal]}]
+        set backward [expr {$direction eq "OUTPUT" && [$iterm isOutputSignal]}]
+        if {!$forward && !$backward} {
+          continue
+        }
+        if {[is_register $inst]} {
+          dict set found [$inst getName] 1
+          continue
+        }
+        foreach other [$inst getITerms] {
+          if {[$other getNet] eq "NULL" || [[$other getMTerm] getSigType] in {POWER GROUND}} {
+            continue
+          }
+          if {($forward && [$other isOutputSignal]) || ($backward && [$other isInputSignal])} {
+            lappend next [list [$other getNet] $direction]
+          }
+        }
+      }
+    }
+    set front $next
+  }
+  return $found
+}
+set port_registers [port_registers]
+report_value port_registers [dict size $port_registers]
+
 set segment_groups [dict create]
 foreach point $registers {
   set best 0
@@ -159,7 +231,8 @@ foreach point $registers {
       set best $index
     }
   }
-  dict lappend segment_groups $best $point
+  set kind [expr {[dict exists $port_registers [[[lindex $point 2] getInst] getName]] ? "port" : ""}]
+  dict lappend segment_groups $best$kind $point
 }
 
 # A group in the column has its centroid east of the trunk's end, under the PLL ring, where no
@@ -193,7 +266,7 @@ dict for {index points} $segment_groups {
   set part 0
   foreach group [split_group $points] {
     set x [expr {[tcl::mathop::+ {*}[lmap point $group {lindex $point 0}]] / [llength $group]}]
-    lappend group_nets [add_group_tap group${index}_$part $group [trunk_net_at $x] $north_y]
+    lappend group_nets [add_group_tap group${index}_$part $group [branch_net_at $x] $north_y]
     incr part
   }
 }
@@ -215,10 +288,12 @@ if {[llength $free_registers]} {
 }
 
 # Trees below the register taps, and those of the register port and the reference clock
+# The trees take SLVT buffers: in LVT a group of 210 registers took 215 ps below its tap (run
+# kangaroo_srf-route-4), as long as a partition's whole tree.
 set ref_net [[$block findBTerm ref_clk] getNet]
 set reg_net [[[$block findInst u_reg_clock_mux.u_mux] findITerm Y] getNet]
 clock_tree_synthesis -clk_nets [concat $group_nets [list [$reg_net getName] [$ref_net getName]]] \
-  -root_buf BUFx16f_ASAP7_75t_L -buf_list {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L} \
+  -root_buf BUFx16f_ASAP7_75t_SL -buf_list {BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL} \
   -sink_clustering_enable -sink_clustering_size 16 -sink_clustering_max_diameter 25
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
@@ -296,10 +371,16 @@ proc clock_root_tap {iterm} {
   return ""
 }
 
-set delay_buffer BUFx4f_ASAP7_75t_L
+# The delay buffers are SLVT like the trunk and the trees below the taps, so that a chain scales
+# with them from SS to FF. LVT chains read 143 ps of skew at FF over the top's registers against
+# 98 ps at SS.
+set delay_buffer BUFx4f_ASAP7_75t_SL
 set buffer_delay [dict create]
 set arrivals [tap_arrivals]
 set target [tcl::mathfunc::max {*}[dict values $arrivals]]
+foreach {name arrival} [lrange [lsort -stride 2 -index 1 -real -decreasing $arrivals] 0 19] {
+  report_value latest_tap_$name [format "%.1f ps" [expr {$arrival * 1e12}]]
+}
 set chains [dict create]
 set pending [dict create]
 
@@ -307,11 +388,14 @@ set pending [dict create]
 # The target is the latest tap before any delay. Each round adds to every tap that is short of
 # it the number of buffers that its last round's gain per buffer predicts (20 ps a buffer at
 # first), less a fifth, so a tap approaches the target from below and never passes it by much.
-for {set round 0} {$round < 4} {incr round} {
+# The last rounds close the remainder to the nearest buffer. Each round is measured on legalized
+# chains, since legalizing moves their buffers.
+for {set round 0} {$round < 6} {incr round} {
   set added 0
   dict for {name arrival} $arrivals {
     set per_buffer [expr {[dict exists $buffer_delay $name] ? [dict get $buffer_delay $name] : 20e-12}]
-    set count [expr {int(floor(0.8 * ($target - $arrival) / $per_buffer))}]
+    set deficit [expr {($target - $arrival) / $per_buffer}]
+    set count [expr {$round < 3 ? int(floor(0.8 * $deficit)) : int(floor($deficit + 0.5))}]
     if {$count < 1} {
       continue
     }
@@ -333,6 +417,8 @@ for {set round 0} {$round < 4} {incr round} {
   if {$added == 0} {
     break
   }
+  global_connect
+  detailed_placement
   estimate_parasitics -placement
   set arrivals [tap_arrivals]
   dict for {name step} $pending {

@@ -314,6 +314,104 @@ report_value sequencer_moved "[llength $moved] cells: [lsort -unique [lmap entry
   regsub {[.\[].*} [[lindex $entry 0] getName] {}
 }]]"
 
+# Copies beside their pins
+# Each copy of a stage placed for distance moves beside the partition pins or ports that it feeds,
+# or for the first stage of a status path the pins that feed it, with the inverter behind its QN,
+# and is legalized with the rest. Merged into one flop, the command copies had left u_srf0's
+# command pins 750 um from their register (run kangaroo_srf-route-4).
+set copy_patterns {^g_cmd_part\[ ^u_cmd_switch\. ^g_reset_part\[ ^u_reset_switch\. ^busy_part_q\[
+                   ^switch_status_mid_q ^u_stall_mid\. ^g_tap\[}
+
+# Block pins and ports on a net, as points
+proc pin_points {net} {
+  set points {}
+  foreach iterm [$net getITerms] {
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      lassign [$iterm getAvgXY] found x y
+      if {$found} {
+        lappend points [list $x $y]
+      }
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    set box [$bterm getBBox]
+    lappend points [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  }
+  return $points
+}
+
+# The output net of a register, past one inverter or buffer that is its only load
+proc register_output {inst} {
+  set follow {}
+  foreach name {QN Q} {
+    set iterm [$inst findITerm $name]
+    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+      set net [$iterm getNet]
+      set loads {}
+      foreach load [$net getITerms] {
+        if {[$load isInputSignal]} {
+          lappend loads $load
+        }
+      }
+      if {[llength $loads] == 1 && [llength [$net getBTerms]] == 0
+          && [regexp {^(INV|BUF)} [[[lindex $loads 0] getInst] getMaster] getName]]} {
+        set follow [[lindex $loads 0] getInst]
+        set net [[$follow findITerm Y] getNet]
+      }
+      return [list $net $follow]
+    }
+  }
+  return {}
+}
+
+set copies_moved 0
+foreach inst [$block getInsts] {
+  if {[$inst findITerm CLK] eq "NULL" || [$inst getGroup] ne "NULL"} {
+    continue
+  }
+  set inst_name [string map {\\ {}} [$inst getName]]
+  set matched 0
+  foreach pattern $copy_patterns {
+    if {[regexp $pattern $inst_name]} {
+      set matched 1
+      break
+    }
+  }
+  if {!$matched} {
+    continue
+  }
+  lassign [register_output $inst] net follow
+  set points {}
+  if {$net ne ""} {
+    set points [pin_points $net]
+  }
+  if {![llength $points]} {
+    set d_net [[$inst findITerm D] getNet]
+    set points [pin_points $d_net]
+    foreach iterm [$d_net getITerms] {
+      if {[$iterm isOutputSignal] && ![[[$iterm getInst] getMaster] isBlock]} {
+        foreach input [[$iterm getInst] getITerms] {
+          if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+            lappend points {*}[pin_points [$input getNet]]
+          }
+        }
+      }
+    }
+  }
+  if {![llength $points]} {
+    continue
+  }
+  set x [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]] / [llength $points]}]
+  set y [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / [llength $points]}]
+  lassign [free_point $x $y] x y
+  $inst setLocation $x $y
+  if {$follow ne ""} {
+    $follow setLocation $x $y
+  }
+  incr copies_moved
+}
+report_value copies_moved $copies_moved
+
 estimate_parasitics -placement
 report_timing_summary
 report_cells
