@@ -79,6 +79,56 @@ check_placement -verbose
 global_connect_all
 check_overflow
 
+# Guides across a partition's SRAM row
+# Where a block obstructs M6 the top has no horizontal track left for its detailed router, so a
+# guide on any horizontal layer that runs there for more than 20 um ends as a short (run
+# kangaroo_srf-route-4).
+if {$level eq "kangaroo_srf"} {
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set blocked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set box [$inst getBBox]
+    set orient [$inst getOrient]
+    if {$orient ni {R0 MY}} {
+      error "[$inst getName] is placed $orient, which the row check does not mirror"
+    }
+    foreach obstruction [[$inst getMaster] getObstructions] {
+      set layer [$obstruction getTechLayer]
+      if {$layer eq "NULL" || [$layer getName] ne "M6"} {
+        continue
+      }
+      if {$orient eq "R0"} {
+        set x1 [expr {[$box xMin] + [$obstruction xMin]}]
+        set x2 [expr {[$box xMin] + [$obstruction xMax]}]
+      } else {
+        set x1 [expr {[$box xMax] - [$obstruction xMax]}]
+        set x2 [expr {[$box xMax] - [$obstruction xMin]}]
+      }
+      lappend blocked [list $x1 [expr {[$box yMin] + [$obstruction yMin]}] $x2 \
+        [expr {[$box yMin] + [$obstruction yMax]}]]
+    }
+  }
+  set crossing {}
+  foreach net [[ord::get_db_block] getNets] {
+    foreach guide [$net getGuides] {
+      set box [$guide getBox]
+      foreach area $blocked {
+        lassign $area x1 y1 x2 y2
+        if {[[$guide getLayer] getDirection] eq "HORIZONTAL"
+            && min([$box xMax], $x2) - max([$box xMin], $x1) > 20 * $dbu
+            && [$box yMin] >= $y1 && [$box yMax] <= $y2} {
+          lappend crossing [$net getName]
+        }
+      }
+    }
+  }
+  set crossing [lsort -unique $crossing]
+  report_value row_crossing_nets "[llength $crossing] [lrange $crossing 0 9]"
+}
+
 estimate_parasitics -global_routing
 report_corner_timing
 report_clock_tree

@@ -119,11 +119,16 @@ proc set_parasitics {} {
 # SRAM rows, so with M7 on top the router saw no M7 over the rows and reported 35,000 overflows
 # there, although the top's M7 crosses them freely. The top therefore names M8 as its top layer
 # with no capacity, and the detailed router stops at M7.
+# Over a partition's logic M6 is the top's only horizontal layer, and with the usual 25% taken off
+# it the global router left a few nets straight across an SRAM row, where it has no capacity on
+# any horizontal layer either. The detailed router has no legal track there and kept them as M6
+# shorts with the partitions' VSS straps (run kangaroo_srf-route-4), so M6 keeps its full capacity.
 proc set_level_routing_layers {clock_layers} {
   global level
   if {$level eq "kangaroo_srf"} {
     set_routing_layers -signal M2-M8 -clock $clock_layers
     set_global_routing_layer_adjustment M2-M7 0.25
+    set_global_routing_layer_adjustment M6 0.0
     set_global_routing_layer_adjustment M8 1.0
   } else {
     set_routing_layers -signal M2-M6 -clock $clock_layers
