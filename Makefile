@@ -57,6 +57,7 @@ all: $(LEVELS)
 help:
 	@echo "make LEVEL-STAGE   LEVEL: $(LEVELS)"
 	@echo "                   STAGE: synth $(STAGES) $(BACKEND_STAGES) fp-route check image"
+	@echo "make top-image     picture of the routed top, TOP_IMAGE_MODE=layout or density"
 	@echo "make LEVEL         every stage of LEVEL through detailed placement"
 	@echo "make ci            srf_part through detailed placement and its checks"
 	@echo "THREADS=$(THREADS) ASAP7_USE_VT='$(ASAP7_USE_VT)' SYNTH_ARGS='$(SYNTH_ARGS)' MODE=$(MODE)"
@@ -158,9 +159,24 @@ $(foreach level,$(LEVELS),$(eval $(call check_rules,$(level),check,detail.odb,fl
 IMAGE_WIDTH ?= 800
 $(foreach level,$(LEVELS),$(eval $(level)-image: $(BUILD)/$(level).png))
 $(BUILD)/%.png: $(BUILD)/%/detail.odb flow/image.tcl
-	INPUT=$< OUTPUT=$@ WIDTH=$(IMAGE_WIDTH) QT_QPA_PLATFORM=offscreen $(OPENROAD) -gui -no_splash \
+	INPUT=$< OUTPUT=$@ WIDTH=$(IMAGE_WIDTH) IMAGE_MODE=density QT_QPA_PLATFORM=offscreen $(OPENROAD) -gui -no_splash \
 		flow/image.tcl > $(BUILD)/$*/logs/image.log 2>&1 || { tail -20 $(BUILD)/$*/logs/image.log; exit 1; }
 	@test -s $@
+
+# Pictures of the routed top, from the final databases as they stand: layout (SRAMs, the
+# partitions' cells, the top's own cells, the PLL and its ring, each in its own colour) for the
+# README, or density for a run record
+TOP_IMAGE_MODE ?= layout
+TOP_IMAGE_WIDTH ?= 900
+TOP_IMAGE ?= $(BUILD)/kangaroo_srf_$(TOP_IMAGE_MODE).png
+.PHONY: top-image
+top-image:
+	INPUT=$(BUILD)/kangaroo_srf/final.odb OUTPUT=$(TOP_IMAGE) WIDTH=$(TOP_IMAGE_WIDTH) IMAGE_MODE=$(TOP_IMAGE_MODE) \
+		IMAGE_BLOCKS="$(foreach part,$(PARTITIONS),$(BUILD)/$(part)/final.odb)" QT_QPA_PLATFORM=offscreen \
+		$(OPENROAD) -gui -no_splash flow/image.tcl > $(basename $(TOP_IMAGE)).log 2>&1 \
+		|| { tail -20 $(basename $(TOP_IMAGE)).log; exit 1; }
+	@tail -1 $(basename $(TOP_IMAGE)).log
+	@test -s $(TOP_IMAGE)
 
 ci: srf_part-check
 

@@ -1,6 +1,7 @@
-# Project checks of the targets that sign-off does not measure: flat timing, clock insertion and
-# skew, SLVT share, PLL keep-out and load, and the drop on VDDPLL. Each target reads what the flow
-# has already built and fails when an input is missing. Reports go to $(CHECKS).
+# Project checks of the targets that sign-off does not measure: flat timing with the PLL
+# configuration, clock insertion and skew with the phase of the forwarded clock, SLVT share, PLL
+# keep-out and load, and the drop on VDDPLL. Each target reads what the flow has already built and
+# fails when an input is missing. Reports go to $(CHECKS).
 
 FLOW_HOME ?= /opt/orfs/flow
 BUILD ?= build
@@ -62,6 +63,9 @@ FLAT_SDC_func ?= constraints/kangaroo_srf_func.sdc
 FLAT_SDC_shift ?= constraints/kangaroo_srf_shift.sdc
 CLOCK_ROOT ?= u_pll/clk_out
 CLOCK_MODE ?= func
+FLAT_PLL_CONFIG ?= u_pll/cfg[*]
+CLOCK_FORWARDED ?= core_clk_out
+CLOCK_PORTS ?= cl* seq_* mem_*
 
 # $(1) script, $(2) mode, $(3) corner, $(4) report
 # The kit's Liberty warns about its own tables; those lines are left out of the report.
@@ -69,7 +73,8 @@ flat_session = @mkdir -p $(CHECKS); \
 	FLAT_TOP=$(FLAT_TOP) FLAT_NETLISTS="$(FLAT_NETLISTS)" FLAT_PARASITICS="$(FLAT_PARASITICS)" \
 	FLAT_SDC=$(FLAT_SDC_$(2)) FLAT_LIBS="$(strip $(call corner_libs,$(3)))" \
 	FLAT_TYPICAL_CELLS="$(FLAT_TYPICAL_CELLS)" MODE=$(2) CORNER=$(3) CLOCK_ROOT=$(CLOCK_ROOT) \
-	FLAT_UNTIMED=$(4).untimed \
+	FLAT_UNTIMED=$(4).untimed FLAT_PLL_CONFIG='$(FLAT_PLL_CONFIG)' CLOCK_FORWARDED='$(CLOCK_FORWARDED)' \
+	CLOCK_PORTS='$(CLOCK_PORTS)' \
 	$(STA) -no_init -no_splash -threads $(THREADS) -exit $(1) > $(4).log 2>&1; \
 	status=$$?; grep -v '^Warning 1212:' $(4).log > $(4); cat $(4); exit $$status
 
@@ -97,8 +102,9 @@ flat-timing-$(1)-$(2): $$(call sequential_libs,$(2))
 endef
 $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(eval $(call flat_timing_rule,$(mode),$(corner)))))
 
-# Clock insertion from the PLL pin and skew over every register, in func mode; the limits are
-# judged at the slow corner, and the fast one is reported for information.
+# Clock insertion from the PLL pin and skew over every register, in func mode; these limits are
+# judged at the slow corner, and the fast one is reported for information. The phase of the
+# forwarded clock to the port registers is judged at both.
 # $(1) corner
 define clock_tree_rule
 .PHONY: clock-tree-$(1)

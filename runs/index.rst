@@ -74,3 +74,6 @@ Records
   ``kangaroo_srf-route-4``: the register port's test clock, repeaters on the fanout trees, slew
   and hold margins, the PLL's VSS bumps and the column taps (record: The top's test clock, slew,
   drop and hold).
+- ``kangaroo_srf-route-4`` (reports): the PLL configuration's slack, the phase of ``core_clk_out``
+  to the port registers and a plain picture of the routed top (record: PLL configuration,
+  forwarded clock and layout picture of the routed top).

@@ -2,7 +2,7 @@
 
 source [file join [file dirname [info script]] flat_load.tcl]
 
-# Limits of the specification, judged at the slow corner
+# Insertion and skew limits of the specification, judged at the slow corner
 set insertion_limit 595.0
 set skew_limit 100.0
 set judged [expr {$corner eq "slow"}]
@@ -55,8 +55,12 @@ proc active_edge {pin} {
   return $active
 }
 
-# Early and late latency of the clock at a pin, in ps from the clock's edge at its source
-proc latency {pin edge} {
+# Early and late latency of a clock at a pin, in ps from the clock's edge at its source
+proc latency {pin edge {clock_name ""}} {
+  if {$clock_name eq ""} {
+    set clock_name $::clock_name
+  }
+  set clock [sta::find_clock $clock_name]
   set times {}
   foreach side {min max} {
     set paths [[lindex [$pin vertices] 0] path_iterator $edge $side]
@@ -67,13 +71,13 @@ proc latency {pin edge} {
         puts "FAIL unread arrival tag at [get_full_name $pin]: $tag"
         exit 1
       }
-      if {$name ne $::clock_name} continue
+      if {$name ne $clock_name} continue
       if {$kind ne "prop"} {
-        puts "FAIL $::clock_name reaches [get_full_name $pin] as an ideal clock"
+        puts "FAIL $clock_name reaches [get_full_name $pin] as an ideal clock"
         exit 1
       }
       set source_edge [expr {$mark eq "^" ? "rise" : "fall"}]
-      dict lappend times $side [expr {([$path arrival] - [$::clock time $source_edge]) * 1e12}]
+      dict lappend times $side [expr {([$path arrival] - [$clock time $source_edge]) * 1e12}]
     }
     $paths finish
   }
@@ -96,6 +100,7 @@ proc level_of {pin} {
 # A register's latency is the midpoint of its early and late arrival, which leaves out the
 # derates. SRAM clock pins are sinks for insertion and are listed apart from the registers.
 set registers {}
+set register_of [dict create]
 set memories {}
 set gates 0
 set unreached {}
@@ -120,6 +125,7 @@ foreach pin [all_registers -clock_pins -clock $clock_name] {
     lappend memories $entry
   } else {
     lappend registers $entry
+    dict set register_of [get_full_name [$pin instance]] $entry
   }
 }
 if {[llength $unreached]} {
@@ -175,6 +181,86 @@ if {[llength $root_pin]} {
   puts [format "root net %s: pins %.2f fF, wire %.2f fF, total %.2f fF" [get_full_name $net] $pins $wire [expr {$pins + $wire}]]
 }
 
+# Forwarded clock
+# The outside clocks its side of the synchronous ports from the forwarded clock, and their budgets
+# count from the port registers' clock, so the forwarded edge must leave the port at the port
+# registers' mean insertion. It is held to 5% of the period from that mean, the window in which
+# sign-off holds the port registers themselves, at both corners.
+set forwarded_name [need_env CLOCK_FORWARDED]
+set forwarded_port [[sta::top_instance] find_pin $forwarded_name]
+if {$forwarded_port eq "NULL" || $forwarded_port eq ""} {
+  puts "FAIL no port $forwarded_name"
+  exit 1
+}
+set forwarded ""
+foreach candidate [all_clocks] {
+  if {[$candidate is_generated] && [get_full_name [$candidate sources]] eq $forwarded_name} {
+    set forwarded $candidate
+  }
+}
+if {$forwarded eq ""} {
+  puts "FAIL no generated clock of the SDC is created on $forwarded_name"
+  exit 1
+}
+set forwarded_times [latency $forwarded_port rise [get_name $forwarded]]
+if {![llength $forwarded_times]} {
+  puts "FAIL $clock_name does not reach $forwarded_name"
+  exit 1
+}
+set forwarded_at [expr {([lindex $forwarded_times 0] + [lindex $forwarded_times 1]) / 2}]
+
+# Port registers: those that capture from an input or launch to an output of the ports timed
+# to the forwarded clock
+set port_patterns [need_env CLOCK_PORTS]
+set port_inputs [get_ports -quiet -filter "direction == input" $port_patterns]
+set port_outputs [get_ports -quiet -filter "direction == output" $port_patterns]
+set port_pins {}
+if {[llength $port_inputs]} {
+  lappend port_pins {*}[get_fanout -from $port_inputs -endpoints_only -flat]
+}
+if {[llength $port_outputs]} {
+  lappend port_pins {*}[get_fanin -to $port_outputs -startpoints_only -flat]
+}
+set port_registers [dict create]
+foreach pin $port_pins {
+  set name [get_full_name [$pin instance]]
+  if {[dict exists $register_of $name]} {
+    dict set port_registers $name [dict get $register_of $name]
+  }
+}
+if {![dict size $port_registers]} {
+  puts "FAIL no register of $clock_name captures or launches at a port of $port_patterns"
+  exit 1
+}
+set port_entries [dict values $port_registers]
+set port_times [lmap entry $port_entries {lindex $entry 0}]
+set port_mean [expr {[tcl::mathop::+ {*}$port_times] / [llength $port_times]}]
+set register_times [lmap entry $registers {lindex $entry 0}]
+set register_mean [expr {[tcl::mathop::+ {*}$register_times] / [llength $register_times]}]
+set period [expr {[$clock period] * 1e12}]
+set phase_limit [expr {0.05 * $period}]
+set phase [expr {$forwarded_at - $port_mean}]
+puts [format "port registers: %d on the %d ports %s" [llength $port_entries] \
+  [expr {[llength $port_inputs] + [llength $port_outputs]}] $port_patterns]
+puts [format "%-14s %7s %8s %8s %8s %8s" sinks count "mean ps" "min ps" "max ps" "late ps"]
+puts [format "%-14s %s" "port registers" [summary $port_entries]]
+set port_levels [dict create]
+foreach entry $port_entries {
+  dict lappend port_levels [lindex $entry 3] $entry
+}
+foreach level [lsort [dict keys $port_levels]] {
+  puts [format "  %-12s %s" $level [summary [dict get $port_levels $level]]]
+}
+puts [format "%s at its port: %.1f ps (early %.1f, late %.1f), %+.1f ps from the mean of every register" \
+  [get_name $forwarded] $forwarded_at {*}$forwarded_times [expr {$forwarded_at - $register_mean}]]
+puts [format "phase of %s to the port registers: %+.1f ps from their mean, %+.1f from the earliest, %+.1f from the latest (limit +-%.1f ps)" \
+  [get_name $forwarded] $phase [expr {$forwarded_at - [tcl::mathfunc::min {*}$port_times]}] \
+  [expr {$forwarded_at - [tcl::mathfunc::max {*}$port_times]}] $phase_limit]
+if {abs($phase) > $phase_limit} {
+  fail [format "%s leaves its port %+.1f ps from the port registers' mean, beyond +-%.1f ps" \
+    [get_name $forwarded] $phase $phase_limit]
+}
+
 if {$judged} {
   if {$insertion > $insertion_limit} {
     fail [format "insertion %.1f ps at %s is over %.0f ps" $insertion [lindex $last 2] $insertion_limit]
@@ -183,7 +269,7 @@ if {$judged} {
     fail [format "skew %.1f ps is over %.0f ps" $skew $skew_limit]
   }
 } else {
-  puts "limits are judged at the slow corner; these figures are for information"
+  puts "insertion and skew limits are judged at the slow corner; these figures are for information"
 }
 
 if {[llength $failures]} {

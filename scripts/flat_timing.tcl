@@ -82,6 +82,61 @@ if {$hold_wns < 0 || $hold_failing > 0} {
   fail "hold misses at $hold_failing endpoints, worst [format %.1f $hold_wns] ps"
 }
 
+# PLL configuration
+# The PLL view checks every bit of the bus against its reference pin. Each bit must have both
+# checks there, with at least the specification's setup and hold, and a slack of at least zero.
+set config_limits {setup 120.0 hold 60.0}
+set config_pattern [need_env FLAT_PLL_CONFIG]
+set config_pins [get_pins -quiet $config_pattern]
+if {![llength $config_pins]} {
+  fail "no pin matches $config_pattern, so the PLL configuration is not timed"
+}
+set config_rows {}
+foreach {check limit} $config_limits {
+  set side [expr {$check eq "setup" ? "max" : "min"}]
+  set ends {}
+  if {[llength $config_pins]} {
+    set ends [find_timing_paths -to $config_pins -path_delay $side -group_path_count 1000 \
+      -endpoint_path_count 1 -unique_paths_to_endpoint]
+  }
+  set checked [dict create]
+  foreach end $ends {
+    set pin [$end pin]
+    set name [get_full_name $pin]
+    set reference "[get_full_name [$pin instance]]/ref_clk"
+    set clock_pin [get_full_name [[$end target_clk_path] pin]]
+    set margin [expr {[$end margin] * 1e12}]
+    if {$clock_pin ne $reference} {
+      fail "$check of $name is checked at $clock_pin, not at $reference"
+    } elseif {$margin < $limit - 0.05} {
+      fail [format "%s of %s has a margin of %.1f ps, less than %.0f ps" $check $name $margin $limit]
+    }
+    dict set checked $name [list [expr {[$end slack] * 1e12}] $margin \
+      [get_full_name [[[$end path] start_path] pin]]]
+  }
+  set missing {}
+  foreach pin $config_pins {
+    if {![dict exists $checked [get_full_name $pin]]} {
+      lappend missing [get_full_name $pin]
+    }
+  }
+  if {[llength $missing]} {
+    fail "[llength $missing] of [llength $config_pins] PLL configuration pins have no $check check, first: [lrange $missing 0 3]"
+  }
+  if {![dict size $checked]} continue
+  set worst [lindex [lsort -real -index 1 [lmap {name entry} $checked {list $name {*}$entry}]] 0]
+  lassign $worst name slack margin start
+  lappend config_rows [format "%-6s %5d %10.1f %10.1f  %s from %s" $check [dict size $checked] $slack $margin $name $start]
+  if {$slack < 0} {
+    fail [format "PLL configuration %s misses by %.1f ps at %s" $check [expr {-$slack}] $name]
+  }
+}
+puts [format "PLL configuration (%s) against its reference pin" $config_pattern]
+puts [format "%-6s %5s %10s %10s  %s" check pins "slack ps" "margin ps" "worst pin"]
+foreach row $config_rows {
+  puts $row
+}
+
 # Worst slack by level
 # An endpoint belongs to the top-level instance above it, or to the top for the top's own cells.
 proc level_of {pin} {

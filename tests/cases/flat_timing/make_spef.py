@@ -46,18 +46,34 @@ LATE = [('clk', ('clk', 'I'), [('delay0:A', 'I')])]
 LATE += [(f'clk_delay[{stage}]', (f'delay{stage - 1}:Y', 'O'), [(f'delay{stage}:A', 'I')]) for stage in range(1, DELAYS)]
 LATE += [(f'clk_delay[{DELAYS}]', (f'delay{DELAYS - 1}:Y', 'O'), [('clock_buffer:A', 'I')])] + BLOCK_DATA
 
-TOP = [
+TOP_PORTS = [('clk_in', 'I'), ('ref_clk', 'I'), ('din', 'I'), ('dout', 'O'), ('clk_fwd', 'O')]
+TOP_DATA = [
     ('clk_in', ('clk_in', 'I'), [('root:A', 'I')]),
-    ('clk_root', ('root:Y', 'O'), [('in_reg:CLK', 'I'), ('u_block0:clk', 'I'), ('u_block1:clk', 'I')]),
     ('din', ('din', 'I'), [('in_reg:D', 'I')]),
     ('d_reg', ('in_reg:QN', 'O'), [('u_block0:d', 'I')]),
     ('link', ('u_block0:q', 'O'), [('u_block1:d', 'I')]),
     ('dout_n', ('u_block1:q', 'O'), [('out_inv:A', 'I')]),
     ('dout', ('out_inv:Y', 'O'), [('dout', 'O')]),
+    ('clk_fwd', ('forward:Y', 'O'), [('clk_fwd', 'O')]),
+    ('ref_clk', ('ref_clk', 'I'), [('cfg_reg:CLK', 'I'), ('u_pll:ref_clk', 'I')]),
+    ('cfg_q', ('cfg_reg:QN', 'O'), [('cfg_reg:D', 'I'), ('cfg_hold0:A', 'I')]),
+    ('cfg_delay', ('cfg_hold0:Y', 'O'), [('cfg_hold1:A', 'I')]),
+    ('cfg_hold', ('cfg_hold1:Y', 'O'), [(f'u_pll:cfg[{bit}]', 'I') for bit in range(16)]),
 ]
+ROOT_LOADS = [('in_reg:CLK', 'I'), ('u_block0:clk', 'I'), ('u_block1:clk', 'I')]
+TOP = [('clk_root', ('root:Y', 'O'), ROOT_LOADS + [('forward:A', 'I')])] + TOP_DATA
+
+# The late forwarded clock passes six delay cells ahead of its buffer.
+FORWARD_DELAYS = 6
+FORWARD_LATE = [('clk_root', ('root:Y', 'O'), ROOT_LOADS + [('fwd_delay0:A', 'I')])]
+FORWARD_LATE += [(f'fwd_delay[{stage}]', (f'fwd_delay{stage - 1}:Y', 'O'), [(f'fwd_delay{stage}:A', 'I')])
+                 for stage in range(1, FORWARD_DELAYS)]
+FORWARD_LATE += [(f'fwd_delay[{FORWARD_DELAYS}]', (f'fwd_delay{FORWARD_DELAYS - 1}:Y', 'O'), [('forward:A', 'I')])]
+FORWARD_LATE += TOP_DATA
 
 FILES = {
-    'top.spef': spef('top', [('clk_in', 'I'), ('din', 'I'), ('dout', 'O')], TOP),
+    'top.spef': spef('top', TOP_PORTS, TOP),
+    '../clock_tree/top_forward_late.spef': spef('top', TOP_PORTS, FORWARD_LATE),
     'block.spef': spef('block', BLOCK_PORTS, BLOCK),
     # n1 left out, so one loaded net of the block has no parasitics
     'block_unannotated.spef': spef('block', BLOCK_PORTS, [net for net in BLOCK if net[0] != 'n1']),

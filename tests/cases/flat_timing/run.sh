@@ -1,6 +1,7 @@
 #!/bin/sh
 # Flat timing on the small two-level case: it passes at both corners and in two modes of which
-# one leaves an output untimed, and each bad input fails with its own message.
+# one leaves an output untimed, and each bad input fails with its own message. The case's PLL
+# takes its configuration from one reference-clock register through two hold buffers.
 set -u
 cd "$(dirname "$0")/../../.."
 cases=tests/cases/flat_timing
@@ -9,11 +10,14 @@ mkdir -p "$scratch"
 trap '[ -n "${KEEP:-}" ] || rm -rf "$scratch"' EXIT
 failed=0
 
-# session NAME SDC NETLISTS PARASITICS: runs the flat-timing target of mode NAME at both corners
+# session NAME SDC NETLISTS PARASITICS: runs the flat-timing target of mode NAME at both corners,
+# with the PLL's configuration pins in $config
+config='u_pll/cfg[*]'
+pll_views="FLAT_MACRO_LIBS_slow=views/srf_pll_ss.lib FLAT_MACRO_LIBS_fast=views/srf_pll_ff.lib"
 session() {
     make -s -f flow/signoff_checks.mk flat-timing CHECKS="$scratch/$1" ASAP7_USE_VT=RVT \
         FLAT_TOP=top FLAT_MODES="$1" FLAT_SDC_$1="$2" FLAT_NETLISTS="$3" FLAT_PARASITICS="$4" \
-        FLAT_MACRO_LIBS_slow= FLAT_MACRO_LIBS_fast= FLAT_TYPICAL_CELLS= > "$scratch/$1.log" 2>&1
+        $pll_views FLAT_TYPICAL_CELLS= FLAT_PLL_CONFIG="$config" > "$scratch/$1.log" 2>&1
 }
 
 netlists="$cases/top.v $cases/block.v"
@@ -44,6 +48,13 @@ expect_fail() {
 }
 
 expect_pass good "$cases/top.sdc" "$netlists" "$parasitics"
+for check in setup hold; do
+    if grep -qE "^$check +16 +[0-9.]+ " "$scratch/good.log"; then
+        echo "ok   good: $check of 16 PLL configuration pins"
+    else
+        echo "FAIL good does not report the $check of 16 PLL configuration pins"; failed=1
+    fi
+done
 expect_fail tight "$cases/tight.sdc" "$netlists" "$parasitics" \
     "FAIL setup misses at" "FLAT TIMING FAIL top tight slow"
 expect_fail unconstrained "$cases/unconstrained.sdc" "$netlists" "$parasitics" \
@@ -59,12 +70,21 @@ expect_fail no_copy "$cases/top.sdc" "$netlists" "$parasitics u_block9=$cases/bl
     "FAIL no instance u_block9"
 expect_fail missing "$cases/top.sdc" "$netlists $cases/absent.v" "$parasitics" \
     "FAIL missing input $cases/absent.v"
+expect_fail config_tight "$cases/config_tight.sdc" "$netlists" "$parasitics" \
+    "FAIL PLL configuration setup misses by" "FLAT TIMING FAIL top config_tight slow"
+expect_fail config_false "$cases/config_false.sdc" "$netlists" "$parasitics" \
+    "FAIL 16 of 16 PLL configuration pins have no setup check" \
+    "FAIL 16 of 16 PLL configuration pins have no hold check"
+config='u_pll9/cfg[*]'
+expect_fail no_pll "$cases/top.sdc" "$netlists" "$parasitics" \
+    "FAIL no pin matches u_pll9/cfg[*], so the PLL configuration is not timed"
+config='u_pll/cfg[*]'
 
 # An endpoint that one mode leaves untimed passes when another mode times it.
 if make -s -f flow/signoff_checks.mk flat-timing CHECKS="$scratch/two_modes" ASAP7_USE_VT=RVT \
         FLAT_TOP=top FLAT_MODES="good unconstrained" FLAT_SDC_good=$cases/top.sdc \
         FLAT_SDC_unconstrained=$cases/unconstrained.sdc FLAT_NETLISTS="$netlists" FLAT_PARASITICS="$parasitics" \
-        FLAT_MACRO_LIBS_slow= FLAT_MACRO_LIBS_fast= FLAT_TYPICAL_CELLS= > "$scratch/two_modes.log" 2>&1 \
+        $pll_views FLAT_TYPICAL_CELLS= FLAT_PLL_CONFIG="$config" > "$scratch/two_modes.log" 2>&1 \
         && grep -qF "FLAT TIMING PASS top: modes good unconstrained at corners slow fast" "$scratch/two_modes.log"; then
     echo "ok   two_modes passes: dout is timed in mode good"
 else

@@ -1,5 +1,7 @@
 # Small top (ps, fF)
 create_clock -name clk_core -period 500 [get_pins root/Y]
+create_clock -name clk_ref -period 8000 [get_ports ref_clk]
+create_generated_clock -name clk_fwd -source [get_pins root/Y] -divide_by 1 [get_ports clk_fwd]
 set_clock_uncertainty -setup 27 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports din]
