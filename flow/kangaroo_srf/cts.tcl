@@ -65,14 +65,19 @@ set root_net [[$gate findITerm GCLK] getNet]
 # The core_clk_out port stays on the gate's output. Every other sink leaves the net.
 set partitions {}
 set registers {}
+set forward ""
 foreach iterm [$root_net getITerms] {
   if {![$iterm isInputSignal]} {
     continue
   }
   set inst [$iterm getInst]
   lassign [$iterm getAvgXY] found x y
+  set output [$inst findITerm Y]
   if {[[$inst getMaster] isBlock]} {
     lappend partitions [list $x $y $iterm]
+  } elseif {$output ne "NULL" && [$output getNet] ne "NULL"
+            && [lsearch [lmap bterm [[$output getNet] getBTerms] {$bterm getName}] core_clk_out] >= 0} {
+    set forward [list $x $y $iterm]
   } else {
     lappend registers [list $x $y $iterm]
   }
@@ -240,10 +245,12 @@ foreach point $registers {
 # corner beside the ring, the top's worst VDD drop (2.7%, run kangaroo_srf-route-3). Such taps
 # now stand on the trunk 4 um apart westward from its end.
 set column_taps 0
-proc add_group_tap {name points input_net tap_y} {
+proc add_group_tap {name points input_net tap_y {tap_x ""}} {
   set x [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]] / [llength $points]}]
   set y [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / [llength $points]}]
-  set tap_x $x
+  if {$tap_x eq ""} {
+    set tap_x $x
+  }
   if {$x > $::east_x && $tap_y == $::north_y} {
     set tap_x [expr {$::east_x - [um 4.0] * $::column_taps}]
     incr ::column_taps
@@ -282,9 +289,21 @@ foreach iterm [$free_net getITerms] {
     $iterm disconnect
   }
 }
+# Their tap stands beside the gate: at the registers' centroid its delay chain was legalized 57 um
+# away, and that wire on the test mux's output took the gate's input slew to 75 ps.
 if {[llength $free_registers]} {
   lassign [[$gate findITerm CLK] getAvgXY] found gate_x gate_y
-  lappend group_nets [add_group_tap ungated $free_registers $free_net $gate_y]
+  lappend group_nets [add_group_tap ungated $free_registers $free_net $gate_y [expr {$gate_x - [um 2.0]}]]
+}
+
+# The core_clk_out port's buffer gets a tap of its own, balanced so that the port's edge leaves
+# with the port registers' (review finding DR-12). As one more register of a column group it left
+# 61 ps after their mean at SS (run kangaroo_srf-route-4).
+if {$forward ne ""} {
+  lassign $forward x y iterm
+  set output [add_clock_buffer clock_tap_forward BUFx12f_ASAP7_75t_SL $x $y [branch_net_at $x]]
+  $iterm connect $output
+  dict set taps forward [list forward [$block findInst clock_tap_forward]]
 }
 
 # Trees below the register taps, and those of the register port and the reference clock
@@ -322,7 +341,16 @@ proc tap_arrivals {} {
   set arrivals [dict create]
   dict for {name tap} $::taps {
     lassign $tap kind inst
-    if {$kind eq "partition"} {
+    if {$kind eq "forward"} {
+      set buffer [[lindex [[[$inst findITerm Y] getNet] getITerms] 0] getInst]
+      foreach load [[[$inst findITerm Y] getNet] getITerms] {
+        if {[$load isInputSignal]} {
+          set buffer [$load getInst]
+        }
+      }
+      set vertex [lindex [[sta::find_pin [$buffer getName]/Y] vertices] 0]
+      dict set arrivals $name [dict get [::clock_arrival::at_vertex $vertex rise] clk_core slow]
+    } elseif {$kind eq "partition"} {
       set part [$::block findInst $name]
       set vertex [lindex [[sta::find_pin $name/clk] vertices] 0]
       set times [::clock_arrival::at_vertex $vertex rise]

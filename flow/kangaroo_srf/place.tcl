@@ -319,8 +319,8 @@ report_value sequencer_moved "[llength $moved] cells: [lsort -unique [lmap entry
 # or for the first stage of a status path the pins that feed it, with the inverter behind its QN,
 # and is legalized with the rest. Merged into one flop, the command copies had left u_srf0's
 # command pins 750 um from their register (run kangaroo_srf-route-4).
-set copy_patterns {^g_cmd_part\[ ^u_cmd_switch\. ^g_reset_part\[ ^u_reset_switch\. ^busy_part_q\[
-                   ^switch_status_mid_q ^u_stall_mid\. ^g_tap\[}
+set copy_patterns {^g_cmd_part ^u_cmd_switch ^g_reset_part ^u_reset_switch ^busy_part_q
+                   ^switch_status_mid_q ^u_stall_mid ^g_tap}
 
 # Block pins and ports on a net, as points
 proc pin_points {net} {
@@ -354,7 +354,7 @@ proc register_output {inst} {
         }
       }
       if {[llength $loads] == 1 && [llength [$net getBTerms]] == 0
-          && [regexp {^(INV|BUF)} [[[lindex $loads 0] getInst] getMaster] getName]]} {
+          && [regexp {^(INV|BUF)} [[[[lindex $loads 0] getInst] getMaster] getName]]} {
         set follow [[lindex $loads 0] getInst]
         set net [[$follow findITerm Y] getNet]
       }
