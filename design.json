@@ -25,6 +25,7 @@
     "rtl/srf_read_buffer.sv",
     "rtl/srf_reg_port.sv",
     "rtl/srf_reg_target.sv",
+    "rtl/srf_reset_stage.sv",
     "rtl/srf_reset_sync.sv",
     "rtl/srf_sram.sv",
     "rtl/srf_store_lane.sv",

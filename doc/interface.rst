@@ -69,10 +69,15 @@ rst_ref_n      PLL control is reset. The core is reset as well (its reset needs 
 
 The core reset is released only when ``rst_core_n`` is high, the reference domain is out of
 reset, no reconfiguration is in progress and the PLL is locked. It is then held for 64 further
-core cycles. ``seq_ready`` is high exactly while the core is out of reset. It falls
-asynchronously, with no core clock edge, whenever the core reset asserts for any reason, so a
-port peer must treat every transfer as void while ``seq_ready`` is low. No port of a domain
-accepts a transfer while that domain is in reset.
+core cycles, after which the release passes a pipeline of equal depth to every group of core
+registers (the partitions, the switch, the memory port, the stream controller and the core half
+of the register crossing). If the count ends at core edge R, every group makes its first update
+out of reset at edge R + 6, and ``seq_ready`` rises at that edge. An access at any port in the
+first cycle in which ``seq_ready`` is high is therefore taken as in any later cycle.
+``seq_ready`` is high exactly while the core is out of reset. It falls asynchronously, with no
+core clock edge, whenever the core reset asserts for any reason, and every group is in reset from
+the next core edge. A port peer must treat every transfer as void while ``seq_ready`` is low. No
+port of a domain accepts a transfer while that domain is in reset.
 
 There are two modes. In ``func`` the PLL clocks the core. In ``shift``, ``test_mode`` and
 ``scan_en`` are 1 and ``test_clk`` replaces the core and register clocks. Flops on ``clk_ref``
@@ -170,7 +175,15 @@ The master raises ``reg_req`` with ``reg_we``, ``reg_addr`` and ``reg_wdata`` st
 raises ``reg_ack`` with ``reg_rdata`` and ``reg_err`` when the access is done. The master drops
 ``reg_req`` and the port then drops ``reg_ack``. A new access is accepted only after ``reg_req``
 has been seen low. An access to a core register while the core is in reset, or whose core half is
-reset while it crosses, completes with ``reg_err`` = 1 and has no effect. A ``reg_req`` that is
+reset while it crosses, completes with ``reg_err`` = 1 and has no effect. The port sees the
+core's reset through a two-flop synchronizer on ``reg_clk`` from the register target's own reset,
+which is released one core cycle before ``seq_ready`` rises, and a core access waits for up to
+two ``reg_clk`` cycles for the core to be seen out of reset before it is refused. A core access
+whose ``reg_req`` is first sampled at or after the rise of ``seq_ready`` is therefore taken. One
+first sampled two or more ``reg_clk`` cycles before that rise completes with ``reg_err`` = 1, and
+one sampled in between can end either way (the boundary lies about one ``reg_clk`` cycle and one
+core cycle before the rise, with the synchronizer's uncertainty).
+A ``reg_req`` that is
 low at any rising edge of ``reg_clk`` during a register-port reset, from the assertion of
 ``rst_reg_n`` to its synchronized release, counts as seen low. An address that is not in the map
 completes with ``reg_err`` = 1. ``reg_rdata`` is 0 whenever ``reg_err`` is 1.
@@ -267,6 +280,30 @@ past the end are ignored, and store bits past the end are 0. ``mem_ld_ready`` is
 load is active, and ``mem_st_valid`` is 0 unless a memory store is active. ``mem_st_last`` is 1
 with the last beat.
 
+``mem_ld_ready``, ``mem_st_valid``, ``mem_st_last`` and ``mem_st_data`` come straight from
+registers. ``mem_ld_valid`` and ``mem_ld_data`` end in registers at the pins, and
+``mem_ld_ready`` never depends on ``mem_ld_valid`` of the same cycle. ``mem_ld_ready`` is 1 in
+cycle c exactly when all of these hold:
+
+1. the load's START reached the memory port in cycle c - 4 or earlier, and no STOP of it has
+   reached the port since, up to and including cycle c - 1;
+2. the load flag ``mem<l>_ld_ready`` of every bank was 1 at its partition pin in cycle c - 3.
+   A bank that the stream's last beat does not reach is left out once every beat before the
+   last has moved, in cycle c - 5 or earlier;
+3. the beats that moved up to cycle c - 1 are fewer than the stream's beats.
+
+The memory port sees a command one cycle after the stream controller sends it, and the
+partitions' pins one cycle after the port. With every flag high, ``mem_ld_ready`` therefore stays
+1 from its first rise until the last beat has moved, whatever ``mem_ld_valid`` does, and a stream
+of n beats with ``mem_ld_valid`` held high moves in n consecutive cycles.
+
+A load beat takes two cycles from the pins to the partition pins, so a beat that moves in cycle
+t is at the partition in cycle t + 2. A load beat that moves in the cycle of its stream's STOP is
+written to the banks.
+
+``mem_st_ready`` acts in the cycle in which it is seen: with ``mem_st_ready`` held high the port
+sends one new beat every cycle while beats are ready, and no beat is ever sent twice.
+
 Where requests meet
 -------------------
 
@@ -303,8 +340,12 @@ Partition interfaces
 --------------------
 
 ``srf_part`` holds two banks, its local lanes 0 and 1, and does not know its position.
-``lane<l>_index[2:0]`` gives each lane's bank number. Every port is on ``clk``, with ``rst_n``
-synchronous and active low.
+``lane<l>_index[2:0]`` gives each lane's bank number. Every port is on ``clk``. ``rst_n`` is
+active low, asserted asynchronously and released on a ``clk`` edge, and it clears the partition's
+reset entry stage at once. Every flop of the partition is in reset from the first edge after
+``rst_n`` falls, and makes its first update at the second edge after ``rst_n`` rises (the entry
+stage is set at the first). The top therefore drives ``rst_n`` from depth 3 of its release
+pipeline, counting its root as depth 0.
 
 ==================== ===== ====== =============================================================
 port                 dir   width  meaning
@@ -323,7 +364,7 @@ sw<l>_ex_pop         in    1      the switch asks for one record of the conditio
 sw<l>_cr_req         out   1      conditional read request to the switch
 sw<l>_cr_data/valid  in    32+1   conditional read result from the switch
 mem<l>_ld_data/valid in    32+1   load record into the bank
-mem<l>_ld_ready      out   1      room for at least 4 more records
+mem<l>_ld_ready      out   1      room for at least 5 more records
 mem<l>_st_data/valid out   32+1   store record from the bank
 mem<l>_st_ready      in    1      room for at least 4 more records
 cmd_*                in    32     command bus, below
@@ -332,7 +373,11 @@ lane<l>_busy         out   6      engines rd0, rd1, rd2, wr, ld, st busy (bits 0
 
 Ready flags between partition and top are credits with a fixed round trip: a sender may still
 send in the four cycles after the last cycle in which ``ready`` was 1 at the receiver's pin,
-and the receiver keeps room for them (the partition's load lane keeps six places).
+and the receiver keeps room for them. The load lane's flag has a round trip of five cycles,
+because the top registers ``mem_ld_valid`` at its pin, so the partition's load lane holds three
+lines (12 places) and its flag is 1 only while its load is open with seven free places, two of
+them for records not yet counted. A load lane applies a STOP one cycle after it arrives, so that
+the records of the beat taken in the STOP's cycle are written first.
 ``ex_pop`` requests that a partition has not answered are dropped at a STOP or at the START of
 a conditional read, and the switch forgets its refills in flight at the same START; a new START
 follows a STOP by more than the refill pipeline, which the register path guarantees.
@@ -340,7 +385,10 @@ follows a STOP by more than the refill pipeline, which the register path guarant
 register and pops the buffer), since a registered ready could not move one record a cycle.
 
 ``cs_switch`` has ``clk``, ``rst_n``, ``scan_en``, ``test_mode``, ``scan_in[7:0]`` and
-``scan_out[7:0]`` as ``srf_part`` does, the mirror of the eight ``sw<l>_*`` groups as ``lane<l>_*`` (``lane<l>_cw_data``
+``scan_out[7:0]`` as ``srf_part`` does. Its ``rst_n`` is a synchronous reset of every flop, with
+no register at the pin, so the switch's flops are in reset from the first edge at which ``rst_n``
+is 0 and make their first update at the first edge after ``rst_n`` rises. The top drives it from
+depth 4 of its release pipeline. The switch also has the mirror of the eight ``sw<l>_*`` groups as ``lane<l>_*`` (``lane<l>_cw_data``
 in, ``lane<l>_wb_data`` out, and so on), the command bus, and these outputs: ``stall`` (to
 ``seq_stall``), ``cw_count[15:0]`` (records taken by the running or last conditional write) and
 ``busy[1:0]`` (conditional write, conditional read). Port to port, the switch takes 4 cycles

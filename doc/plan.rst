@@ -57,9 +57,12 @@ Most of the difference comes from four places:
 - Every cluster read buffer keeps a 64-bit tail register (commit 53eccd6), 384 flops in a
   partition.
 - The stream buffers are now 3 lines deep (commit f203289, see Stream-buffer depth), which adds
-  1,024 stream-buffer flops and 256 load-lane flops to a partition. The flow's count at D = 3
-  is not recorded yet. A quick Yosys map at D = 3 before buffering gave about 42,000 cells, which
-  is not comparable with the flow's counts.
+  1,024 stream-buffer flops and 256 load-lane flops to a partition. The flow's synthesis at
+  D = 3, with the reset release and memory port of section RTL freeze, gives 54,835 cells and
+  9,661 flops (``make srf_part-synth``).
+
+The top's synthesis with the same changes gives 24,255 cells and 5,356 flops, against 23,624
+cells and 5,084 flops at commit ee2a204 (``make kangaroo_srf-synth``).
 
 The locked limits give 46,000 cells for ``srf_part``, 40,000 for ``cs_switch`` and 22,000 for
 the top. These are the specification's planned sizes for its size check, which fails a synthesized
@@ -89,16 +92,24 @@ commit says which.
      - the worst setup path of the top starts at ``u_cmd_switch.q[5]`` and ends at
        ``u_srf0/cmd_length[5]``, 750 um away, because synthesis had merged the five command copies
        into one flop (setup -364 ps at the top and -566 ps flat, run ``kangaroo_srf-route-4``)
-   * - proposed
+   * - (this change)
      - one release pipeline from the column's reset synchronizer to every group of core
-       registers (section Reset release), not built before its review
-     - recovery -316 ps at ``seq_ready``'s synchronizer, whose clear comes from a gate in the
-       logic column 775 um away (run ``kangaroo_srf-route-4``), and review finding C-5
-   * - proposed
-     - memory port with ``mem_ld_valid`` and ``mem_ld_data`` ending in pin registers, and output
-       registers that drive only their pins (section Memory port), not built before its review
-     - setup -210 ps at TT and -122 ps at FF from ``mem_ld_valid``, and -129 ps on the
-       ``mem_st_last`` output (run ``kangaroo_srf-route-4``), and review findings C-3 and C-4
+       registers, with the memory port's reset split into five leaves, ``srf_part``'s entry
+       register made a release stage, the register port's view of the core reset taken from
+       the register target's leaf, and a core access that waits two ``reg_clk`` cycles for that
+       view before it is refused (section Reset release)
+     - recovery -315.5 ps, ``u_core_reset.core_rst_n`` and ``u_pll/lock`` through the column's
+       reset gate to ``seq_ready``'s synchronizer at the west edge, 775 um (run
+       ``kangaroo_srf-route-4``); both ``reset_sweep`` runs, first mismatch ``cl0_ix0_ready is 1
+       while the core is in reset`` (commit ee2a204); review findings C-5 to C-9
+   * - (this change)
+     - memory port with ``mem_ld_valid`` and ``mem_ld_data`` ending in pin registers, a second
+       slice register toward the partitions, and registers that drive only their pins; in
+       ``srf_part`` the load lane's flag needs seven free places, its line turns urgent at five,
+       and it applies a STOP one cycle late (section Memory port)
+     - setup -210 ps at TT and -122 ps at FF from ``mem_ld_valid`` to the load control and the
+       lane valids, and outputs -128.7 ps on ``mem_st_last`` (run ``kangaroo_srf-route-4``);
+       review findings C-3, C-4, C-12 and C-13
 
 Clocks and modes
 ----------------
@@ -344,8 +355,9 @@ Stages placed apart
 
 Long runs of the top are cut by register stages along the channels. Where one stage feeds several
 distant consumers, it is copied, with one copy beside each consumer's pins. The command bus has a
-middle stage and then one copy for each partition and the switch, and the reset tree ends in one
-leaf for each partition, the switch, the memory port, the stream controller and ``seq_ready``.
+middle stage and then one copy for each partition and the switch, and the reset release ends in
+one leaf for each partition, the switch, the memory port's control and each pair of its slices,
+the stream controller, the register target and ``seq_ready``.
 The copies of a stage share their input, so synthesis merged them into one flop. In the first
 full pass one command flop (``u_cmd_switch``) fed every partition and the switch, and its path to
 ``u_srf0``'s command pins was 750 um long.
@@ -355,7 +367,8 @@ tap-sum stages, the transfer taps, the reset synchronizers and the store slices'
 top's synthesis fails when its netlist holds fewer flops of any kept register than the
 elaborated RTL (``scripts/check_copies.py``, with a merged case under ``tests/cases``). The
 top's synthesis went from 4,948 to 5,084 flops, which are the four command copies (128 flops) and
-eight reset leaves that had been merged away.
+eight reset leaves that had been merged away. With the reset release and the new memory port it
+has 5,356 flops, and the check passes on 58 kept registers (``make kangaroo_srf-synth``).
 
 The placement script gives each copy a region beside the pins that it feeds. Names are those of
 the synthesized netlist, where ``p`` is the partition and the bit index follows the name.
@@ -379,22 +392,27 @@ the synthesized netlist, where ``p`` is the partition and the bit index follows 
      - 32
      - ``u_cmd_mid``
      - ``u_switch/cmd_*``
-   * - ``u_reset_root.q``, ``u_reset_east.q``, ``u_reset_mid.q``
+   * - the 27 stages of the reset release
      - 1 each
-     - core reset control
-     - the leaves below
-   * - ``u_reset_control.q``
-     - 1
-     - ``u_reset_east``
-     - stream controller and the register target's synchronizer, in the column
-   * - ``g_reset_part[p].u_reset_part.q``
+     - the stage before
+     - as the table of section Reset release gives
+   * - ``u_mem_port.ld_beat_q``, ``ld_ready_q``, ``out_valid_pin_q``, ``out_last_pin_q``
      - 1 each
-     - ``u_reset_mid``
-     - ``u_srf<p>/rst_n``
-   * - ``u_reset_switch.q``, ``u_reset_mem.q``, ``u_reset_ready.q``
+     - ``mem_ld_valid``, the load and store control
+     - the memory handshake pins above the switch
+   * - ``u_mem_port.g_load_lane[l].data_q``
+     - 32 each
+     - ``mem_ld_data`` of slice l
+     - ``lane_data_q`` of the same slice, under the slice's pins
+   * - ``u_mem_port.g_load_lane[l].lane_data_q``, ``valid_q``
+     - 33 each
+     - ``data_q``, ``ld_beat_q``
+     - the load pins of bank l on its partition's south edge, over M7; placed in the north channel
+       above bank l, beside ``data_q``, so the valid's hop from ``ld_beat_q`` stays within 365 um
+   * - ``u_mem_port.ld_pair_q[p]``
      - 1 each
-     - ``u_reset_mid``
-     - ``u_switch/rst_n``, the memory port, ``seq_ready``'s synchronizer at the west edge
+     - the load flags of banks 2p and 2p + 1
+     - ``ld_all_q`` beside the ready register, placed above the pair
    * - ``g_tap[p].u_tap.lane0_q``, ``lane1_q``
      - 5 each
      - cluster pins of ``u_srf<p>``'s two lanes
@@ -431,123 +449,353 @@ the synthesized netlist, where ``p`` is the partition and the bit index follows 
 Reset release
 -------------
 
-This section is a proposal under review and is not built yet.
+The core reset has one synchronizer and one 64-cycle release count, both in the logic column
+(``u_core_reset``). From there a release pipeline reaches every group of core registers. Every
+stage is a non-scan flop (``srf_reset_stage``, which maps to ``DFFASRHQNx1``) with its D input tied
+high and an asynchronous clear taken from the stage before it. The root's clear is the count's
+release gated with the raw request (``core_request_n``). A request clears the root, and the clear
+ripples through every stage with no clock edge, so it reaches every group at once, even while the
+core clock is gated for a PLL relock. A release moves one stage an edge. Each stage's clear comes
+only from the stage before it, so no recovery path is longer than one hop.
 
-Today the core reset leaves the column's counter (``u_core_reset``) through a tree of three plain
-flops on the gated clock, and ``seq_ready`` and the register target each have a synchronizer of
-their own, cleared by the raw reset request. The clear of ``seq_ready``'s synchronizer is a gate
-of ``core_request_n``, the counter's release and a tree leaf, which stands in the column 775 um
-from the west edge, so recovery misses by 316 ps. A synchronizer beside each group would shorten
-the path, but two synchronizers can release a cycle apart, and a conditional write sent in the
-first cycle after reset would then be lost where ``u_srf0`` is still in reset (review finding
-C-5).
+We replaced a tree of three plain flops and two further synchronizers (``seq_ready``'s and the
+register target's). The clear of ``seq_ready``'s synchronizer was a gate in the column
+775 um from the west edge, so its recovery missed by 316 ps (run ``kangaroo_srf-route-4``). A
+synchronizer beside each group would have shortened that path, but two synchronizers can release
+a cycle apart, and a conditional write in the first cycle after reset would then be lost where
+``u_srf0`` is still in reset (review finding C-5). The tree's plain flops also had no
+asynchronous clear, so a reset that landed as the core left reset still let the partitions out
+of reset for two cycles while ``seq_ready`` stayed low (both ``reset_sweep`` runs failed at commit
+ee2a204).
 
-We keep one synchronizer and the 64-cycle release count in the column. The count's release and
-the request gate clear a root stage, and every group of core registers is reached from the root
-through a release pipeline. Every stage is a non-scan flop with its D input tied high and an
-asynchronous clear taken from the stage before it. A reset request clears the root, and the
-clear ripples through every stage with no clock edge, so it also reaches every group while the
-core clock is gated for a PLL relock. A release moves one stage a cycle. Every group's last stage
-is at the same depth, so every group leaves reset at the same edge, and each stage's clear comes
-only from the stage before it, at most about 250 um away, so no recovery path is longer than one
-stage. The partitions register their reset at the pin, so their top-level leaf is one stage
-shallower and their entry register is the last stage.
+Release timing
+~~~~~~~~~~~~~~
 
-If the counter releases at edge R, every group's registers make their first update out of reset
-at edge R + 6, and ``seq_ready`` rises at that edge, as it does now relative to the partitions.
+We count every group's depth to the register whose output is the group's synchronous reset. If
+the count releases at edge R, the root is set at R + 1 and a stage at depth k at R + 1 + k. A flop
+whose synchronous reset is the output of the stage at depth d makes its first update at R + 2 + d.
+The partitions and the switch take their ``rst_n`` differently, as the Kangaroo-SRF interface
+states. ``srf_part`` passes ``rst_n`` through an entry stage of the same kind, so its flops make
+their first update at the second edge after ``rst_n`` rises. ``cs_switch`` uses ``rst_n`` itself
+as the synchronous reset, so its flops make their first update at the first edge after it rises.
 
 .. list-table::
    :header-rows: 1
 
    * - group
-     - reset
-     - stages from the root
-     - where the stages stand
+     - reset register
+     - depth
+     - first update
    * - ``u_srf0`` to ``u_srf3``
-     - ``rst_n`` pin
-     - 3 in the top, then the partition's entry register
-     - south channel at x of about 560 and 330 um, then beside each partition's pin (stages
-       shared up to the point where the paths part)
+     - the partition's entry stage (its ``rst_n`` pin at 3)
+     - 4
+     - R + 6
    * - ``u_switch``
-     - ``rst_n``
+     - ``u_reset_switch``
      - 4
-     - south channel, the last beside the switch's pin
-   * - memory port
-     - ``rst_n``
+     - R + 6
+   * - memory port control and slices
+     - its five leaves
      - 4
-     - north channel, the last beside the port's control above the switch
-   * - stream controller, register target
-     - ``control_rst_n``, the target's reset
+     - R + 6
+   * - stream controller
+     - ``u_reset_control``
      - 4
-     - logic column
+     - R + 6
+   * - register target
+     - ``u_reset_target``
+     - 4
+     - R + 6
    * - ``seq_ready``
-     - the pin is the last stage
+     - ``u_reset_ready``, the pin's register
      - 5
-     - south channel, then the west edge beside the pin
+     - rises at R + 6
 
-The tree has about 22 stages, against the 15 flops of today's tree and of the two synchronizers
-that it replaces. Each stage is kept, which the synthesis check covers, and each stays off the scan
-chains, as the synchronizers do. The minimum length of a reset pin stays 40 ns, because the
-assertion no longer waits for the tree. A release takes one cycle more than today.
+A bench probe of the first-update edge of every group in the ``reset_core`` run read R + 6 for
+``u_srf0``, ``u_srf3``, the switch, the stream controller, the register target, the memory port's
+control and two of its slice leaves, and ``seq_ready`` rising at R + 6. The probe was bound into
+a private build of the bench and is not part of it, so the bench assertion of review finding C-6
+is still needed.
 
-The tests are those of the review's finding C-5 and of every reset: each reset alone in
-mid-traffic and at its minimum length, a loss of lock and a reconfiguration in mid-traffic, an
-access at every cluster in the first cycle after ``seq_ready`` rises (a conditional write from all
-eight clusters, a write stream record and an index read), and the reset sweeps across every
-phase of a register access and of a PLL configuration load. Sign-off's recovery and removal
-checks at SS and FF cover the stages.
+Stages and leaves
+~~~~~~~~~~~~~~~~~
+
+The memory port's slices span the north channel from about x 90 to 750 um, so the port has five
+leaves at depth 4 (review finding C-8): one for its control above the switch and one for each pair
+of slices above a partition. The positions are those that the placement must give. Hops are
+estimates from the floorplan, with the root at the column's southwest corner (x about 763 um).
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - depth
+     - clear from
+     - where it stands
+     - hop (um)
+   * - ``u_reset_root``
+     - 0
+     - request and count
+     - column, southwest corner
+     - -
+   * - ``u_reset_south``
+     - 1
+     - ``u_reset_root``
+     - south channel, x about 540
+     - 225
+   * - ``u_reset_south_east``
+     - 2
+     - ``u_reset_south``
+     - south channel, x about 578
+     - 40
+   * - ``u_reset_south_west``
+     - 2
+     - ``u_reset_south``
+     - south channel, x about 300
+     - 240
+   * - ``g_reset_part[p].u_reset_part``
+     - 3
+     - ``u_reset_south_west`` (p = 0, 1), ``u_reset_south_east`` (p = 2, 3)
+     - beside ``u_srf<p>``'s ``rst_n`` pin
+     - 35 to 210
+   * - ``u_reset_switch_early``
+     - 3
+     - ``u_reset_south_west``
+     - south channel, x about 380
+     - 80
+   * - ``u_reset_switch``
+     - 4
+     - ``u_reset_switch_early``
+     - beside ``u_switch``'s ``rst_n`` pin
+     - under 20
+   * - ``u_reset_west``
+     - 3
+     - ``u_reset_south_west``
+     - south channel, x about 150
+     - 150
+   * - ``u_reset_ready_early``
+     - 4
+     - ``u_reset_west``
+     - west edge, south end
+     - 150
+   * - ``u_reset_ready``
+     - 5
+     - ``u_reset_ready_early``
+     - beside the ``seq_ready`` pin
+     - under 50
+   * - ``u_reset_north``
+     - 1
+     - ``u_reset_root``
+     - top of the channel beside the column
+     - 225
+   * - ``u_reset_mem``
+     - 2
+     - ``u_reset_north``
+     - north channel, x about 560
+     - 200
+   * - ``u_reset_mem_west``
+     - 3
+     - ``u_reset_mem``
+     - north channel, x about 300
+     - 260
+   * - ``u_reset_mem_east``
+     - 3
+     - ``u_reset_mem``
+     - north channel, x about 620
+     - 60
+   * - ``u_reset_mem_control``
+     - 4
+     - ``u_reset_mem_west``
+     - above the switch, by the memory handshake pins
+     - 80
+   * - ``g_reset_mem[p].u_reset_mem_slice``
+     - 4
+     - ``u_reset_mem_west`` (p = 0, 1), ``u_reset_mem_east`` (p = 2, 3)
+     - north channel above ``u_srf<p>``
+     - 30 to 210
+   * - ``u_reset_column``, ``u_reset_column_mid``, ``u_reset_column_late``
+     - 1, 2, 3
+     - the stage before
+     - column, beside the root
+     - under 30
+   * - ``u_reset_control``, ``u_reset_target``
+     - 4
+     - ``u_reset_column_late``
+     - column, by the stream controller and the register target
+     - under 50
+
+There are 27 stages, all kept, and the top's synthesis check lists each by name. The partition's
+entry stage adds one inside each ``srf_part``. Memory slice pair ``p`` holds banks 2p and 2p + 1:
+the slices' load valid registers, store lanes and output-stage valid copies take the pair's leaf,
+and the port's control, pin registers and ready register take ``u_reset_mem_control``.
+
+Registers placed for distance that only pass data or status on (the command copies, the status,
+stall and ``active`` stages, the transfer taps and sums, the memory port's data registers and its
+pair stage of the load flags) have no reset. Every source of these stages is held in reset for
+the whole count, and the gated clock runs for its 64 cycles, which flushes them before any group
+leaves reset.
+
+Register side
+~~~~~~~~~~~~~
+
+The register port decides ``reg_err`` and ``PLL_STATUS[2]`` from its view of the core reset,
+through a two-flop synchronizer on ``reg_clk``. That view is ``u_reset_target``, the register
+target's own leaf (review finding C-9). It is set one core cycle before the target leaves reset,
+and it falls at once with any request, since the stage is cleared by the ripple. Taken from the
+raw request, the view would let the register side send an access about 70 core cycles before the
+target leaves reset. With the leaf, an access that the register side sends always reaches a core
+half that is out of reset, or one that acknowledges it with ``reg_err`` because the core was reset
+again. The view lags the leaf by two ``reg_clk`` edges, so an access raised as ``seq_ready`` rises
+would still have been refused. The register port therefore lets a core access wait for up to two
+``reg_clk`` cycles of the core seen in reset before it answers with ``reg_err``, and an access
+raised in the first cycle out of reset is taken (review finding C-6).
+
+Assertion, scan and timing
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The minimum length of a reset pin stays 40 ns, because the assertion no longer waits for any
+clock edge. A release takes one cycle more than before for the partitions and ``seq_ready``, and
+two more for the other groups. The scan swap converts only ``DFFHQN`` flops, so the stages, all
+``DFFASRHQNx1``, stay off the chains as the synchronizers do. The root's clear and every
+stage-to-stage clear are in sign-off's crossing list with their reasons. Every hop is a one-stage
+recovery and removal path in the core clock, and the top's placed timing and sign-off at SS and
+FF judge them. Where two stages or a stage and a partition's entry stage stand a few um apart on
+different taps, removal at FF depends on their skew, so the hold stage must repair removal too
+(review finding C-14).
+
+The tests are every reset of the bench: each reset alone in mid-traffic and at its minimum length,
+a loss of lock and a reconfiguration in mid-traffic, an access at every cluster in the first cycle
+after ``seq_ready`` rises, and the reset sweeps across every phase of a register access and of a
+PLL configuration load. With the bench of commit ee2a204, all 12 runs, coverage and mutants pass
+at this change for ``kangaroo_srf``, ``srf_part`` and ``cs_switch``, both ``reset_sweep`` runs
+among them (sign-off ``--only design,bench,coverage,mutants``). The tests of review findings C-6,
+C-7 and C-9 are being added to the bench and are not counted here. Equivalence and the gate-level
+runs have not been run on this change.
 
 Memory port
 -----------
 
-This section is a proposal under review and is not built yet.
+Before this change ``mem_ld_valid`` entered the load control directly: the accepted beat updated
+the beat count, the record count, the ready register and one valid register in each of the eight
+slices, which span the north channel. That path missed by 210 ps at TT and still by 122 ps at FF,
+so it was too long by placement and not by sizing. ``mem_st_last`` missed its output budget by
+129 ps, because its register also fed the store control and was not placed at its pin (run
+``kangaroo_srf-route-4``).
 
-Today ``mem_ld_valid`` enters the load control directly: the accepted beat updates the beat
-count, the record count, the ready register and one valid register in each of the eight slices,
-which span the north channel. That path misses by 210 ps at TT and still by 122 ps at FF, so it
-is too long by placement and not by sizing. ``mem_st_last`` misses its output budget by 129 ps,
-because its register also feeds the store control and is not placed at its pin.
+Load side
+~~~~~~~~~
 
-Load side. ``mem_ld_valid`` ends in one register beside its pin, which takes ``mem_ld_valid``
-and ``mem_ld_ready`` together, and ``mem_ld_data`` ends in a register under its pins in each
-slice, as it does now. The accepted beat then updates the load control a cycle later, and a
-second register in each slice passes the record and its valid to the partition. The ready
-register is computed from registers beside it alone: the beat count, the accepted beat of the
-cycle before and one credit flag for each lane. Since the count lags by one accepted beat, the
-ready logic treats a ready cycle as a beat taken. With ``mem_ld_valid`` held high that is exact,
-and after a cycle with no beat ready may stay low for one cycle near the end of a stream.
+``mem_ld_valid`` now ends in two registers beside its pin: the accepted beat (``ld_beat_q``) and
+the ready register, and ``mem_ld_data`` ends in a register under its pins in each slice
+(``g_load_lane[l].data_q``). The load control counts the beat a cycle later, and a second register
+in each slice (``lane_data_q`` and ``valid_q``) passes the record and its valid to the partition. A
+beat that moves in cycle t is therefore at the partition pin in cycle t + 2, one cycle later than
+before.
 
-The credit flags are the load lanes' ready flags. They reach the ready register through two
-stages, one above each bank and one beside the ready register, as today's pair and all stages
-do. The round trip from a lane's flag to the last record at the partition pin is then five
-cycles instead of four. A flag that falls in cycle t stops ``mem_ld_ready`` from cycle t + 3, a
-beat accepted in cycle t + 2 is registered at the pin in t + 3 and in its slice in t + 4, and its
-record is at the partition pin in cycle t + 4. The partition's load lane therefore raises its flag
-only with seven free places instead of six (room for five more records, and two not yet
-counted). The lane keeps its three lines of 12 places, so a sender that stops three records
-into a line still leaves nine places and the lane never hangs on its own rule.
+The ready register's two next states, for a cycle with a beat and one without, are computed from
+registers: the count of beats before the one in ``ld_beat_q``, that register itself and the
+gathered credit flags. ``mem_ld_valid`` only selects between them, so its path is two gates to two
+registers at its pin, and ready stays exact: it is 1 while the beats that have moved are fewer
+than the stream's. The interface gives the whole rule (review finding C-12). A first version took
+every ready cycle as a beat until the count caught up. It dropped ready for a cycle near the end
+of a stream after a ready cycle without a beat, and a sender whose valid fell in every ready cycle
+then never moved the last beat (the load STOP sweep of the new ``memory`` run hung at 200 of 203
+records). A private build of the bench with the rule bound in as a checker found no difference
+from ``mem_ld_ready`` in any cycle of ``memory`` (32,451 cycles with the bench of ee2a204 and
+90,524 with the extended one), ``streams``, ``workload``, ``reset_core`` and ``lock_loss``. The
+extended bench's ``memory`` run holds ``mem_ld_ready`` to the rule's beat count and found no
+difference in 92,289 cycles. It cannot see the lane flags, which are inside the design.
 
-A beat accepted in the cycle of a STOP reaches the load lane in the same cycle as the STOP
-itself, one cycle later than now. The load lane therefore applies a STOP one cycle late, so that
-the beat is written before the partial line, as the interface requires.
+The credit flags are the load lanes' flags. They reach the ready register through two stages,
+the pair stage above each pair of banks and one beside the ready register, as before. A START
+clears the gathered flags for two cycles, so that a new load waits for flags that its own lanes
+raised. The round trip from a lane's flag to the last record at the partition pin is five cycles:
+a flag that falls in cycle t stops ``mem_ld_ready`` from cycle t + 3, a beat accepted in cycle
+t + 2 is in the pin register in t + 3 and in its slice in t + 4, and its record is at the
+partition pin in cycle t + 4. The partition's load lane therefore raises its flag only with seven
+free places instead of six (room for five more records, and two not yet counted). It keeps its
+three lines of 12 places, so a sender that stops three records into a line still leaves nine
+free places, and the lane never hangs on its own rule.
 
-Store side. ``mem_st_valid``, ``mem_st_last`` and ``mem_ld_ready`` each get a kept register that
-drives its pin alone and is placed beside it, with the copies that the store and load control
-read next to them. ``mem_st_data`` already starts in each slice's output register under its pins.
-``mem_st_ready`` keeps driving each slice's hold select and the output stage's valid bits directly,
-since a registered ``mem_st_ready`` would tell the slices a cycle late that a beat was taken, and
-every beat would then be sent twice or the port would run at half rate (review finding C-3). Each
-slice's output registers stand under their pins, at most about 365 um from the handshake pins.
+A beat accepted in the cycle of a STOP now reaches the load lane in the same cycle as the STOP,
+so the lane applies a STOP one cycle late (``load_stop_q`` in ``srf_mem_lane``) and writes that
+beat's records before it closes the partial line, as the interface requires.
+
+A load line turns urgent at five free places, one more than before and than a stream write's
+line, because the flag now needs one place more (review finding C-13). Alone, a load
+keeps one beat a cycle as long as each completed line is written in the cycle after it is
+requested, which an uncontended bank always does. Beside index reads on the same sub-banks a
+line waits until it turns urgent, the flag falls meanwhile, and the load slows. The bench's
+``memory`` run shows this at this change and on the RTL of commit ee2a204:
+
+.. list-table::
+   :header-rows: 1
+
+   * - load in the ``memory`` run
+     - ee2a204
+     - this change
+   * - 2,051 records, index reads 2 or 3 lines behind
+     - 0 cycles
+     - 0 cycles
+   * - 2,051 records, index reads 0 lines behind
+     - 84 cycles
+     - 80 cycles
+   * - 2,051 records, index reads 1 line behind
+     - 156 cycles
+     - 157 cycles
+   * - 4,096 records, index reads 1 line behind, three reads and a write on the bank
+     - 384 cycles
+     - 352 cycles
+
+Each figure is the number of cycles in which ``mem_ld_ready`` was low with a beat waiting, so a
+load with none moves its 257 beats in 257 cycles. Both columns come from the bench of commit
+ee2a204, run by sign-off on this change's RTL and on that commit's own RTL.
+No requirement bounds the load rate, so the slower loads beside index traffic are recorded here
+and not treated as a miss.
+
+Store side
+~~~~~~~~~~
+
+``mem_st_valid`` and ``mem_st_last`` each have a kept register that drives its pin alone
+(``out_valid_pin_q`` and ``out_last_pin_q``), with the copies that the store control reads next to
+them, and ``mem_ld_ready`` comes from the load's ready register beside its pin, which only
+``ld_beat_q`` reads inside the port. ``mem_st_data`` starts in each slice's output register
+under its pins. ``mem_st_ready`` still drives each slice's hold select and the output stage's valid
+bits directly, since a registered ``mem_st_ready`` would tell the slices a cycle late that a beat
+was taken, and every beat would then be sent twice or the port would run at half rate (review
+finding C-3). Each slice's output registers stand under their pins, at most about 365 um from the
+handshake pins. A store with ``mem_st_ready`` held high moves one beat a cycle (2,048 records in
+256 cycles in the ``memory`` run), and with ready toggling every cycle one beat every two cycles.
 
 The port's handshake is unchanged: a beat moves in a cycle in which valid and ready are both 1.
-What changes at the ports is given in the Kangaroo-SRF interface. The change adds about 270
-flops to the top (the second slice registers and the pin registers). None of the four bench
-figures uses the memory port, and the bench must still show each at its bound.
+The change adds about 270 flops to the top (the second slice registers and the pin registers).
+None of the four bench figures uses the memory port, and the bench still shows each at its bound.
 
 The tests are a store with ``mem_st_ready`` held high and one with ready toggling every cycle,
 each checked beat by beat (C-3), a load with ``mem_ld_valid`` held high while the lanes' line
 grants are withheld by stream and index traffic on the same sub-banks (C-4), and a load STOP in a
-cycle in which a beat moves. Sign-off's setup and output checks at SS and FF cover the paths.
+cycle in which a beat moves. Review findings C-10 to C-13 add a load that withholds the grants of
+one bank at a time, a sweep of the load STOP over eight offsets, the comparison of
+``mem_ld_ready`` with the model in every cycle, and the rates of an 8,192-record load and store.
+Sign-off's setup and output checks at SS and FF cover the paths.
+
+Top-only STOP ordering
+~~~~~~~~~~~~~~~~~~~~~~
+
+The STOP hazard comes from the extra register on the data path, and the top alone could restore
+the order by giving a load STOP to the partitions one cycle after the memory port acts on it.
+Adding a stage to every command copy costs 160 flops and a cycle on every command, brings a load
+START one cycle closer to its first records with no margin left, lets a store STOP push records
+into the skid lanes for one cycle after the port has stopped, and raises ``seq_active`` a cycle
+later. Delaying only load STOPs costs about 10 flops and a few gates: the stream controller sends
+the memory port a one-bit load stop through its own staged bit beside ``u_cmd_mid``, and puts
+the STOP word on the command bus one cycle later, with a bench assertion that no command follows
+a load STOP in the next cycle. Commands come from register writes, many core cycles apart, so
+that assertion holds. Neither option leaves the partitions unchanged, because the seven-place
+flag rule is a partition change anyway. Keeping the round trip at four from the top alone would
+mean removing one of the two stages on the flag path, which leaves a hop of about 250 to 335 um
+with the eight-flag AND on it for ``u_srf0`` and ``u_srf3``. We kept the delay in the load lane,
+one flop for each lane.
 
 Clock tree
 ----------

@@ -629,75 +629,169 @@ module kangaroo_srf (
     .reset_confirm  (reset_confirm)
   );
 
-  // Core reset tree, three stages from the root to every leaf
-  logic       reset_a_n;
-  logic       reset_east_n;
-  logic       reset_mid_n;
+  // Core reset release
+  // One pipeline from the release count to every group of core registers. Each stage is cleared
+  // at once by the stage before it, so a request reaches every group with no clock edge, also
+  // while the gate is shut. A release moves one stage an edge, and every group's reset register
+  // stands at depth 4 from the root: the partitions' entry stages, u_reset_switch, the memory
+  // port's leaves and the column's leaves. The groups make their first update out of reset at
+  // the sixth edge after the count's release, where seq_ready rises from depth 5.
+  logic       reset_root_n;
+  logic       reset_south_n;
+  logic       reset_south_east_n;
+  logic       reset_south_west_n;
+  logic       reset_switch_early_n;
+  logic       reset_west_n;
+  logic       reset_ready_early_n;
+  logic       reset_north_n;
+  logic       reset_mem_n;
+  logic       reset_mem_west_n;
+  logic       reset_mem_east_n;
+  logic       reset_column_n;
+  logic       reset_column_mid_n;
+  logic       reset_column_late_n;
   logic       control_rst_n;
+  logic       target_rst_n;
   logic       switch_rst_n;
   logic       mem_rst_n;
+  logic [3:0] mem_slice_rst_n;
   logic [3:0] part_rst_n;
 
-  srf_pipe u_reset_root (
-    .clk (clk_core),
-    .d   (core_root_n),
-    .q   (reset_a_n)
+  // root, in the column
+  srf_reset_stage u_reset_root (
+    .clk     (clk_core),
+    .clear_n (core_request_n & core_root_n),
+    .q       (reset_root_n)
   );
 
-  srf_pipe u_reset_east (
-    .clk (clk_core),
-    .d   (reset_a_n),
-    .q   (reset_east_n)
+  // south channel, to the partitions, the switch and seq_ready
+  srf_reset_stage u_reset_south (
+    .clk     (clk_core),
+    .clear_n (reset_root_n),
+    .q       (reset_south_n)
   );
 
-  srf_pipe u_reset_control (
-    .clk (clk_core),
-    .d   (reset_east_n),
-    .q   (control_rst_n)
+  srf_reset_stage u_reset_south_east (
+    .clk     (clk_core),
+    .clear_n (reset_south_n),
+    .q       (reset_south_east_n)
   );
 
-  srf_pipe u_reset_mid (
-    .clk (clk_core),
-    .d   (reset_a_n),
-    .q   (reset_mid_n)
+  srf_reset_stage u_reset_south_west (
+    .clk     (clk_core),
+    .clear_n (reset_south_n),
+    .q       (reset_south_west_n)
   );
 
-  srf_pipe u_reset_switch (
-    .clk (clk_core),
-    .d   (reset_mid_n),
-    .q   (switch_rst_n)
-  );
-
-  srf_pipe u_reset_mem (
-    .clk (clk_core),
-    .d   (reset_mid_n),
-    .q   (mem_rst_n)
-  );
-
+  // The partitions' entry stages are the fourth stage, so their pins take the third.
   for (genvar p = 0; p < 4; p++) begin : g_reset_part
-    srf_pipe u_reset_part (
-      .clk (clk_core),
-      .d   (reset_mid_n),
-      .q   (part_rst_n[p])
+    srf_reset_stage u_reset_part (
+      .clk     (clk_core),
+      .clear_n ((p < 2) ? reset_south_west_n : reset_south_east_n),
+      .q       (part_rst_n[p])
     );
   end
 
-  // seq_ready falls with the request itself. It rises two cycles after a copy of the partition
-  // leaves, which is the first cycle in which the partitions' own reset registers have released
-  // their flops. The root joins in because the tree only moves while the gate is open: when the
-  // gate reopens after a loss of lock, the leaves still hold their old value for a few cycles.
-  logic ready_rst_n;
-
-  srf_pipe u_reset_ready (
-    .clk (clk_core),
-    .d   (reset_mid_n),
-    .q   (ready_rst_n)
+  srf_reset_stage u_reset_switch_early (
+    .clk     (clk_core),
+    .clear_n (reset_south_west_n),
+    .q       (reset_switch_early_n)
   );
 
-  srf_reset_sync u_seq_ready_sync (
-    .clk       (clk_core),
-    .rst_n_in  (core_request_n & core_root_n & ready_rst_n),
-    .rst_n_out (seq_ready)
+  srf_reset_stage u_reset_switch (
+    .clk     (clk_core),
+    .clear_n (reset_switch_early_n),
+    .q       (switch_rst_n)
+  );
+
+  srf_reset_stage u_reset_west (
+    .clk     (clk_core),
+    .clear_n (reset_south_west_n),
+    .q       (reset_west_n)
+  );
+
+  srf_reset_stage u_reset_ready_early (
+    .clk     (clk_core),
+    .clear_n (reset_west_n),
+    .q       (reset_ready_early_n)
+  );
+
+  srf_reset_stage u_reset_ready (
+    .clk     (clk_core),
+    .clear_n (reset_ready_early_n),
+    .q       (seq_ready)
+  );
+
+  // north channel, to the memory port's control and its slices
+  srf_reset_stage u_reset_north (
+    .clk     (clk_core),
+    .clear_n (reset_root_n),
+    .q       (reset_north_n)
+  );
+
+  srf_reset_stage u_reset_mem (
+    .clk     (clk_core),
+    .clear_n (reset_north_n),
+    .q       (reset_mem_n)
+  );
+
+  srf_reset_stage u_reset_mem_west (
+    .clk     (clk_core),
+    .clear_n (reset_mem_n),
+    .q       (reset_mem_west_n)
+  );
+
+  srf_reset_stage u_reset_mem_east (
+    .clk     (clk_core),
+    .clear_n (reset_mem_n),
+    .q       (reset_mem_east_n)
+  );
+
+  srf_reset_stage u_reset_mem_control (
+    .clk     (clk_core),
+    .clear_n (reset_mem_west_n),
+    .q       (mem_rst_n)
+  );
+
+  for (genvar p = 0; p < 4; p++) begin : g_reset_mem
+    srf_reset_stage u_reset_mem_slice (
+      .clk     (clk_core),
+      .clear_n ((p < 2) ? reset_mem_west_n : reset_mem_east_n),
+      .q       (mem_slice_rst_n[p])
+    );
+  end
+
+  // logic column, to the stream controller and both halves of the register crossing
+  srf_reset_stage u_reset_column (
+    .clk     (clk_core),
+    .clear_n (reset_root_n),
+    .q       (reset_column_n)
+  );
+
+  srf_reset_stage u_reset_column_mid (
+    .clk     (clk_core),
+    .clear_n (reset_column_n),
+    .q       (reset_column_mid_n)
+  );
+
+  srf_reset_stage u_reset_column_late (
+    .clk     (clk_core),
+    .clear_n (reset_column_mid_n),
+    .q       (reset_column_late_n)
+  );
+
+  srf_reset_stage u_reset_control (
+    .clk     (clk_core),
+    .clear_n (reset_column_late_n),
+    .q       (control_rst_n)
+  );
+
+  // The register port's view of the core reset comes from this leaf as well. Taken from the raw
+  // request, it would let the register side send an access while the core half is still held.
+  srf_reset_stage u_reset_target (
+    .clk     (clk_core),
+    .clear_n (reset_column_late_n),
+    .q       (target_rst_n)
   );
 
   // Register port and its core half
@@ -714,17 +808,6 @@ module kangaroo_srf (
   logic [31:0] access_wdata;
   logic        access_done;
   logic [31:0] access_rdata;
-
-  // The core half of the crossing has its own reset, asserted at once by any core reset
-  // request. The reset tree stands still while the gate is shut, so without this a loss of lock
-  // would leave the core half looking alive and a core access would wait for the relock.
-  logic target_rst_n;
-
-  srf_reset_sync u_target_reset_sync (
-    .clk       (clk_core),
-    .rst_n_in  (core_request_n & core_root_n & control_rst_n),
-    .rst_n_out (target_rst_n)
-  );
 
   srf_reg_port u_reg_port (
     .clk            (clk_reg),
@@ -936,6 +1019,7 @@ module kangaroo_srf (
   srf_mem_port u_mem_port (
     .clk           (clk_core),
     .rst_n         (mem_rst_n),
+    .slice_rst_n   (mem_slice_rst_n),
     .cmd_valid     (cmd_mid.valid),
     .cmd_start     (cmd_mid.start),
     .cmd_engine    (cmd_mid.engine),

@@ -1,6 +1,6 @@
-// Memory-side lane of one bank: a load line and a store line, each with one line of room
-// behind it, and the credit flags to the memory port of the top.
-// A raised ready flag promises room for four more records, which covers the round trip.
+// Memory-side lane of one bank: a load line and a store line, each with room behind it, and the
+// credit flags to the memory port of the top. A raised load flag promises room for five more
+// records, which covers the round trip through the top's pin register.
 module srf_mem_lane (
     input  logic         clk,
     input  logic         rst_n,
@@ -46,17 +46,29 @@ module srf_mem_lane (
 
     // load
     logic       load_open;
+    logic       load_stop_q;
     logic [4:0] load_free;
     logic [4:0] load_free_next;
 
-    // Three lines, because the ready rule below needs six free places, and with two lines a
-    // sender that stops at three records of a partial line would leave five free places and
-    // no full line to write, so ready would never rise again.
-    srf_write_buffer #(.DEPTH(3)) u_load (
+    // A STOP is applied a cycle late. The top registers a load beat at its pin, so the records of
+    // a beat taken in the STOP's cycle reach the lane together with the STOP, and they are written
+    // before the partial line is closed.
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            load_stop_q <= 1'b0;
+        end else begin
+            load_stop_q <= load_stop;
+        end
+    end
+
+    // Three lines, because the ready rule below needs seven free places, and a sender that stops
+    // at three records of a partial line still leaves nine. The line turns urgent at five free
+    // places, one more than a stream write's, since the flag needs one place more.
+    srf_write_buffer #(.DEPTH(3), .URGENT_FREE(5)) u_load (
         .clk          (clk),
         .rst_n        (rst_n),
         .start        (load_start),
-        .flush        (load_stop),
+        .flush        (load_stop_q),
         .base         (base),
         .share        (share),
         .open         (load_open),
@@ -78,13 +90,14 @@ module srf_mem_lane (
 
     assign load_free_next = load_free - 5'(load_valid && load_open) + ((load_grant && load_write) ? 5'd4 : 5'd0);
 
-    // A flag raised in cycle t can still bring records at the pins up to cycle t+4, and the
-    // records of cycles t-2 and t-1 are not yet counted, so six free places are required.
+    // A flag that is high at the pin in cycle t lets the top send records that reach the pin up
+    // to cycle t+5, and the records at the pin in cycles t-1 and t are not yet counted, so seven
+    // free places are required.
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             load_ready <= 1'b0;
         end else begin
-            load_ready <= load_open && !load_start && (load_free_next >= 5'd6);
+            load_ready <= load_open && !load_start && (load_free_next >= 5'd7);
         end
     end
 

@@ -1,15 +1,15 @@
-// Memory-side load and store ports. Beats are registered next to their pins
-// and split into one 32-bit record per bank. mem_ld_ready is raised only while
-// every bank's credit flag is high, and a bank may see up to three more
-// records after it drops its flag. Store records queue in one lane per bank,
-// a beat leaves the lanes once every bank that owes a record to it has one,
-// and a two-entry output stage under the pins holds it for the memory engine.
-// The handshake pins only select between next states computed from registers.
-// Every 32-bit slice of the output stage has its own copy of the stage's valid
-// bits, so its load enables and selects never cross the die.
+// Memory-side load and store ports. A load beat is taken into a register beside its pins, split
+// into one 32-bit record per bank and passed to the partitions through two slice registers.
+// mem_ld_ready rises only while every bank's credit flag is high, and a bank may see up to five
+// more records after it drops its flag. Store records queue in one lane per bank, a beat leaves
+// the lanes once every bank that owes a record to it has one, and a two-entry output stage under
+// the pins holds it for the memory engine. The handshake pins only select between next states
+// computed from registers, and every 32-bit slice of the output stage has its own copy of the
+// stage's valid bits, so its load enables and selects never cross the die.
 module srf_mem_port (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic [3:0]   slice_rst_n,
 
   input  logic         cmd_valid,
   input  logic         cmd_start,
@@ -57,79 +57,92 @@ module srf_mem_port (
   assign store_stop  = cmd_valid && !cmd_start && cmd_engine == ENGINE_STORE;
 
   // Load beat control
+  // mem_ld_valid ends in two registers beside its pin: the beat, which the counts below see one
+  // cycle after it moves, and ready. Ready takes the beat of its own cycle only as a select
+  // between two next states computed from registers, so it never lets a beat past the end.
   logic        ld_active_q;
-  logic [12:0] ld_beats_q;
+  logic [12:0] ld_left_q;
   logic [7:0]  ld_mask_q;
   logic [3:0]  ld_pair_q;
   logic        ld_all_q;
   logic [7:0]  ld_credit;
+  logic        ld_beat_q;
+  logic        ld_ready_q;
+  logic [7:0]  ld_last_mask_q;
+  logic [3:0]  ld_last_count_q;
+  logic [15:0] ld_records_q;
+  logic        ld_fire;
+  logic        ld_ready_keep;
+  logic        ld_ready_move;
 
-  // Load credit flags, gathered over two stages across the die. A bank that the current beat
-  // does not reach is left out: past the end of a stream that is not a multiple of 8, the banks
-  // outside the last beat have their whole share and drop their flag for good.
+  // Load credit flags, gathered over two stages across the die. A bank that the next counted
+  // beat does not reach is left out: past the end of a stream that is not a multiple of 8, the
+  // banks outside the last beat have their whole share and drop their flag for good.
   assign ld_credit = lane_ld_ready | ~ld_mask_q;
 
+  // A START drops the gathered flags for two cycles, so that a new load waits for flags that its
+  // own lanes raised. The pair stages stand above the banks and are not cleared.
+  logic ld_started_q;
+
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      ld_pair_q <= '0;
-      ld_all_q  <= 1'b0;
-    end else begin
-      for (int p = 0; p < 4; p++) begin
-        ld_pair_q[p] <= ld_credit[2*p] & ld_credit[2*p+1];
-      end
-      ld_all_q <= &ld_pair_q;
+    for (int p = 0; p < 4; p++) begin
+      ld_pair_q[p] <= ld_credit[2*p] & ld_credit[2*p+1];
     end
   end
 
-  logic [7:0]  ld_last_mask_q;
-  logic [3:0]  ld_last_count_q;
-  logic        ld_ready_q;
-  logic [15:0] ld_records_q;
-  logic        ld_fire;
-  logic        ld_at_one;
-  logic        ld_at_two;
-  logic        ld_ready_hold;
-  logic        ld_ready_fire;
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ld_all_q     <= 1'b0;
+      ld_started_q <= 1'b0;
+    end else begin
+      ld_all_q     <= &ld_pair_q && !load_start && !ld_started_q;
+      ld_started_q <= load_start;
+    end
+  end
 
-  // Next state for either outcome of the cycle, so that mem_ld_valid only
-  // enables or selects. While the load is active its beat count is at least 1.
+  // Beat and ready at the pin. ld_left_q counts the beats before ld_beat_q's, so the beats
+  // still to come are ld_left_q less ld_beat_q, less one more if a beat moves now.
   assign ld_fire       = mem_ld_valid & ld_ready_q;
-  assign ld_at_one     = ld_beats_q == 13'd1;
-  assign ld_at_two     = ld_beats_q == 13'd2;
-  assign ld_ready_hold = ld_active_q && ld_all_q;
-  assign ld_ready_fire = ld_active_q && !ld_at_one && ld_all_q;
+  assign ld_ready_keep = !load_start && !load_stop && ld_active_q && ld_all_q &&
+                         (ld_left_q > 13'(ld_beat_q));
+  assign ld_ready_move = !load_start && !load_stop && ld_active_q && ld_all_q &&
+                         (ld_left_q > 13'(ld_beat_q) + 13'd1);
 
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ld_beat_q  <= 1'b0;
+      ld_ready_q <= 1'b0;
+    end else begin
+      ld_beat_q  <= ld_fire;
+      ld_ready_q <= ld_fire ? ld_ready_move : ld_ready_keep;
+    end
+  end
+
+  // Counts. A beat that moves in the cycle of a STOP still reaches its bank, so it is counted.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       ld_active_q  <= 1'b0;
-      ld_beats_q   <= '0;
+      ld_left_q    <= '0;
       ld_mask_q    <= '0;
-      ld_ready_q   <= 1'b0;
       ld_records_q <= '0;
     end else if (load_start) begin
       ld_active_q  <= 1'b1;
-      ld_beats_q   <= beats_total;
+      ld_left_q    <= beats_total;
       ld_mask_q    <= (beats_total == 13'd1) ? last_mask : 8'hff;
-      ld_ready_q   <= 1'b0;
       ld_records_q <= '0;
     end else begin
-      // A beat that moves in the cycle of a STOP still reaches its bank, so it is counted.
-      if (ld_fire) begin
-        ld_records_q <= ld_records_q + (ld_at_one ? 16'(ld_last_count_q) : 16'd8);
-      end
       if (load_stop) begin
         ld_active_q <= 1'b0;
-        ld_ready_q  <= 1'b0;
-      end else begin
-        ld_ready_q <= ld_fire ? ld_ready_fire : ld_ready_hold;
-        if (ld_fire) begin
-          ld_beats_q <= ld_beats_q - 13'd1;
-          if (ld_at_one) begin
-            ld_active_q <= 1'b0;
-          end
-          if (ld_at_two) begin
-            ld_mask_q <= ld_last_mask_q;
-          end
+      end
+      if (ld_beat_q) begin
+        ld_records_q <= ld_records_q + ((ld_left_q == 13'd1) ? 16'(ld_last_count_q) : 16'd8);
+        ld_left_q    <= ld_left_q - 13'd1;
+        if (ld_left_q == 13'd1) begin
+          ld_active_q <= 1'b0;
+        end
+        if (ld_left_q == 13'd2) begin
+          ld_mask_q <= ld_last_mask_q;
         end
       end
     end
@@ -142,24 +155,27 @@ module srf_mem_port (
     end
   end
 
-  // Load slices, one register per bank under the pins
+  // Load slices. The first register stands under the data pins, the second passes the record
+  // and its valid to the partition.
   for (genvar l = 0; l < 8; l++) begin : g_load_lane
     logic [31:0] data_q;
+    logic [31:0] lane_data_q;
     logic        valid_q;
 
     always_ff @(posedge clk) begin
-      data_q <= mem_ld_data[32*l +: 32];
+      data_q      <= mem_ld_data[32*l +: 32];
+      lane_data_q <= data_q;
     end
 
     always_ff @(posedge clk) begin
-      if (!rst_n) begin
+      if (!slice_rst_n[l/2]) begin
         valid_q <= 1'b0;
       end else begin
-        valid_q <= ld_fire & ld_mask_q[l];
+        valid_q <= ld_beat_q & ld_mask_q[l];
       end
     end
 
-    assign lane_ld_data[l]  = data_q;
+    assign lane_ld_data[l]  = lane_data_q;
     assign lane_ld_valid[l] = valid_q;
   end
 
@@ -205,7 +221,7 @@ module srf_mem_port (
   for (genvar l = 0; l < 8; l++) begin : g_store_lane
     srf_store_lane u_lane (
       .clk      (clk),
-      .rst_n    (rst_n),
+      .rst_n    (slice_rst_n[l/2]),
       .clear    (st_clear_q),
       .in_data  (lane_st_data[l]),
       .in_valid (lane_st_valid[l]),
@@ -314,8 +330,7 @@ module srf_mem_port (
 
   // Output stage. The output register loads when it is empty or its beat is
   // taken, from the skid entry first, and a STOP drops both entries. Only
-  // these loads, the valid bits and taken_q see mem_st_ready. The registers
-  // here drive the handshake pins and the beat control.
+  // these loads, the valid bits and taken_q see mem_st_ready.
   assign out_take = !out_valid_q || mem_st_ready;
   assign out_fill = skid_valid_q || st_move;
 
@@ -348,6 +363,24 @@ module srf_mem_port (
     end
   end
 
+  // Copies of the output stage's valid and last that drive the pins alone
+  logic out_valid_pin_q;
+  logic out_last_pin_q;
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      out_valid_pin_q <= 1'b0;
+      out_last_pin_q  <= 1'b0;
+    end else if (store_stop) begin
+      out_valid_pin_q <= 1'b0;
+      out_last_pin_q  <= 1'b0;
+    end else if (out_take) begin
+      out_valid_pin_q <= out_fill;
+      out_last_pin_q  <= skid_valid_q ? skid_last_q : (st_move && st_last_q);
+    end
+  end
+
   // Output stage slices, one above each bank. Every slice updates its own
   // copy of the beat, output and skid valid bits exactly like the registers
   // above, so mem_st_ready meets one small gate per slice instead of an
@@ -374,7 +407,7 @@ module srf_mem_port (
 
     (* keep *)
     always_ff @(posedge clk) begin
-      if (!rst_n) begin
+      if (!slice_rst_n[s/2]) begin
         copy_st_valid_q   <= 1'b0;
         copy_out_valid_q  <= 1'b0;
         copy_skid_valid_q <= 1'b0;
@@ -405,8 +438,8 @@ module srf_mem_port (
   end
 
   assign mem_ld_ready  = ld_ready_q;
-  assign mem_st_valid  = out_valid_q;
-  assign mem_st_last   = out_last_q;
+  assign mem_st_valid  = out_valid_pin_q;
+  assign mem_st_last   = out_last_pin_q;
   assign store_busy    = st_active_q || out_valid_q || skid_valid_q || taken_q;
   assign load_records  = ld_records_q;
   assign store_records = st_records_q;

@@ -121,13 +121,19 @@ module srf_part #(
     // Scan chains are stitched by the flow after placement.
     assign scan_out = '0;
 
-    // reset entry register
-    // The partition's reset arrives from the top's reset tree and fans out to every flop here,
-    // so it is registered once at the pin and the tree is built from this register.
+    // reset entry stage
+    // The last stage of the top's release pipeline, and the root of the partition's own reset
+    // tree. rst_n clears it with no clock edge, and the flops here make their first update at the
+    // second edge after rst_n rises. It stays off the scan chains.
     logic reset_n_q;
 
-    always_ff @(posedge clk) begin
-        reset_n_q <= rst_n;
+    (* keep *)
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            reset_n_q <= 1'b0;
+        end else begin
+            reset_n_q <= 1'b1;
+        end
     end
 
     // command entry register

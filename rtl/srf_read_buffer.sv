@@ -199,8 +199,8 @@ module srf_read_buffer #(
     end
 
 `ifndef SYNTHESIS
-    // The reset tree's stages have no reset, so rst_n is random for the first core edges after
-    // power-up. Assertions start once rst_n has been low for eight edges in a row.
+    // The reset stages start at random in simulation and clear at the first core edge, so rst_n
+    // is random until then. Assertions start once rst_n has been low for eight edges in a row.
     logic [7:0] reset_history = '1;
     logic       reset_seen = 1'b0;
 

@@ -70,6 +70,7 @@ module srf_reg_port (
   logic        cfg_toggle_q;
   logic [15:0] cfg_held_q;
   logic        cfg_held_write_q;
+  logic [1:0]  core_down_q;
 
   logic core_address;
   logic core_idle;
@@ -158,6 +159,7 @@ module srf_reg_port (
       rdata_q       <= '0;
       pll_config_q  <= PLL_CONFIG_RESET;
       cfg_pending_q <= 1'b0;
+      core_down_q   <= '0;
     end else begin
       if (cfg_send) begin
         cfg_pending_q <= 1'b0;
@@ -189,7 +191,8 @@ module srf_reg_port (
               err_q   <= 1'b0;
               rdata_q <= reg_we ? 32'd0 : {29'd0, ~core_up, pll_busy, lock_sync};
             end else if (core_address) begin
-              state_q <= CORE_WAIT;
+              state_q     <= CORE_WAIT;
+              core_down_q <= '0;
             end else begin
               state_q <= DONE;
               ack_q   <= 1'b1;
@@ -199,13 +202,19 @@ module srf_reg_port (
           end
         end
 
-        // An access dropped by rst_reg_n may still be finishing in the core.
+        // An access dropped by rst_reg_n may still be finishing in the core. The core's reset is
+        // seen here two reg_clk edges late, so an access waits for two cycles of it before it is
+        // refused: raised as seq_ready rises, it would otherwise be refused with the core up.
         CORE_WAIT: begin
           if (!core_up) begin
-            state_q <= DONE;
-            ack_q   <= 1'b1;
-            err_q   <= 1'b1;
-            rdata_q <= '0;
+            if (core_down_q == 2'd2) begin
+              state_q <= DONE;
+              ack_q   <= 1'b1;
+              err_q   <= 1'b1;
+              rdata_q <= '0;
+            end else begin
+              core_down_q <= core_down_q + 2'd1;
+            end
           end else if (core_idle) begin
             state_q <= CROSS;
           end

@@ -4,7 +4,8 @@
 // write, so the records of the line outside the stream keep their values. The grant arrives
 // registered, so the slots move one cycle after it and the request is held off meanwhile.
 module srf_write_buffer #(
-    parameter int DEPTH = 2
+    parameter int DEPTH = 2,
+    parameter int URGENT_FREE = 4
 ) (
     input  logic         clk,
     input  logic         rst_n,
@@ -72,9 +73,9 @@ module srf_write_buffer #(
     assign write_grant = line_grant && write_ready;
 
     // Forecast for the next cycle, taking a record as pushed while open. A full line turns
-    // urgent when one line of room is left, which covers the cycle in which the line path
-    // is handed over and the cycle of the registered grant, so a conditional write, which
-    // cannot be held off, never overruns the buffer.
+    // urgent when one line of room is left (URGENT_FREE of 4), which covers the cycle in which
+    // the line path is handed over and the cycle of the registered grant, so a conditional
+    // write, which cannot be held off, never overruns the buffer.
     logic [DEPTH-1:0] complete_after;
     logic [4:0]       free_after;
 
@@ -92,7 +93,7 @@ module srf_write_buffer #(
 
     assign free_after = free - 5'(open) + (write_grant ? 5'd4 : 5'd0);
     assign line_next = (complete_after != '0) || (merge_pending && !merge_reading && !line_grant);
-    assign line_next_urgent = (free_after <= 5'd4);
+    assign line_next_urgent = (free_after <= 5'(URGENT_FREE));
     assign line_next_write = (complete_after != '0);
 
     // Slot state of the next cycle. The output slot's flag is kept in its own register, so
@@ -200,8 +201,8 @@ module srf_write_buffer #(
     end
 
 `ifndef SYNTHESIS
-    // The reset tree's stages have no reset, so rst_n is random for the first core edges after
-    // power-up. Assertions start once rst_n has been low for eight edges in a row.
+    // The reset stages start at random in simulation and clear at the first core edge, so rst_n
+    // is random until then. Assertions start once rst_n has been low for eight edges in a row.
     logic [7:0] reset_history = '1;
     logic       reset_seen = 1'b0;
 

@@ -68,8 +68,20 @@ reason = "outside reset pins, each asserted asynchronously and released by a two
 [[crossing]]
 scheme = "reset"
 from = ["u_pll.lock", "u_pll_control.pll_hold", "u_pll_control.u_ref_reset_sync.rst_n_out"]
-to = ["u_core_reset.u_request_sync.*", "u_core_reset.u_lock_sync.*", "u_seq_ready_sync.*"]
-reason = "loss of lock, a reconfiguration and the reference reset each assert the core reset request at once, which the core's reset synchronizer releases on the ungated core clock"
+to = ["u_core_reset.u_request_sync.*", "u_core_reset.u_lock_sync.*", "u_reset_root.*"]
+reason = "loss of lock, a reconfiguration and the reference reset each assert the core reset request at once; the request synchronizers release it on the ungated core clock, and the release pipeline's root, whose clear is the request gated with the release count, is released only by the count, a core-clock register, so its release is synchronous"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_reset_root.q", "u_reset_south*.q", "u_reset_north.q", "u_reset_mem*.q", "u_reset_column*.q", "u_reset_switch_early.q", "u_reset_west.q", "u_reset_ready_early.q"]
+to = ["u_reset_*", "g_reset_part*", "g_reset_mem*", "u_srf*.reset_n_q*"]
+reason = "release pipeline of the core reset, whose last stage for a partition is its entry stage: every stage's asynchronous clear is the output of the stage before it on the same gated core clock, so a request clears every stage with no clock edge while each release is a one-stage clocked path, whose recovery and removal are timed at every corner"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_reset_target.q"]
+to = ["u_reg_port.u_core_reset_sync.*"]
+reason = "the register target's leaf of the release pipeline, at or after the count's release and asserted at once by any request, also returns the register port's half of the handshake to idle and decides reg_err, through a two-flop synchronizer in clk_reg"
 
 [[crossing]]
 scheme = "synchroniser"
