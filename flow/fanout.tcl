@@ -5,8 +5,17 @@
 # give every cluster a buffer at its centre, and repeat on the buffers until the driver sees at
 # most max_loads. The tree nets are then left alone by later repair.
 
-proc split_clusters {points max_loads} {
-  if {[llength $points] <= $max_loads} {
+# Half-perimeter of the points' bounding box, in DBU
+proc cluster_span {points} {
+  set xs [lmap point $points {lindex $point 1}]
+  set ys [lmap point $points {lindex $point 2}]
+  return [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+                + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+}
+
+# A cluster is cut while it has more than max_loads points or spans more than max_span.
+proc split_clusters {points max_loads {max_span Inf}} {
+  if {[llength $points] <= $max_loads && ([llength $points] < 2 || [cluster_span $points] <= $max_span)} {
     return [list $points]
   }
   set xs [lmap point $points {lindex $point 1}]
@@ -16,11 +25,11 @@ proc split_clusters {points max_loads} {
   set index [expr {$width >= $height ? 1 : 2}]
   set sorted [lsort -integer -index $index $points]
   set half [expr {[llength $sorted] / 2}]
-  return [concat [split_clusters [lrange $sorted 0 [expr {$half - 1}]] $max_loads] \
-            [split_clusters [lrange $sorted $half end] $max_loads]]
+  return [concat [split_clusters [lrange $sorted 0 [expr {$half - 1}]] $max_loads $max_span] \
+            [split_clusters [lrange $sorted $half end] $max_loads $max_span]]
 }
 
-proc build_fanout_tree {net buffer_master max_loads} {
+proc build_fanout_tree {net buffer_master max_loads max_span} {
   set block [ord::get_db_block]
   set points {}
   foreach iterm [$net getITerms] {
@@ -36,13 +45,34 @@ proc build_fanout_tree {net buffer_master max_loads} {
   set ports [$net getBTerms]
   set port_driven [expr {[llength $ports] == 1 && [[lindex $ports 0] getIoType] eq "INPUT"}]
   set upper_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_$::primary_vt]
+  # Every cluster also spans at most max_span, and a port's tree goes on until its top level does
+  # too. At the top a level-1 net of 17 loads, cut by count alone, spanned both channels beside
+  # u_srf3 and saw 0.76 ns of slew (run kangaroo_srf-route-4).
   set level 0
   set buffers 0
-  while {[llength $points] > $max_loads || ($port_driven && $level > 0 && [llength $points] > 4)} {
+  set widest 0
+  while 1 {
+    set count [llength $points]
+    set upper [expr {$port_driven && $level > 0 && $count > 4}]
+    set spread [expr {$port_driven && $count > 1 && [cluster_span $points] > $max_span}]
+    if {$count <= $max_loads && !$upper && !$spread} {
+      break
+    }
+    set limit [expr {$count > $max_loads ? $max_loads : 4}]
+    set clusters [split_clusters $points $limit $max_span]
+
+    # Points farther apart than max_span would each keep a buffer of their own, so a level that
+    # gains nothing by span is cut by count alone, or ends the tree.
+    if {[llength $clusters] == $count} {
+      if {$count <= $max_loads && !$upper} {
+        break
+      }
+      set clusters [split_clusters $points $limit]
+    }
     set next {}
-    set limit [expr {[llength $points] > $max_loads ? $max_loads : 4}]
     set master [expr {$limit == 4 ? $upper_master : $buffer_master}]
-    foreach cluster [split_clusters $points $limit] {
+    foreach cluster $clusters {
+      set widest [expr {max($widest, [cluster_span $cluster])}]
       set xs [lmap point $cluster {lindex $point 1}]
       set ys [lmap point $cluster {lindex $point 2}]
       set x [expr {round(([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0)}]
@@ -92,12 +122,16 @@ proc build_fanout_tree {net buffer_master max_loads} {
     incr buffers
   }
   $net setDoNotTouch 1
-  return [list $level $buffers]
+  if {$port_driven} {
+    set widest [expr {max($widest, [cluster_span $points])}]
+  }
+  return [list $level $buffers $widest]
 }
 
-# Every non-clock net with more than twice max_loads loads gets a tree.
-proc build_fanout_trees {buffer_name max_loads} {
+# Every non-clock net with more than twice max_loads loads gets a tree. Spans are in um.
+proc build_fanout_trees {buffer_name max_loads {max_span 150}} {
   set block [ord::get_db_block]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
   set buffer_master [[ord::get_db] findMaster $buffer_name]
   set clock_nets {}
   foreach pin [all_registers -clock_pins] {
@@ -123,7 +157,9 @@ proc build_fanout_trees {buffer_name max_loads} {
     }
   }
   foreach {net loads} $trees {
-    lassign [build_fanout_tree $net $buffer_master $max_loads] levels buffers
-    report_value "tree_[$net getName]" "$loads loads, $levels levels, $buffers buffers"
+    lassign [build_fanout_tree $net $buffer_master $max_loads [expr {round($max_span * $dbu)}]] \
+      levels buffers widest
+    report_value "tree_[$net getName]" [format "%d loads, %d levels, %d buffers, widest net %.1f um" \
+      $loads $levels $buffers [expr {double($widest) / $dbu}]]
   }
 }

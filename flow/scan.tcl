@@ -23,6 +23,12 @@ if {[llength [all_clocks]] > 0 && [get_clocks -quiet clk_ref] ne ""} {
 report_value reference_clock_flops [llength $excluded]
 set sync_patterns {*.meta_q* *.sync_q*}
 
+# The core reset's release stages clear asynchronously, so they map to DFFASRHQN, which has no
+# scan twin. They stay off the chains in any case: a chain through them would release resets in
+# shift.
+set reset_patterns {u_reset_* g_reset_* reset_n_q*}
+set sync_patterns [concat $sync_patterns $reset_patterns]
+
 set swapped 0
 set kept 0
 foreach inst [$block getInsts] {
@@ -57,6 +63,19 @@ foreach inst [$block getInsts] {
   [$inst findITerm SE] connect $scan_enable
   incr swapped
 }
+
+set reset_stages 0
+foreach inst [$block getInsts] {
+  foreach pattern $reset_patterns {
+    if {[string match $pattern [$inst getName]]} {
+      if {[string match SDF* [[$inst getMaster] getName]]} {
+        error "reset stage [$inst getName] is a scan flop"
+      }
+      incr reset_stages
+    }
+  }
+}
+report_value reset_stages $reset_stages
 
 global_connect
 

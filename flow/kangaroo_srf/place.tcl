@@ -21,7 +21,8 @@ set core [$block getCoreArea]
 # again.
 set region_patterns {
   control {^u_stream_control\. ^u_reg_port\. ^u_reg_target\. ^u_pll_control\. ^u_core_reset\.
-           ^u_pll_clock ^u_core_clock}
+           ^u_pll_clock ^u_core_clock ^u_reset_root ^u_reset_column ^u_reset_control
+           ^u_reset_target}
 }
 set region_boxes [dict create]
 dict for {name patterns} $region_patterns {
@@ -320,7 +321,9 @@ report_value sequencer_moved "[llength $moved] cells: [lsort -unique [lmap entry
 # and is legalized with the rest. Merged into one flop, the command copies had left u_srf0's
 # command pins 750 um from their register (run kangaroo_srf-route-4).
 set copy_patterns {^g_cmd_part ^u_cmd_switch ^g_reset_part ^u_reset_switch ^busy_part_q
-                   ^switch_status_mid_q ^u_stall_mid ^g_tap}
+                   ^switch_status_mid_q ^u_stall_mid ^g_tap ^u_mem_port.ld_beat_q
+                   ^u_mem_port.ld_ready_q ^u_mem_port.out_valid_pin_q ^u_mem_port.out_last_pin_q
+                   ^u_mem_port.g_load_lane ^u_mem_port.ld_pair_q}
 
 # Block pins and ports on a net, as points
 proc pin_points {net} {
@@ -411,6 +414,50 @@ foreach inst [$block getInsts] {
   incr copies_moved
 }
 report_value copies_moved $copies_moved
+
+# Release stages
+# The reset release's inner stages feed only other stages and their D is tied high, so nothing
+# places them by their pins. Each stands where its branch parts (the plan's section Reset
+# release): x in um, in the south or north channel, on the west edge or beside the column.
+set south_y [expr {([$core yMin] + [[[$block findInst u_srf0] getBBox] yMin]) / 2}]
+set north_y [expr {([[[$block findInst u_srf0] getBBox] yMax] + [$core yMax]) / 2}]
+set column_x [expr {[[[$block findInst u_srf3] getBBox] xMax] + round(6.0 * $dbu)}]
+set stage_places [dict create \
+  u_reset_south        [list [expr {round(540 * $dbu)}] $south_y] \
+  u_reset_south_east   [list [expr {round(578 * $dbu)}] $south_y] \
+  u_reset_south_west   [list [expr {round(300 * $dbu)}] $south_y] \
+  u_reset_switch_early [list [expr {round(380 * $dbu)}] $south_y] \
+  u_reset_west         [list [expr {round(150 * $dbu)}] $south_y] \
+  u_reset_ready_early  [list $west_x $south_y] \
+  u_reset_north        [list $column_x $north_y] \
+  u_reset_mem          [list [expr {round(560 * $dbu)}] $north_y] \
+  u_reset_mem_west     [list [expr {round(300 * $dbu)}] $north_y] \
+  u_reset_mem_east     [list [expr {round(620 * $dbu)}] $north_y] \
+  u_reset_mem_control  [list [expr {round(372 * $dbu)}] $north_y]]
+for {set part 0} {$part < 4} {incr part} {
+  set box [[$block findInst u_srf$part] getBBox]
+  dict set stage_places g_reset_mem\[$part\].u_reset_mem_slice \
+    [list [expr {([$box xMin] + [$box xMax]) / 2}] $north_y]
+}
+set stages_placed 0
+foreach inst [$block getInsts] {
+  set inst_name [string map {\\ {}} [$inst getName]]
+  dict for {stage place} $stage_places {
+    if {[string first "$stage." $inst_name] == 0} {
+      lassign [free_point {*}$place] x y
+      $inst setLocation $x $y
+      lassign [register_output $inst] net follow
+      if {$follow ne ""} {
+        $follow setLocation $x $y
+      }
+      incr stages_placed
+    }
+  }
+}
+if {$stages_placed != [dict size $stage_places]} {
+  error "placed $stages_placed release stages of [dict size $stage_places]"
+}
+report_value stages_placed $stages_placed
 
 estimate_parasitics -placement
 report_timing_summary
