@@ -81,8 +81,8 @@ last release (estimate from the relock wait). A peer must treat every transfer a
 ``seq_ready`` is low.
 
 Every write to ``PLL_CONFIG`` resets the core for the whole reconfiguration, even when the PLL
-keeps its lock. Software should stop its streams first and wait for ``PLL_STATUS`` to show that
-the reconfiguration has ended. Leaving scan mode requires a reset of every domain.
+keeps its lock. Software should stop its streams first and wait until ``PLL_STATUS[2:1]`` reads
+0, which shows that the reconfiguration has ended and the core is out of reset. Leaving scan mode requires a reset of every domain.
 
 PLL supply and keep-out
 -----------------------

@@ -56,12 +56,14 @@ cycles, the synchronizers of every domain that sees it and the core reset tree.
 reset          effect of this reset alone
 ============== =====================================================================================
 rst_core_n     The core is reset: descriptor table cleared, every stream aborted, every handshake
-               output of the core idle. The register port and PLL are unaffected. Core register
-               accesses complete with ``reg_err`` while the core is in reset.
+               output of the core idle. The register port and PLL are unaffected. A core register
+               access is decided by ``seq_ready`` as the register port protocol states, and
+               ``PLL_CONFIG`` and ``PLL_STATUS`` are answered as usual.
 rst_reg_n      The register port returns to idle and ``PLL_CONFIG`` returns to 0x0009. An access in
                progress is dropped without ``reg_ack``. The loaded PLL configuration, the core and
                its streams are unaffected. A core access that was crossing is either completed
-               in full or not done at all.
+               in full or not done at all. The port's view of the core reset is not reset, so an
+               access in the first cycle after the release follows the same rules as any other.
 rst_ref_n      PLL control is reset. The core is reset as well (its reset needs the reference
                domain out of reset). The PLL's configuration bus keeps its value; after the release
                PLL control runs one reconfiguration sequence, which reloads ``PLL_CONFIG``.
@@ -174,19 +176,56 @@ Register port protocol
 The master raises ``reg_req`` with ``reg_we``, ``reg_addr`` and ``reg_wdata`` stable. The port
 raises ``reg_ack`` with ``reg_rdata`` and ``reg_err`` when the access is done. The master drops
 ``reg_req`` and the port then drops ``reg_ack``. A new access is accepted only after ``reg_req``
-has been seen low. An access to a core register while the core is in reset, or whose core half is
-reset while it crosses, completes with ``reg_err`` = 1 and has no effect. The port sees the
-core's reset through a two-flop synchronizer on ``reg_clk`` from the register target's own reset,
-which is released one core cycle before ``seq_ready`` rises, and a core access waits for up to
-two ``reg_clk`` cycles for the core to be seen out of reset before it is refused. A core access
-whose ``reg_req`` is first sampled at or after the rise of ``seq_ready`` is therefore taken. One
-first sampled two or more ``reg_clk`` cycles before that rise completes with ``reg_err`` = 1, and
-one sampled in between can end either way (the boundary lies about one ``reg_clk`` cycle and one
-core cycle before the rise, with the synchronizer's uncertainty).
-A ``reg_req`` that is
-low at any rising edge of ``reg_clk`` during a register-port reset, from the assertion of
-``rst_reg_n`` to its synchronized release, counts as seen low. An address that is not in the map
-completes with ``reg_err`` = 1. ``reg_rdata`` is 0 whenever ``reg_err`` is 1.
+has been seen low. A ``reg_req`` that is low at any rising edge of ``reg_clk`` during a
+register-port reset, from the assertion of ``rst_reg_n`` to its synchronized release, counts as
+seen low. An address that is not in the map completes with ``reg_err`` = 1. ``reg_rdata`` is 0
+whenever ``reg_err`` is 1.
+
+We call S the rising edge of ``reg_clk`` at which the port takes an access. It is the first edge
+at which ``reg_req`` is 1 after it has been seen low, but never earlier than the third rising edge
+after ``rst_reg_n`` rises (the fourth if ``rst_reg_n`` rises within a flop's setup and hold window
+of an edge). S + n is the n-th rising edge after S.
+
+``PLL_CONFIG``, ``PLL_STATUS`` and unmapped addresses are answered at S whatever the state of the
+core, and never wait for it. A bad PLL configuration can therefore always be replaced, also while
+the core is held in reset. A core register (address 0x00 to 0x42) is decided by ``seq_ready`` at
+its pin:
+
+* The access is taken, with its effect and ``reg_err`` = 0, when ``seq_ready`` is high from S
+  until ``reg_ack`` rises.
+* It is refused, with ``reg_err`` = 1 and no effect, when ``seq_ready`` is low at S and stays low
+  until 10 ns after S.
+* In every other case it is completed exactly once, taken or refused. These cases are
+  ``seq_ready`` rising within 10 ns after S, and ``seq_ready`` falling after S but before
+  ``reg_ack`` rises. An access that ends with ``reg_err`` = 1 after such a fall may already have
+  acted at the ports before the fall (a START may have started its stream, ``seq_active`` may
+  have risen and store beats may have left). Every transfer made while ``seq_ready`` was high
+  stands, and the core reset then clears the descriptor table as usual.
+
+A core reset that asserts after ``reg_ack`` rises leaves the access as it completed. That
+includes the reset of a reconfiguration, which asserts a few ``clk_ref`` cycles after the
+``reg_ack`` of a ``PLL_CONFIG`` write, so a core access made right after such a write can be taken
+and then have its effect cleared.
+
+``reg_ack`` rises right after the edge below at the latest. The core clock runs whenever
+``seq_ready`` is high.
+
+============================================ =================================================
+access                                       ``reg_ack`` by edge
+============================================ =================================================
+``PLL_CONFIG``, ``PLL_STATUS``, unmapped     S
+core register, refused                       S + 3
+core register, taken                         S + 8
+core register, ``seq_ready`` falls after S   S + 8, or the fourth edge after the fall if later
+============================================ =================================================
+
+``PLL_STATUS[2]`` reads 1 when ``seq_ready`` has been low for the 15 ns before the read's S, and 0
+when it has been high for the 15 ns before S. Otherwise it may read either value.
+``PLL_STATUS[1]`` is set in ``clk_reg`` by the write itself. It reads 1 in every read from a
+``PLL_CONFIG`` write until 80 ns before ``seq_ready`` rises at the end of the reconfiguration, and 0
+from that rise on, with either value in between. This holds while ``rst_core_n`` stays high,
+``lock`` is held after the relock, and no further write or reset comes. ``PLL_STATUS[1]`` is also 1
+during the sequence that follows the release of ``rst_ref_n``.
 
 Register map
 ~~~~~~~~~~~~
@@ -315,7 +354,9 @@ Index read of a record still in a write stream buffer   The SRAM contents at the
                                                         certain to be read back once its stream is done.
 Memory load into lines that a stream is reading         Free: each record read is the old or the new value.
 Two descriptors on one engine                           The second START is refused (``refused`` = 1).
-Register access while the core is in reset              ``reg_err`` = 1, no effect.
+Core register access around a core reset                Decided by ``seq_ready`` as the register
+                                                        port protocol states. ``PLL_CONFIG`` and
+                                                        ``PLL_STATUS`` are answered as usual.
 PLL_CONFIG write while a reconfiguration runs           The newest value is loaded by one further sequence.
 Conditional stream not a multiple of 8                  The last line is partial; a conditional write's
                                                         partial lines are written by read-modify-write.

@@ -96,8 +96,8 @@ commit says which.
      - one release pipeline from the column's reset synchronizer to every group of core
        registers, with the memory port's reset split into five leaves, ``srf_part``'s entry
        register made a release stage, the register port's view of the core reset taken from
-       the register target's leaf, and a core access that waits two ``reg_clk`` cycles for that
-       view before it is refused (section Reset release)
+       the register target's leaf, and a core access that looks at that view on three
+       ``reg_clk`` edges before it is refused (section Reset release)
      - recovery -315.5 ps, ``u_core_reset.core_rst_n`` and ``u_pll/lock`` through the column's
        reset gate to ``seq_ready``'s synchronizer at the west edge, 775 um (run
        ``kangaroo_srf-route-4``); both ``reset_sweep`` runs, first mismatch ``cl0_ix0_ready is 1
@@ -110,6 +110,12 @@ commit says which.
      - setup -210 ps at TT and -122 ps at FF from ``mem_ld_valid`` to the load control and the
        lane valids, and outputs -128.7 ps on ``mem_st_last`` (run ``kangaroo_srf-route-4``);
        review findings C-3, C-4, C-12 and C-13
+   * - (this change)
+     - PLL control acknowledges a ``PLL_CONFIG`` value that asks for a load only once
+       ``pll_hold`` is up for that load, and the register port's wait is stated edge by edge
+       (section Register side)
+     - ``PLL_STATUS[1]`` could read 0 between the acknowledge and ``pll_hold`` rising, one
+       ``clk_ref`` cycle or more after a write; review findings C-15 to C-19
 
 Clocks and modes
 ----------------
@@ -645,10 +651,105 @@ and it falls at once with any request, since the stage is cleared by the ripple.
 raw request, the view would let the register side send an access about 70 core cycles before the
 target leaves reset. With the leaf, an access that the register side sends always reaches a core
 half that is out of reset, or one that acknowledges it with ``reg_err`` because the core was reset
-again. The view lags the leaf by two ``reg_clk`` edges, so an access raised as ``seq_ready`` rises
-would still have been refused. The register port therefore lets a core access wait for up to two
-``reg_clk`` cycles of the core seen in reset before it answers with ``reg_err``, and an access
-raised in the first cycle out of reset is taken (review finding C-6).
+again.
+
+The view lags the leaf by two to three ``reg_clk`` edges, in both directions. If the leaf changes
+just after edge E, the first flop takes it at E + 1, the second at E + 2, and logic on ``reg_clk``
+acts on it at E + 3. A change inside the first flop's setup and hold window can cost one edge
+more. Below, S is the edge at which the port takes ``reg_req`` (as the Kangaroo-SRF interface
+defines it), T5 is the rise of the leaf and T6 the rise of ``seq_ready``, one core cycle
+(0.889 ns) later.
+
+A core access looks at the view on S + 1, S + 2 and S + 3. It is sent at the first look that
+shows the core out of reset. At the third look that shows the core in reset it is refused, and
+``reg_ack`` rises with ``reg_err`` right after S + 3. The count starts afresh at every access's
+own S, so accesses made back to back during a long reset each get the full wait. The look at
+S + 3 sees what the first flop took at S + 1, so an access is taken exactly when the first flop
+has taken the leaf high by S + 1:
+
+* With S at or after T6, T5 is at least 0.889 ns before S. The first flop takes it at S, or at
+  S + 1 when it lands in the flop's window, so the access is taken with one edge to spare.
+* With T6 at least 10 ns after S, T5 is at least 9.1 ns after S. The first flop still holds the
+  leaf low at S + 1, with about 4.1 ns to spare, and the access is refused.
+* In between, the boundary lies 5.9 ns before T6.
+
+Looks on S + 1 and S + 2 alone would hold the first case with no edge to spare, and a fourth look
+at S + 4 would take an access made two cycles before T6. A wait counted from the view's history
+instead of from each access's S would refuse at once after a long reset, even an access taken at
+T6 (review finding C-15).
+
+Once an access has been sent, the port ends it with ``reg_err`` at the first look that shows the
+core in reset, even after a view that was high for one look only. This needs no core clock edge,
+because the leaf is cleared by the ripple, so an access sent to a core whose clock is gated for a
+relock cannot hang. The core half may already have carried out the access before its own reset,
+so a write that ends with ``reg_err`` can still have acted. The reference model must accept both
+outcomes, and it applies a write that acted before the reset clears the table (review finding
+C-17).
+
+The view's two flops, like the synchronizers of ``lock``, ``pll_hold`` and both acknowledges,
+carry only the far side's level and are left out of ``rst_reg_n``. They settle to it during the
+40 ns minimum assertion, so an access or a ``PLL_STATUS`` read in the first cycle after
+``rst_reg_n`` sees the core as it is. A view reset to "out of reset" would take accesses while
+the core is in reset. ``rst_reg_n`` during the wait clears the count and drops the access without
+``reg_ack`` (review finding C-18).
+
+The latencies in the interface follow from the pipeline. A taken access is sent by S + 3. The
+core half then needs at most nine core edges, about 8.0 ns, to toggle its acknowledge: two
+synchronizer flops and one edge for the window, the target, three stages of the stream
+controller, its done flag and the acknowledge itself. The acknowledge is taken by the second
+``reg_clk`` edge after the send and acted on two or three edges later, which gives S + 8.
+
+``PLL_STATUS[1]`` is the OR of a write still waiting to be sent, a request not yet acknowledged by
+PLL control, and ``pll_hold`` seen through its synchronizer. PLL control acknowledges a value that
+asks for a load only once ``pll_hold`` has been up for at least one ``clk_ref`` cycle for that
+load, and ``pll_hold`` then stays up for at least 33 cycles. The register side therefore sees
+``pll_hold`` before the acknowledge, and the bit has no gap from the write to the end of the
+sequence. From the fall of ``pll_hold`` to the rise of ``seq_ready`` the release takes 74 to 82
+core edges (66 to 73 ns): the request and ``pll_hold`` synchronized in the core, the gate
+reopened, 64 counted cycles and six pipeline edges. The bit falls 10 to 15 ns after ``pll_hold``,
+so it reads 1 until at least 63 ns before ``seq_ready`` rises and 0 from 50 ns before. The
+interface rounds this to 80 ns.
+
+A probe testbench kept outside the repository checked these figures on this change's RTL with
+the project's PLL model, at one ``reg_clk`` phase with the core reset released in 50 ps steps.
+It has no metastability, so the late capture of the window was not reached.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - rule
+     - probe
+   * - core read raised around the rise of ``seq_ready`` (120 accesses)
+     - boundary 5.9 ns before the rise
+     - taken with the rise 5.50 ns after S, refused from 5.94 ns, none against the rule
+   * - refused core read, ``reg_ack``
+     - by S + 3
+     - S + 3
+   * - taken core write, ``reg_ack``
+     - by S + 8
+     - S + 5
+   * - ``rst_core_n`` asserted during a STOP write (60 accesses)
+     - once, by S + 8 or the fourth edge after the fall
+     - 48 refused, 12 taken, each once, slowest S + 5
+   * - ``PLL_STATUS[1]`` after a write (400 reads)
+     - 1 until 63 ns, 0 from 50 ns before the rise
+     - no gap, last 1 at 70 ns and first 0 at 55 ns before the rise
+   * - ``PLL_STATUS[2]`` after a rise (80 reads)
+     - 0 after 15 ns high
+     - 1 up to 6.8 ns, 0 from 11.1 ns
+   * - core write and ``PLL_STATUS`` read right after ``rst_reg_n`` (10 phases)
+     - taken, bit 2 at 0
+     - taken, bit 2 at 0
+
+The testbench does not reach the window yet (review finding C-20). Simulation has no metastability, and with ideal clocks of 200 MHz and
+1.125 GHz the phase of ``reg_clk`` against the core repeats every 40 ns on a 111 ps grid. The bench
+therefore moves ``reg_clk``'s phase by a random amount for every access, or runs it a few ps off
+5.000 ns, so that T5 sweeps the whole ``reg_clk`` period. With an ideal flop, a change that lands
+just after an edge is taken one edge later, which is what a late-resolving first flop does with a
+change just before it, so the sweep reaches both sides of every window. A random delay inside the
+synchronizer wrapper, selected by a plusarg, is not possible, because sign-off's design check
+refuses system tasks and simulator-only code in the RTL outside assertions.
 
 Assertion, scan and timing
 ~~~~~~~~~~~~~~~~~~~~~~~~~~

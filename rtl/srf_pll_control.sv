@@ -139,12 +139,15 @@ module srf_pll_control (
         end
       endcase
 
-      // A write, or the first value after reset, asks for one more load.
+      // A write, or the first value after reset, asks for one more load. Its acknowledge waits
+      // until hold_q is up for that load, so PLL_STATUS[1] never reads 0 between the two.
       if (arrival) begin
-        ack_q  <= toggle_sync;
         need_q <= 1'b0;
         if (need_q || cfg_held_write) begin
           reload_q <= 1'b1;
+        end
+        if ((hold_q && reload_q) || !(need_q || cfg_held_write)) begin
+          ack_q <= toggle_sync;
         end
       end
     end

@@ -85,6 +85,8 @@ module srf_reg_port (
     .rst_n_out (reg_rst_n)
   );
 
+  // The view of the core reset is kept out of rst_reg_n, so that an access or a PLL_STATUS read
+  // in the first cycle after rst_reg_n sees the core as it is.
   srf_sync u_core_reset_sync (
     .clk   (clk),
     .rst_n (1'b1),
@@ -202,9 +204,11 @@ module srf_reg_port (
           end
         end
 
-        // An access dropped by rst_reg_n may still be finishing in the core. The core's reset is
-        // seen here two reg_clk edges late, so an access waits for two cycles of it before it is
-        // refused: raised as seq_ready rises, it would otherwise be refused with the core up.
+        // The view lags the target's leaf by two or three edges, so we look at it on the three
+        // edges after the one that took reg_req and refuse at the third look that shows the core
+        // in reset. Two looks leave no edge to spare for an access raised as seq_ready rises, and
+        // a fourth takes one raised two cycles before. The count restarts with every access. An
+        // access dropped by rst_reg_n may still be finishing in the core, and we wait for it here.
         CORE_WAIT: begin
           if (!core_up) begin
             if (core_down_q == 2'd2) begin
