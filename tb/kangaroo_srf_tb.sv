@@ -1,6 +1,32 @@
 // Kangaroo-SRF top-level self-checking testbench
 `timescale 1ns/1ps
 
+// What the probes of tb/kangaroo_srf_probes.sv record, where that file is compiled beside the
+// bench. Each probe enters itself at time zero, so with no probes the lists stay empty.
+package srf_probe_pkg;
+
+  // reset release: the edge at which each group's flops first see their reset released
+  string release_names [$];
+  int release_lead [string];
+  realtime release_time [string];
+
+  // load lanes: records held, overruns and the highest fill
+  string lane_names [$];
+  int lane_bank [string];
+  int lane_peak [string];
+  string lane_overruns [$];
+
+  // core half of the register crossing: the edges at which it starts an access
+  realtime access_times [$];
+
+  // partition pins seen by the memory port's load control, sampled in each core cycle
+  int part_probes = 0;
+  logic [7:0] load_flags = '0;
+  bit load_command = 0;
+  bit load_command_start = 0;
+
+endpackage
+
 // Inputs of the design, driven by the bench
 interface srf_bench_drive;
   logic ref_clk = 0;
@@ -298,6 +324,7 @@ module kangaroo_srf_tb;
     int ix_returned = 0;
     int ix_max_latency = 0;
     int ix_fixed_address [8][2];
+    logic [7:0] ix_cluster_mask = 8'hff;
 
     // conditional write
     int cw_mode = 0;
@@ -333,12 +360,18 @@ module kangaroo_srf_tb;
     int ld_index = 0;
     bit ld_pending = 0;
     int ld_held_low = 0;
+    int ld_phase = 0;
+    int ld_delay = 0;
     int st_mode = 0;
     int st_percent = 100;
     int st_phase = 0;
     int st_index = 0;
     int st_first_cycle = -1;
     int st_last_cycle = -1;
+    int ld_first_cycle = -1;
+    int ld_last_cycle = -1;
+    int st_gaps = 0;
+    int st_first_gap = -1;
 
     // index reads that follow a memory stream's lines: the load's line that many lines back, or
     // the store's that many lines ahead
@@ -350,6 +383,21 @@ module kangaroo_srf_tb;
     int first_cycles_checked = 0;
     int up_cycle = 0;
     bit first_ready_noted = 0;
+
+    // Every index port holds a read of a known record while the core is in reset, so the first
+    // cycle out of reset takes sixteen reads, each checked for its data within INDEX_LATENCY.
+    bit first_reads_on = 1;
+    bit ix_first_read [8][2];
+    int first_reads_checked = 0;
+
+    // A core register write raised in the first cycle out of reset, which must succeed
+    bit first_access_on = 0;
+    int first_accesses_checked = 0;
+    int first_access_count = 0;
+
+    // reset release edges judged, and the groups probed
+    int release_checks = 0;
+    int release_groups = 0;
 
     // register port
     bit reg_expect_ack = 0;
@@ -378,6 +426,7 @@ module kangaroo_srf_tb;
         for (int p = 0; p < 2; p++) begin
           drive.ix_addr[c][p] = '0;
           drive.ix_valid[c][p] = 0;
+          ix_first_read[c][p] = 0;
           ix_remaining[c][p] = 0;
           ix_issued[c][p] = 0;
           ix_pending[c][p] = 0;
@@ -437,6 +486,11 @@ module kangaroo_srf_tb;
       return 4 * (line % BANK_LINES) + $urandom % 4;
     endfunction
 
+    // Records 0 to 63 of every bank, on sub-bank 2c+p mod 4, so the two reads of a bank never meet.
+    function int first_read_address(int c, int p);
+      return 8 * c + 4 * p + (c + p) % 4;
+    endfunction
+
     function void drive_inputs();
       logic [7:0] flags;
 
@@ -459,7 +513,13 @@ module kangaroo_srf_tb;
       // index ports
       for (int c = 0; c < 8; c++)
         for (int p = 0; p < 2; p++) begin
-          if (!ix_pending[c][p] && ix_mode != 0 && ix_remaining[c][p] > 0 && chance(ix_percent)) begin
+          if (first_reads_on && checks_on && sense.seq_ready !== 1'b1) begin
+            ix_pending[c][p] = 1;
+            ix_first_read[c][p] = 1;
+            drive.ix_addr[c][p] = 12'(first_read_address(c, p));
+          end
+          if (!ix_pending[c][p] && ix_mode != 0 && ix_remaining[c][p] > 0 && chance(ix_percent)
+              && ix_cluster_mask[c]) begin
             ix_pending[c][p] = 1;
             drive.ix_addr[c][p] = 12'(index_address(c, p));
           end
@@ -495,12 +555,13 @@ module kangaroo_srf_tb;
 
       // memory load, each beat held until the rising edge that moves it
       if (!ld_pending && ld_mode != 0 && load_owner >= 0
-          && (stream_state[load_owner] >= ACTIVE || (ld_mode == 3 && stream_state[load_owner] == STARTING))
-          && ld_index < ld_beat.size() && (ld_mode != 2 || chance(ld_percent))) begin
+          && (stream_state[load_owner] >= ACTIVE || (ld_mode >= 3 && stream_state[load_owner] == STARTING))
+          && ld_index < ld_beat.size() && (ld_mode != 2 || chance(ld_percent))
+          && (ld_delay == 0 || (stream_state[load_owner] == ACTIVE && cycle >= rise_cycle[load_owner] + ld_delay))) begin
         ld_pending = 1;
         drive.mem_ld_data = ld_beat[ld_index];
       end
-      drive.mem_ld_valid = ld_pending;
+      drive.mem_ld_valid = ld_pending && (ld_mode != 4 || (cycle + ld_phase) % 2 == 0);
 
       // memory store
       drive.mem_st_ready = (st_mode == 1) || (st_mode == 2 && chance(st_percent)) || (st_mode == 3 && (cycle + st_phase) % 2 == 0);
@@ -537,6 +598,7 @@ module kangaroo_srf_tb;
         for (int p = 0; p < 2; p++) begin
           ix_outstanding[c][p].delete();
           ix_pending[c][p] = 0;
+          ix_first_read[c][p] = 0;
         end
       end
       for (int s = 0; s < 16; s++)
@@ -669,6 +731,14 @@ module kangaroo_srf_tb;
             request.care = record_care(c, request.address);
             request.accept_cycle = cycle;
             request.latency_limit = ix_latency_limit;
+            if (ix_first_read[c][p]) begin
+              request.latency_limit = INDEX_LATENCY;
+              if (!request.care)
+                fail($sformatf("cl%0d_ix%0d first read out of reset is of record %0d, which the model does not know",
+                               c, p, request.address), "first read of an unknown record");
+              ix_first_read[c][p] = 0;
+              first_reads_checked++;
+            end
             ix_outstanding[c][p].push_back(request);
             ix_pending[c][p] = 0;
             ix_issued[c][p]++;
@@ -792,6 +862,9 @@ module kangaroo_srf_tb;
           fail($sformatf("mem_ld_ready high after the last of %0d beats", ld_beat.size()), "load ready after the last beat");
         else if (ld_pending && drive.mem_ld_valid) begin
           model.load_beat(d, ld_index, drive.mem_ld_data);
+          if (ld_first_cycle < 0)
+            ld_first_cycle = cycle;
+          ld_last_cycle = cycle;
           if (trace && (ld_index % 128 == 0 || ld_index + 1 == ld_beat.size()))
             note($sformatf("load beat %0d of %0d", ld_index, ld_beat.size()));
           ld_index++;
@@ -800,6 +873,12 @@ module kangaroo_srf_tb;
       end
 
       d = store_owner;
+      if (d >= 0 && stream_state[d] == ACTIVE && st_index > 0 && st_index < model.beats(d) && drive.mem_st_ready
+          && sense.mem_st_valid !== 1'b1) begin
+        if (st_gaps == 0)
+          st_first_gap = st_index;
+        st_gaps++;
+      end
       if (sense.mem_st_valid === 1'b1) begin
         if (d < 0)
           fail("mem_st_valid with no memory store");
@@ -896,17 +975,22 @@ module kangaroo_srf_tb;
       if (checks_on) begin
         if (sense.seq_ready !== 1'b1) begin
           cycles_down++;
+          hist_valid_cycles = 0;
           if (cycles_down > RESET_SETTLE_CYCLES)
             check_outputs_idle("while the core is in reset");
         end
         else begin
-          if (cycles_down > 0 && check_first_cycle) begin
+          if (cycles_down > 0 && (check_first_cycle || first_reads_on)) begin
             first_cycles_checked++;
             for (int c = 0; c < 8; c++)
-              for (int p = 0; p < 2; p++)
+              for (int p = 0; p < 2; p++) begin
+                if (first_reads_on && !(drive.ix_valid[c][p] && ix_first_read[c][p]))
+                  fail($sformatf("cl%0d_ix%0d has no read waiting in the first cycle out of reset", c, p),
+                       "first cycle without a waiting index read");
                 if (drive.ix_valid[c][p] && sense.ix_ready[c][p] !== 1'b1)
                   fail($sformatf("cl%0d_ix%0d_ready is %b in the first cycle out of reset", c, p,
                                  sense.ix_ready[c][p]), "index port not ready in the first cycle out of reset");
+              end
           end
           if (cycles_down > 0)
             up_cycle = cycle;
@@ -922,11 +1006,341 @@ module kangaroo_srf_tb;
           sample_index_ports();
           sample_cond_write();
           sample_cond_read();
+          load_ready_model();
           sample_memory();
+          load_ready_history();
         end
       end
+      lane_check();
       ->cycle_done;
     endtask
+
+    // ------------------------------------------------------------------
+    // reset release
+
+    // Edges of core_clk_out, counted from power-up, and the events that end a core reset
+    int core_edges = 0;
+    realtime edge_times [$];
+    int restart_edge = -1;
+    realtime restart_time = -1.0;
+    int rst_core_rise_edge = -1;
+    realtime rst_core_rise_time = -1.0;
+    realtime seq_fall_time = -1.0;
+    realtime rst_ref_fall_time = -100000.0;
+    bit release_check_on = 0;
+    int release_count_checked = 0;
+    int first_access_skipped = 0;
+
+    function void core_edge();
+      realtime now;
+      now = $realtime;
+      core_edges++;
+      if (edge_times.size() > 0 && now - edge_times[$] > 2.5 * ref_period / 9.0) begin
+        restart_edge = core_edges;
+        restart_time = now;
+        if (trace)
+          note($sformatf("core clock restarts after %0.2f ns at edge %0d", now - edge_times[$], core_edges));
+      end
+      edge_times.push_back(now);
+      if (edge_times.size() > 16)
+        void'(edge_times.pop_front());
+    endfunction
+
+    function void rst_core_rose();
+      rst_core_rise_edge = core_edges;
+      rst_core_rise_time = $realtime;
+    endfunction
+
+    function void seq_ready_low();
+      seq_fall_time = $realtime;
+    endfunction
+
+    function void rst_ref_fell();
+      rst_ref_fall_time = $realtime;
+    endfunction
+
+    // seq_ready rises at an edge of the core clock. Every group's flops must first see their reset
+    // released at that same edge, and the release must follow the 64-cycle count and the 6-cycle
+    // pipeline from the event that ended the reset.
+    task seq_ready_rose();
+      int up_edges;
+      realtime up_time;
+      if (!release_check_on)
+        return;
+      up_edges = core_edges;
+      up_time = edge_times[$];
+      release_count_check(up_edges, up_time);
+
+      // judged a few cycles on, so that a late group is seen with its delay
+      #(4.0 * ref_period / 9.0);
+      if (seq_fall_time > up_time)
+        return;
+      release_checks++;
+      release_groups = srf_probe_pkg::release_names.size();
+      foreach (srf_probe_pkg::release_names[n]) begin
+        string name;
+        int lead;
+        realtime at;
+        realtime expected;
+        name = srf_probe_pkg::release_names[n];
+        lead = srf_probe_pkg::release_lead[name];
+        at = srf_probe_pkg::release_time[name];
+        expected = -1.0;
+        foreach (edge_times[e])
+          if (edge_times[e] > up_time - 0.05 && edge_times[e] < up_time + 0.05 && e >= lead)
+            expected = edge_times[e - lead];
+        if (at <= seq_fall_time)
+          fail($sformatf("%s: still in reset when seq_ready rose at %0.2f ns", name, up_time), "reset release edge");
+        else if (at < expected - 0.05 || at > expected + 0.05) begin
+          int offset;
+          offset = $rtoi((at - expected) / (ref_period / 9.0) + ((at > expected) ? 0.5 : -0.5));
+          if (offset > 0)
+            fail($sformatf("%s: flops first see the reset released %0d cycle(s) after the edge at which seq_ready rose (%0.2f ns)",
+                           name, offset, up_time), "reset release edge");
+          else
+            fail($sformatf("%s: flops first see the reset released %0d cycle(s) before the edge at which seq_ready rose (%0.2f ns)",
+                           name, -offset, up_time), "reset release edge");
+        end
+      end
+    endtask
+
+    // Core clock edges from the event that ended a core reset to the edge at which seq_ready rises,
+    // counting that edge. A restart of the gated clock (the end of a loss of lock or a
+    // reconfiguration) is edge 1, and the 64-cycle count runs on the clock that it starts, so
+    // seq_ready rises at edge 70 at the earliest (64 and 6). A release of rst_core_n with the clock
+    // running first passes the two-flop synchronizer, so seq_ready rises 72 edges after it at the
+    // earliest. The latest edge is judged only with no reconfiguration about, because PLL control
+    // may release its request some time after the clock has restarted: 2 edges more for the gate's
+    // alignment after a restart, and 2 for the synchronizer's after rst_core_n.
+    task release_count_check(int up_edges, realtime up_time);
+      realtime period;
+      bit after_restart;
+      bit after_core_pin;
+      bit pll_quiet;
+      int count;
+      period = ref_period / 9.0;
+      after_restart = restart_time > seq_fall_time;
+      after_core_pin = rst_core_rise_time > seq_fall_time;
+      pll_quiet = up_time - pll_write_time > 5000.0 && up_time - rst_ref_fall_time > 5000.0;
+      if (!checks_on || seq_fall_time < 0.0)
+        return;
+      if (after_restart && after_core_pin && (restart_time - rst_core_rise_time < 4.0 * period
+                                              && rst_core_rise_time - restart_time < 4.0 * period))
+        return;
+      if (after_restart && (!after_core_pin || restart_time > rst_core_rise_time)) begin
+        count = up_edges - restart_edge + 1;
+        release_count_checked++;
+        if (count < 70)
+          fail($sformatf("seq_ready rose at core clock edge %0d after the clock restarted, expected 70 or later", count),
+               "release count after a clock restart");
+        else if (pll_quiet && count > 72)
+          fail($sformatf("seq_ready rose at core clock edge %0d after the clock restarted, expected 70 to 72", count),
+               "release count after a clock restart");
+      end
+      else if (after_core_pin) begin
+        count = up_edges - rst_core_rise_edge;
+        release_count_checked++;
+        if (count < 72)
+          fail($sformatf("seq_ready rose %0d core clock edges after rst_core_n, expected 72 or more", count),
+               "release count after rst_core_n");
+        else if (pll_quiet && count > 74)
+          fail($sformatf("seq_ready rose %0d core clock edges after rst_core_n, expected 72 to 74", count),
+               "release count after rst_core_n");
+      end
+    endtask
+
+    realtime pll_write_time = -100000.0;
+    int reg_resets = 0;
+    int core_half_earliest = 1000000;
+    int core_half_latest = -1;
+
+    function void reg_request_rose();
+      if (drive.reg_we && drive.reg_addr == ADDR_PLL_CONFIG)
+        pll_write_time = $realtime;
+    endfunction
+
+    // A core register write raised in the first cycle in which seq_ready is high. The core is out of
+    // reset when the request rises, so the write must complete without reg_err and take effect,
+    // unless the core is reset again before it ends.
+    task first_cycle_access();
+      logic [7:0] address;
+      logic [31:0] value;
+      logic [31:0] read_data;
+      bit error;
+      bit completed;
+      int epoch;
+      int reg_epoch;
+      realtime up_time;
+      if (!checks_on || !first_access_on)
+        return;
+      if (reg_in_use || drive.reg_req || $realtime - reg_req_fell < REG_PERIOD + 0.1) begin
+        first_access_skipped++;
+        return;
+      end
+      reg_in_use = 1;
+      epoch = reset_epoch;
+      reg_epoch = reg_resets;
+      up_time = $realtime;
+      first_access_count++;
+      address = 8'(4 * 15 + 2);
+      value = 32'(16'h0100 + first_access_count % 8192);
+      probe_access(1, address, value, read_data, error, completed);
+
+      // A register-port reset drops the access without an acknowledge.
+      if (reg_epoch == reg_resets) begin
+        if (!completed)
+          fail("core register write raised in the first cycle out of reset was not acknowledged");
+        else if (epoch == reset_epoch && sense.seq_ready === 1'b1) begin
+          first_accesses_checked++;
+          foreach (srf_probe_pkg::access_times[n])
+            if (srf_probe_pkg::access_times[n] >= up_time) begin
+              int late;
+              late = $rtoi((srf_probe_pkg::access_times[n] - up_time) / (ref_period / 9.0) + 0.5);
+              if (late < core_half_earliest)
+                core_half_earliest = late;
+              if (late > core_half_latest)
+                core_half_latest = late;
+              break;
+            end
+          srf_probe_pkg::access_times.delete();
+          if (error)
+            fail("core register write raised in the first cycle out of reset completed with reg_err",
+                 "first-cycle register write refused");
+          else begin
+            void'(model.write_register(address, value));
+            probe_access(0, address, 0, read_data, error, completed);
+            if (epoch == reset_epoch && reg_epoch == reg_resets
+                && (!completed || error || read_data !== model.read_register(address)))
+              fail($sformatf("register write of the first cycle out of reset: DESC_LENGTH(15) reads %h err %b, expected %h",
+                             read_data, error, model.read_register(address)), "first-cycle register write lost");
+          end
+        end
+      end
+      reg_in_use = 0;
+    endtask
+
+    // One access for the first-cycle write, given up at a register-port reset
+    task probe_access(input bit write, input logic [7:0] address, input logic [31:0] data,
+                      output logic [31:0] read_data, output bit error, output bit completed);
+      int reg_epoch;
+      reg_epoch = reg_resets;
+      while ($realtime - reg_req_fell < REG_PERIOD + 0.1)
+        @(negedge drive.reg_clk);
+      drive.reg_we = write;
+      drive.reg_addr = address;
+      drive.reg_wdata = data;
+      drive.reg_req = 1;
+      reg_expect_ack = 1;
+      for (int n = 0; n < REG_TIMEOUT && sense.reg_ack !== 1'b1 && reg_epoch == reg_resets; n++)
+        @(negedge drive.reg_clk);
+      completed = (sense.reg_ack === 1'b1);
+      error = (sense.reg_err !== 1'b0);
+      read_data = sense.reg_rdata;
+      drive.reg_req = 0;
+      for (int n = 0; n < REG_TIMEOUT && sense.reg_ack !== 1'b0; n++)
+        @(negedge drive.reg_clk);
+      reg_expect_ack = 0;
+    endtask
+
+    function void reset_summary();
+      if (core_resets_seen == 0)
+        return;
+      note($sformatf("%0d core resets: %0d first cycles with %0d first index reads, %0d first-cycle register writes judged (%0d with the port busy), %0d release counts, %0d release edges over %0d probed groups",
+                     core_resets_seen, first_cycles_checked, first_reads_checked, first_accesses_checked, first_access_skipped,
+                     release_count_checked, release_checks, release_groups));
+      note($sformatf("%0d core register accesses judged by the sampling of their request within three reg_clk cycles of seq_ready rising",
+                     sampled_near_rise));
+      if (core_half_latest >= 0)
+        note($sformatf("a core register write raised in the first cycle out of reset starts in the core %0d to %0d cycles after seq_ready rises",
+                       core_half_earliest, core_half_latest));
+      if (first_accesses_checked == 0)
+        fail("no core register write raised in the first cycle out of reset was judged");
+      if (first_reads_on && first_reads_checked < 16)
+        fail("the first cycle out of reset took fewer than 16 index reads");
+    endfunction
+
+    // mem_ld_ready predicted cycle by cycle from the rule of the interface: the load's START at the
+    // port 4 cycles back and no STOP since, every bank's flag at its partition pin 3 cycles back,
+    // and fewer beats moved up to the cycle before than the stream has. The port sees a command
+    // one cycle before the partitions' pins do.
+    bit ld_ready_model_on = 0;
+    int ld_ready_compared = 0;
+    int ld_ready_mismatches = 0;
+    bit hist_ready [16];
+    logic [7:0] hist_flags [16];
+    int hist_moved [16];
+    int hist_valid_cycles = 0;
+    int start_pin_cycle = -1000;
+    int stop_pin_cycle = -1000;
+
+    function void load_ready_model();
+      bit predicted;
+      bit by_count;
+      int d;
+      int total;
+      int last_banks;
+      if (!ld_ready_model_on) begin
+        hist_valid_cycles = 0;
+        return;
+      end
+
+      // commands at the partition pins this cycle
+      if (srf_probe_pkg::load_command) begin
+        if (srf_probe_pkg::load_command_start)
+          start_pin_cycle = cycle;
+        else
+          stop_pin_cycle = cycle;
+      end
+
+      if (hist_valid_cycles < 6)
+        return;
+      d = load_owner;
+      by_count = 0;
+      if (d >= 0)
+        by_count = hist_moved[(cycle - 1) % 16] < model.beats(d);
+      ld_ready_compared++;
+
+      // Without the partition probes only the count is seen, which can hold ready low but not raise it.
+      if (srf_probe_pkg::part_probes == 0) begin
+        if (sense.mem_ld_ready === 1'b1 && !by_count) begin
+          ld_ready_mismatches++;
+          fail($sformatf("mem_ld_ready is 1 with %0d of %0d beats moved up to the cycle before",
+                         hist_moved[(cycle - 1) % 16], model.beats(d)), "mem_ld_ready against the model");
+        end
+        return;
+      end
+
+      predicted = 0;
+      if (d >= 0 && by_count && start_pin_cycle <= cycle - 3
+          && !(stop_pin_cycle >= start_pin_cycle && stop_pin_cycle <= cycle)) begin
+        total = model.beats(d);
+        last_banks = (model.run_length[d] - 1) % 8 + 1;
+        predicted = 1;
+        for (int b = 0; b < 8; b++)
+          if (!hist_flags[(cycle - 3) % 16][b] && !(b >= last_banks && hist_moved[(cycle - 5) % 16] >= total - 1))
+            predicted = 0;
+      end
+      if ((sense.mem_ld_ready === 1'b1) != predicted) begin
+        ld_ready_mismatches++;
+        fail($sformatf("mem_ld_ready is %b, the interface's rule gives %b (flags 3 cycles back %b, %0d beats moved up to 1 cycle back, START at the partitions %0d cycles back)",
+                       sense.mem_ld_ready, predicted, hist_flags[(cycle - 3) % 16], hist_moved[(cycle - 1) % 16],
+                       cycle - start_pin_cycle), "mem_ld_ready against the model");
+      end
+    endfunction
+
+    // Called after the cycle's beat has been counted.
+    function void load_ready_history();
+      hist_ready[cycle % 16] = (sense.mem_ld_ready === 1'b1);
+      hist_flags[cycle % 16] = srf_probe_pkg::load_flags;
+      hist_moved[cycle % 16] = (load_owner >= 0) ? ld_index : 0;
+      hist_valid_cycles++;
+    endfunction
+
+    // Load lanes: an overrun is a failure where it happens
+    function void lane_check();
+      while (srf_probe_pkg::lane_overruns.size() > 0)
+        fail(srf_probe_pkg::lane_overruns.pop_front(), "load lane overrun");
+    endfunction
 
     // ------------------------------------------------------------------
     // register port
@@ -937,7 +1351,19 @@ module kangaroo_srf_tb;
         fail($sformatf("reg_ack rose with reg_req %b and no access outstanding", drive.reg_req));
     endfunction
 
+    // The first-cycle register write runs beside the test's own accesses, so the port is taken in turn.
+    bit reg_in_use = 0;
+
     task reg_access(input bit write, input logic [7:0] address, input logic [31:0] data,
+                              output logic [31:0] read_data, output bit error, output bit completed);
+      while (reg_in_use)
+        @(negedge drive.reg_clk);
+      reg_in_use = 1;
+      reg_raw_access(write, address, data, read_data, error, completed);
+      reg_in_use = 0;
+    endtask
+
+    task reg_raw_access(input bit write, input logic [7:0] address, input logic [31:0] data,
                               output logic [31:0] read_data, output bit error, output bit completed);
       int waited;
       @(negedge drive.reg_clk);
@@ -952,6 +1378,9 @@ module kangaroo_srf_tb;
       completed = 0;
       read_data = '0;
       error = 1;
+      @(posedge drive.reg_clk);
+      reg_sample_up = (sense.seq_ready === 1'b1);
+      reg_sample_time = $realtime;
       while (waited < REG_TIMEOUT) begin
         @(negedge drive.reg_clk);
         #0.02;
@@ -1013,6 +1442,44 @@ module kangaroo_srf_tb;
       return -1;
     endfunction
 
+    // The port's own rule: a core access whose request is first sampled while seq_ready is high is
+    // taken, and one first sampled two or more reg_clk cycles before seq_ready rises is refused.
+    // Accesses during which the core is reset again are not judged here.
+    bit reg_sample_up = 0;
+    realtime reg_sample_time = 0.0;
+    int sampled_near_rise = 0;
+
+    function int sampled_error(logic [7:0] address, int epoch);
+      if (!model.is_mapped(address))
+        return 1;
+      if (!model.is_core_register(address) || epoch != reset_epoch)
+        return model.is_core_register(address) ? -1 : 0;
+      if (reg_sample_up)
+        return (sense.seq_ready === 1'b1) ? 0 : -1;
+      if (sense.seq_ready !== 1'b1 || core_up_since - reg_sample_time >= 2.0 * REG_PERIOD)
+        return 1;
+      return -1;
+    endfunction
+
+    function void check_sampled_error(bit write, logic [7:0] address, int epoch, bit error);
+      int expected;
+      string what;
+      expected = sampled_error(address, epoch);
+      if (expected >= 0 && model.is_core_register(address) && (reg_sample_up ? reg_sample_time - core_up_since
+                                                                             : core_up_since - reg_sample_time) < 3.0 * REG_PERIOD)
+        sampled_near_rise++;
+      if (expected < 0 || error == expected[0])
+        return;
+      what = write ? "write" : "read";
+      if (reg_sample_up)
+        what = $sformatf("%s of 0x%02h first sampled %0.1f ns after seq_ready rose", what, address,
+                         reg_sample_time - core_up_since);
+      else
+        what = $sformatf("%s of 0x%02h first sampled %0.1f ns before seq_ready rose", what, address,
+                         core_up_since - reg_sample_time);
+      fail($sformatf("%s: reg_err %b, expected %0d", what, error, expected), "register access against seq_ready");
+    endfunction
+
     task reg_write(input logic [7:0] address, input logic [31:0] data);
       logic [31:0] read_data;
       bit error;
@@ -1026,6 +1493,7 @@ module kangaroo_srf_tb;
       expected = expected_error(address, up_before, sense.seq_ready === 1'b1 && epoch == reset_epoch);
       if (!completed)
         return;
+      check_sampled_error(1, address, epoch, error);
       if (expected >= 0 && error != expected[0])
         fail($sformatf("write of 0x%02h: reg_err %b, expected %0d", address, error, expected));
       if (!error && address != ADDR_START)
@@ -1044,6 +1512,7 @@ module kangaroo_srf_tb;
       expected = expected_error(address, up_before, sense.seq_ready === 1'b1 && epoch == reset_epoch);
       if (!completed)
         return;
+      check_sampled_error(0, address, epoch, error);
       if (expected >= 0 && error != expected[0])
         fail($sformatf("read of 0x%02h: reg_err %b, expected %0d", address, error, expected));
       if (!error && expected == 0 && model.read_is_static(address) && read_data !== model.read_register(address))
@@ -1105,6 +1574,8 @@ module kangaroo_srf_tb;
         KIND_LOAD: begin
           load_owner = d;
           ld_index = 0;
+          ld_first_cycle = -1;
+          ld_last_cycle = -1;
           ld_pending = 0;
           ld_beat.delete();
           for (int t = 0; t < model.beats(d); t++) begin
@@ -1117,6 +1588,7 @@ module kangaroo_srf_tb;
         KIND_STORE: begin
           store_owner = d;
           st_index = 0;
+          st_gaps = 0;
           st_first_cycle = -1;
           st_last_cycle = -1;
         end
@@ -1317,8 +1789,10 @@ module kangaroo_srf_tb;
         #1;
       if (sense.seq_ready !== 1'b0)
         fail("seq_ready stayed high for 2000 ns after power-up");
+      release_check_on = 1;
       wait_core_up();
       checks_on = 1;
+      first_access_on = 1;
       reg_monitor_on = 1;
       core_reset_expected = 0;
     endtask
@@ -1340,6 +1814,7 @@ module kangaroo_srf_tb;
       ix_latency_limit = 0;
       cw_script.delete();
       cr_script.delete();
+      ix_cluster_mask = 8'hff;
       for (int c = 0; c < 8; c++)
         for (int p = 0; p < 2; p++) begin
           ix_remaining[c][p] = 0;
@@ -1481,6 +1956,59 @@ module kangaroo_srf_tb;
       print_figure("cond_read_cycles", cr_last_cycle - cr_first_cycle + 1);
       note($sformatf("conditional read: %0d records delivered, %0d stall cycles", cr_delivered, stall_cycles));
       expect_core_status();
+      memory_rates();
+    endtask
+
+    // Beats per cycle of an 8,192-record load and store, alone and beside the aligned streams and
+    // index reads of the seq_cycles figure. No bound is specified, so the rates are printed.
+    task memory_rates();
+      bit accepted;
+      string names [4] = '{"load alone", "store alone", "load beside the aligned workload",
+                           "store beside the aligned workload"};
+      for (int n = 0; n < 4; n++) begin
+        int d;
+        int beats;
+        int span;
+        d = (n % 2 == 0) ? 9 : 10;
+        if (n >= 2) begin
+          set_descriptor(5, KIND_SEQ_READ, 0, 0, 8192);
+          set_descriptor(6, KIND_SEQ_READ, 1, 256, 8192);
+          set_descriptor(7, KIND_SEQ_READ, 2, 512, 8192);
+          set_descriptor(8, KIND_SEQ_WRITE, 0, 768, 8192);
+          for (int e = 5; e <= 8; e++)
+            start_stream(e, accepted);
+          ix_low_line = 0;
+          ix_lines = 768;
+          index_traffic(0, 100000, 0);
+          for (int k = 0; k < 3; k++)
+            rd_mode[k] = 1;
+          wr_mode = 1;
+        end
+        if (n % 2 == 0) begin
+          ld_mode = 1;
+          set_descriptor(d, KIND_LOAD, 0, 0, 8192);
+        end
+        else begin
+          st_mode = 1;
+          set_descriptor(d, KIND_STORE, 0, 256, 8192);
+        end
+        start_stream(d, accepted);
+        finish_stream(d);
+        beats = (n % 2 == 0) ? ld_index : st_index;
+        span = (n % 2 == 0) ? ld_last_cycle - ld_first_cycle + 1 : st_last_cycle - st_first_cycle + 1;
+        $display("RATE %s: %0d beats in %0d cycles, %0.3f beats per cycle", names[n], beats, span,
+                 real'(beats) / real'(span));
+        if (n % 2 == 1)
+          note($sformatf("%s: %0d cycles with mem_st_ready high and no beat", names[n], st_gaps));
+        if (n >= 2) begin
+          index_off();
+          for (int e = 5; e <= 8; e++) begin
+            stop_stream(e);
+            finish_stream(e);
+          end
+        end
+        all_traffic_off();
+      end
     endtask
 
     // ------------------------------------------------------------------
@@ -1862,6 +2390,53 @@ module kangaroo_srf_tb;
       if (first_cycles_checked == checked)
         fail("first cycle after the core reset was not probed");
       check_recovery();
+      register_at_release();
+    endtask
+
+    // Core register writes whose request is first sampled from about three reg_clk cycles before
+    // seq_ready rises to two after, each following a minimum-length core reset released at a
+    // different phase of reg_clk. Each is judged by the port's rule and read back.
+    task register_at_release();
+      int taken;
+      int refused;
+      int near_before;
+      taken = 0;
+      refused = 0;
+      near_before = sampled_near_rise;
+      first_access_on = 0;
+      for (int k = 0; k < 48; k++) begin
+        logic [7:0] address;
+        logic [31:0] value;
+        logic [31:0] read_data;
+        bit error;
+        bit completed;
+        address = 8'(4 * (k % 15) + 1);
+        value = 32'(k + 1);
+        core_reset_expected = 1;
+        @(negedge drive.reg_clk);
+        #((k % 8) * 0.625);
+        drive.rst_core_n = 0;
+        #(RESET_MIN_NS);
+        drive.rst_core_n = 1;
+        repeat (9 + k / 8) @(negedge drive.reg_clk);
+        reg_write(address, value);
+        error = (model.read_register(address) !== {22'd0, value[9:0]});
+        if (error)
+          refused++;
+        else
+          taken++;
+        wait_core_up();
+        core_reset_expected = 0;
+        reg_access(0, address, 0, read_data, error, completed);
+        if (!completed || error || read_data !== model.read_register(address))
+          fail($sformatf("DESC_BASE at 0x%02h reads %h err %b after a write near seq_ready's rise, expected %h", address,
+                         read_data, error, model.read_register(address)), "register write near the release");
+      end
+      first_access_on = 1;
+      note($sformatf("core writes around the release: %0d taken, %0d refused, %0d judged within three reg_clk cycles of seq_ready rising",
+                     taken, refused, sampled_near_rise - near_before));
+      if (taken == 0 || refused == 0)
+        fail("core writes around the release were all taken or all refused, so the sweep missed the rise");
     endtask
 
     task test_reset_reg();
@@ -1872,8 +2447,8 @@ module kangaroo_srf_tb;
       bit accepted;
 
       // a loaded configuration other than the reset value
-      reconfigure(16'h0031, 0);
       preload(0, 0, 64);
+      reconfigure(16'h0031, 0);
       background_traffic();
       wait_cycles(50);
 
@@ -2879,6 +3454,176 @@ module kangaroo_srf_tb;
         fail("mem_ld_ready never fell with a beat waiting: the lanes did not fill, so the test proves nothing");
     endtask
 
+    // A memory line out of slack is outranked only by the write and read engines out of slack, and
+    // beats index reads and every line with slack. With mem_st_ready held high, a store then sends
+    // a beat every cycle beside a cluster write at full rate and random index reads, and beside a
+    // load at full rate with both index ports on one sub-bank, whichever sub-bank the other
+    // stream's lines meet.
+    task test_store_outranks();
+      bit accepted;
+      preload(0, 256, 128);
+      for (int load = 0; load < 2; load++)
+        for (int phase = 0; phase < 4; phase++) begin
+          string how;
+          if (load)
+            how = $sformatf("beside a load on lines %0d apart in sub-bank phase", phase);
+          else
+            how = $sformatf("beside a cluster write on lines %0d apart in sub-bank phase", phase);
+          if (load) begin
+            ld_mode = 1;
+            set_descriptor(8, KIND_LOAD, 0, 512 + phase, 8192);
+          end
+          else begin
+            wr_mode = 1;
+            set_descriptor(8, KIND_SEQ_WRITE, 0, 512 + phase, 8192);
+          end
+          start_stream(8, accepted);
+          ix_low_line = 256;
+          ix_lines = 128;
+          index_traffic(load ? 1 : 2, 100000, 0);
+          st_mode = 1;
+          set_descriptor(10, KIND_STORE, 0, 256, 4096);
+          start_stream(10, accepted);
+          finish_stream(10);
+          if (st_gaps > 0)
+            fail($sformatf("store with mem_st_ready held high %s: %0d beats in %0d cycles, first gap before beat %0d",
+                           how, st_index, st_last_cycle - st_first_cycle + 1, st_first_gap), "store gap behind a line with slack");
+          index_off();
+          stop_stream(8);
+          finish_stream(8);
+          all_traffic_off();
+        end
+    endtask
+
+    // Load lanes one bank at a time: index reads at one cluster alone take the sub-bank of each
+    // line that its lane holds, so that bank's lane alone fills while mem_ld_valid stays high, and
+    // mem_ld_ready must fall on its flag alone. Where the lane probes are compiled, a record written
+    // into a lane that holds its depth fails, and a cover line tells whether each lane reached it.
+    task test_load_one_bank();
+      int lines;
+      lines = (2048 + 3 + 31) / 32;
+      preload(0, 0, 64);
+      for (int b = 0; b < 8; b++) begin
+        int low_before;
+        int peak [8];
+        string peaks;
+        foreach (srf_probe_pkg::lane_names[n])
+          srf_probe_pkg::lane_peak[srf_probe_pkg::lane_names[n]] = 0;
+        low_before = ld_held_low;
+        ld_mode = 3;
+        ix_low_line = 0;
+        ix_lines = 64;
+        ix_lag = 1;
+        ix_cluster_mask = 8'(1 << b);
+        index_traffic(3, 100000, 0);
+        load_beats(1, 256 + 96 * (b % 2), 2048 + 3, $sformatf("index reads at cluster %0d alone", b));
+        readback(256 + 96 * (b % 2), lines);
+        peaks = "";
+        foreach (srf_probe_pkg::lane_names[n]) begin
+          string name;
+          name = srf_probe_pkg::lane_names[n];
+          if (srf_probe_pkg::lane_bank[name] >= 0 && srf_probe_pkg::lane_bank[name] < 8)
+            peak[srf_probe_pkg::lane_bank[name]] = srf_probe_pkg::lane_peak[name];
+        end
+        for (int k = 0; k < 8; k++)
+          peaks = {peaks, $sformatf(" %0d", peak[k])};
+        if (srf_probe_pkg::lane_names.size() > 0)
+          note($sformatf("lines withheld in bank %0d: highest fill of each bank's load lane%s", b, peaks));
+        if (ld_held_low == low_before)
+          fail($sformatf("lines withheld in bank %0d: mem_ld_ready never fell with a beat waiting", b), "one full lane");
+        if (srf_probe_pkg::lane_names.size() > 0 && peak[b] >= LOAD_LANE_RECORDS)
+          $display("COVER bank %0d load lane full (%0d records): reached", b, LOAD_LANE_RECORDS);
+        else if (srf_probe_pkg::lane_names.size() > 0)
+          $display("COVER bank %0d load lane full (%0d records): not reached, highest %0d", b, LOAD_LANE_RECORDS, peak[b]);
+        all_traffic_off();
+      end
+    endtask
+
+    // A load STOP swept over consecutive cycles of a running load, with mem_ld_valid held high,
+    // toggling, and held high while one bank's lane is full. The START is written at one phase of
+    // the register clock against the core clock and the STOP a fixed time after seq_active rises,
+    // so the STOP reaches the core at one point, and the first beat is held back by 8 to 19 cycles
+    // after seq_active rises, which is after mem_ld_ready rises.
+    // Each STOP is followed at once by the START of a short load elsewhere. The model counts the
+    // beats that moved, so the readback checks that each was written, that no record past them
+    // was, and that the partial lines kept the records outside the stream.
+    task test_load_stop_sweep();
+      bit accepted;
+      string modes [3] = '{"valid held high", "valid toggling", "one lane full"};
+      preload(0, 0, 256);
+      for (int mode = 0; mode < 3; mode++) begin
+        int previous;
+        string counts;
+        int stop_cycle;
+        int longest_wait;
+        previous = -1;
+        longest_wait = 0;
+        counts = "";
+        for (int n = 0; n < 12; n++) begin
+          int base;
+          base = 16 * (n % 8);
+          ld_mode = (mode == 1) ? 4 : 3;
+          ld_phase = 0;
+          ld_delay = 8 + n;
+          if (mode == 2) begin
+            ix_low_line = 0;
+            ix_lines = 256;
+            ix_lag = 1;
+            ix_cluster_mask = 8'(1 << (n % 8));
+            index_traffic(3, 100000, 0);
+          end
+          set_descriptor(3, KIND_LOAD, 0, base, 4093);
+          set_descriptor(4, KIND_LOAD, 0, 160 + base / 2, 203);
+
+          // register clock and core clock repeat their phases every 40 ns
+          do
+            @(negedge drive.reg_clk);
+          while ($rtoi($realtime / REG_PERIOD) % 8 != 0);
+          start_stream(3, accepted);
+          wait_cycles(40);
+          stop_stream(3);
+          stop_cycle = cycle;
+
+          // A partial line with slack waits behind index reads for as long as they last.
+          index_off();
+          for (int k = 0; k < 2000 && stream_state[3] != ENDED; k++)
+            @(cycle_done);
+          ld_delay = 0;
+          if (cycle - stop_cycle > longest_wait)
+            longest_wait = cycle - stop_cycle;
+          start_stream(4, accepted);
+          finish_stream(3);
+
+          // A sender whose valid falls in every cycle in which ready is high never moves its beat,
+          // so a hang is reported once and the beat is then held valid.
+          for (int k = 0; k < 1000 && stream_state[4] != ENDED; k++)
+            @(cycle_done);
+          if (stream_state[4] != ENDED) begin
+            string pattern;
+            pattern = "";
+            for (int k = 8; k > 0; k--)
+              pattern = {pattern, hist_ready[(cycle - k) % 16] ? "1" : "0"};
+            fail($sformatf("load STOP, %s: the next load of 203 records hangs at %0d records with mem_ld_valid toggling (mem_ld_ready over the last 8 cycles %s)",
+                           modes[mode], model.moved[4], pattern), "load hangs with valid toggling");
+            ld_mode = 3;
+          end
+          finish_stream(4);
+          counts = {counts, $sformatf(" %0d", model.count[3] / 8)};
+          if (mode == 0 && previous >= 0 && model.count[3] / 8 != previous - 1)
+            fail($sformatf("load STOP, %s, first beat %0d cycles after seq_active: %0d beats moved, after %0d with one cycle less",
+                           modes[mode], 8 + n, model.count[3] / 8, previous), "load STOP sweep");
+          previous = model.count[3] / 8;
+          readback(base, (model.count[3] + 31) / 32 + 1);
+          readback(160 + base / 2, 2);
+          all_traffic_off();
+        end
+        note($sformatf("load STOP, %s: beats moved with the first beat 8 to 19 cycles after seq_active:%s", modes[mode], counts));
+        note($sformatf("load STOP, %s: the next START was written at most %0d cycles after the STOP's acknowledge",
+                       modes[mode], longest_wait));
+      end
+      ld_delay = 0;
+    endtask
+
     // ------------------------------------------------------------------
     // sequential streams, refused STARTs and STOP
 
@@ -3038,9 +3783,19 @@ module kangaroo_srf_tb;
         "index": test_index();
         "conditional": test_conditional();
         "memory": begin
+          ld_ready_model_on = 1;
           test_memory();
           test_store_ready();
           test_load_full();
+          test_load_one_bank();
+          test_load_stop_sweep();
+          test_store_outranks();
+          if (srf_probe_pkg::part_probes > 0)
+            note($sformatf("mem_ld_ready compared with the interface's rule in %0d cycles, %0d differed",
+                           ld_ready_compared, ld_ready_mismatches));
+          else
+            note($sformatf("mem_ld_ready held to the beat count of the interface's rule in %0d cycles (no partition probes), %0d differed",
+                           ld_ready_compared, ld_ready_mismatches));
         end
         "streams": test_streams();
         "store_ready": test_store_ready();
@@ -3048,6 +3803,16 @@ module kangaroo_srf_tb;
         "reset_sweep_ref": test_reset_sweep_ref();
         "reset_pll": test_reset_pll();
         "load_full": test_load_full();
+        "load_ready": begin
+          ld_ready_model_on = 1;
+          test_load_full();
+        end
+        "load_one_bank": test_load_one_bank();
+        "load_stop_sweep": begin
+          ld_ready_model_on = 1;
+          test_load_stop_sweep();
+        end
+        "store_outranks": test_store_outranks();
         default: fail($sformatf("unknown test %s", name));
       endcase
     endtask
@@ -3079,8 +3844,37 @@ module kangaroo_srf_tb;
 
   // monitors
   always @(negedge sense.seq_ready)
-    if (bench != null)
+    if (bench != null) begin
+      bench.seq_ready_low();
       bench.seq_ready_fell();
+    end
+
+  always @(posedge sense.core_clk_out)
+    if (bench != null)
+      bench.core_edge();
+
+  always @(posedge drive.rst_core_n)
+    if (bench != null)
+      bench.rst_core_rose();
+
+  always @(negedge drive.rst_ref_n)
+    if (bench != null)
+      bench.rst_ref_fell();
+
+  always @(negedge drive.rst_reg_n)
+    if (bench != null)
+      bench.reg_resets++;
+
+  always @(posedge drive.reg_req)
+    if (bench != null)
+      bench.reg_request_rose();
+
+  always @(posedge sense.seq_ready)
+    if (bench != null)
+      fork
+        bench.seq_ready_rose();
+        bench.first_cycle_access();
+      join_none
 
   always @(drive.reg_req or sense.reg_ack or drive.rst_reg_n)
     if (bench != null && bench.trace)
@@ -3138,7 +3932,8 @@ module kangaroo_srf_tb;
     // about twice each run's length, so that a hang ends the run early
     case (test_name)
       "reset_sweep", "reset_sweep_ref": limit_ns = 600000.0;
-      "workload", "memory": limit_ns = 60000.0;
+      "workload": limit_ns = 60000.0;
+      "memory": limit_ns = 250000.0;
       default: limit_ns = 40000.0;
     endcase
     fork
@@ -3155,6 +3950,7 @@ module kangaroo_srf_tb;
     bench.power_up();
     bench.run_test(test_name);
     bench.wait_cycles(20);
+    bench.reset_summary();
     bench.fail_summary();
     if (bench.errors == 0)
       $display("BENCH PASS");
