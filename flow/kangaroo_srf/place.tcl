@@ -321,9 +321,8 @@ report_value sequencer_moved "[llength $moved] cells: [lsort -unique [lmap entry
 # and is legalized with the rest. Merged into one flop, the command copies had left u_srf0's
 # command pins 750 um from their register (run kangaroo_srf-route-4).
 # The memory port's lanes stay where global placement puts them. Moved beside the partitions'
-# memory pins, on their south edges, they drew store lane 5 after them into the south channel
-# below u_srf2, and the first global route overflowed 12,174 times against 2,942 (run
-# kangaroo_srf-route-6).
+# memory pins, on their south edges, they made no difference to the first global route (12,174
+# overflows in run kangaroo_srf-route-6, 12,227 without the move in run kangaroo_srf-route-7).
 set copy_patterns {^g_cmd_part ^u_cmd_switch ^g_reset_part ^u_reset_switch ^busy_part_q
                    ^switch_status_mid_q ^u_stall_mid ^g_tap ^u_mem_port.ld_beat_q
                    ^u_mem_port.ld_ready_q ^u_mem_port.out_valid_pin_q ^u_mem_port.out_last_pin_q}
