@@ -44,6 +44,14 @@ kangaroo_srf-place-4     top        detail place -0.375    -30.8       -0.029   
 kangaroo_srf-cts-3       top        clock tree   -0.449    -62.6       -0.005    n/a        n/a   4,708      524349c
 kangaroo_srf-route-4     top        global route -0.355    -106.8      +0.016    5,144      n/a   5,225      524349c
 kangaroo_srf-route-4     top        final        -0.364    -113.1      -0.038    n/a        7     5,225      524349c
+kangaroo_srf-cts-4       top        clock tree   -0.430    -60.9       +0.009    n/a        n/a   4,736      3120380
+kangaroo_srf-place-5     top        detail place -0.258    -21.6       -0.029    n/a        n/a   4,209      f80c853
+kangaroo_srf-cts-5       top        clock tree   -0.336    -39.5       +0.010    n/a        n/a   4,752      f80c853
+kangaroo_srf-route-5     top        global route -0.215    n/a         n/a       2,942      n/a   n/a        f80c853
+kangaroo_srf-place-6     top        detail place -0.383    -28.0       -0.029    n/a        n/a   4,487      2dbac08
+kangaroo_srf-route-6     top        global route -0.209    n/a         n/a       12,174     n/a   n/a        2dbac08
+kangaroo_srf-place-7     top        detail place -0.169    -25.3       -0.028    n/a        n/a   4,392      486e6ad
+kangaroo_srf-cts-7       top        clock tree   -0.226    -44.0       -0.006    n/a        n/a   5,067      486e6ad
 ======================== ========== ============ ========= =========== ========= ========== ===== ========== ===========
 
 Records
@@ -74,6 +82,9 @@ Records
   ``kangaroo_srf-route-4``: the register port's test clock, repeaters on the fanout trees, slew
   and hold margins, the PLL's VSS bumps and the column taps (record: The top's test clock, slew,
   drop and hold).
+- ``kangaroo_srf-cts-4`` to ``kangaroo_srf-route-7``: the extracted clock trunk broken down, the
+  express line, and three rebuilds of the top with the copies kept apart, the reset release and
+  the registered memory port (record: The top's clock trunk, command copies and global route).
 - ``kangaroo_srf-route-4`` (reports): the PLL configuration's slack, the phase of ``core_clk_out``
   to the port registers and a plain picture of the routed top (record: PLL configuration,
   forwarded clock and layout picture of the routed top).

@@ -9,18 +9,30 @@ expands conditional streams across the eight banks. The block is hardened in thr
 copies of the SRF partition `srf_part` and one switch partition `cs_switch`, with 32
 `fakeram_256x128` SRAMs and a PLL black box `srf_pll` whose views are in `views/`.
 
-![Routed top: four SRF partitions and the switch in a row, the PLL in the northeast corner, the top's cells in the channels and the logic column](runs/kangaroo_srf_routed.png)
+![Routed top of run kangaroo_srf-route-4: the four SRF partitions (blue) and the switch (green) in a row with their SRAM rows (grey) along their north edges, the top's cells (orange) in the channels and the logic column, and the PLL (red) with its keep-out ring in the northeast corner](runs/kangaroo_srf_layout.png)
 
-The design is **not signed off**. Both partitions have been rebuilt to GDS and signed off in full
-several times this pass. Their latest runs (`srf_part-route-4`, `cs_switch-route-5`) pass every
-check but hold on a few switch inputs, by 3.7 ps and 0.64 ps, and `srf_part-route-2` passed
-everything but two pending rows that no longer applied. The top has had two full sign-off runs:
-run `kangaroo_srf-route-3` and run `kangaroo_srf-route-4`, rebuilt from its floorplan with the flow
-of commit 524349c. The latter passes drop, the benches, equivalence, crossings, the grid and the
-macros, and misses setup (-364 ps), hold (-38 ps), slew on `scan_en`'s tree, port-register skew and
-nine routing shorts with the partitions' supply pins; flat timing and the project's checks show the
-same. RTL is frozen at commit dce09b2, with one change after it for a report (commit
-6566d30, `doc/plan.rst`).
+The design is **not signed off**. Its last full sign-off runs are `srf_part-route-4`,
+`cs_switch-route-5` and `kangaroo_srf-route-4`. The partitions pass every check there but hold on
+a few switch inputs (3.7 ps and 0.64 ps). The top misses setup (-364 ps), hold (-38 ps), slew on
+`scan_en`'s tree, port-register skew, clock insertion and skew, and has nine routing shorts with
+the partitions' supply pins.
+
+Since then the RTL has been changed after its freeze (commit dce09b2) for the top's structural
+misses, each change reviewed once against the requirements and the plan (`doc/design_review.rst`,
+C-1 to C-20):
+
+- The command, reset and status copies are kept apart in synthesis, which fails if one is merged.
+- The core reset leaves the column through a release pipeline of equal depth to every group.
+- The memory port's handshakes end and start in registers beside its pins.
+- The register port's behaviour around a core reset is stated exactly at the pins.
+
+The bench, coverage and mutants pass at every level on this RTL. The top has been rebuilt three
+times up to its global route on the partitions of the runs above (`kangaroo_srf-route-5` to
+`kangaroo_srf-route-7`). The command broadcast and the reset recovery left the worst paths. The new
+memory port's placement now overflows the first global route 12,227 times. Its store valids miss
+setup by about 230 ps, and its load rate beside the aligned workload fell from 0.98 to 0.72 beats
+a cycle. The clock tree was rebuilt as an express line. The extracted trunk costs 0.45 ps/um, so
+`u_srf0`'s registers still sit at about 663 ps against 595 ps.
 
 ## Targets and results
 
@@ -30,24 +42,25 @@ typical-only or hand-written, so every timing figure that involves them is an es
 
 | target | specification | measured | run |
 |---|---|---|---|
-| setup, SS | met at every level (0.8889 ns) | in sign-off `srf_part` +2.8 ps (+3.5 ps in route-2) and `cs_switch` +4.5 ps; top -355 ps at global route and -364 ps routed in sign-off (-430 ps in route-3); flat -565.8 ps inside `u_srf0` behind its late command inputs | srf_part-route-4 (cbafc41), srf_part-route-2 (c0ae387), cs_switch-route-5 (7970c4c); kangaroo_srf-route-4 (524349c), kangaroo_srf-route-3 (6566d30 to 86bb135) |
+| setup, SS | met at every level (0.8889 ns) | in sign-off `srf_part` +2.8 ps and `cs_switch` +4.5 ps; top -364 ps routed in sign-off, flat -565.8 ps inside `u_srf0` behind its late command inputs (route-4); top rebuilt with the copies kept apart -215 ps after its global route's setup repair (route-5), and with the new reset and memory port -169 ps placed and -210 ps at the first global route (route-7, estimate) | srf_part-route-4 (cbafc41), cs_switch-route-5 (7970c4c); kangaroo_srf-route-4 (524349c), kangaroo_srf-route-5 (f80c853), kangaroo_srf-route-7 (486e6ad) |
 | hold, FF | met at every level | in sign-off `srf_part` -3.7 ps on nine switch inputs (+0.4 ps in route-2), `cs_switch` -0.64 ps on two switch inputs; top -38 ps routed (84 endpoints; -30 ps in route-3) | same |
-| conditional write, 1,024 records | 128 cycles | 128 | bench workload, dce09b2 and 6566d30 |
-| conditional read, 1,024 records | 128 cycles | 128 | bench workload, dce09b2 and 6566d30 |
-| three reads and a write per cluster, 1,024 records each | 1,024 cycles | 1,024 | bench workload, dce09b2 and 6566d30 |
-| index reads beside them, 1,024 per port | 1,024 cycles | 1,024 | bench workload, dce09b2 and 6566d30 |
-| mutants caught | 85% of 30, 70% of 20 in control | pass at every level | signoff mutants in CI, cbafc41 |
-| coverage | 90% of lines and branches | pass at every level (99.6% of lines, 98.8% of branches at the top at b05dab6) | signoff coverage in CI, cbafc41 |
+| conditional write, 1,024 records | 128 cycles | 128 | bench workload, dce09b2 and 5f2b69f |
+| conditional read, 1,024 records | 128 cycles | 128 | bench workload, dce09b2 and 5f2b69f |
+| three reads and a write per cluster, 1,024 records each | 1,024 cycles | 1,024 | bench workload, dce09b2 and 5f2b69f |
+| index reads beside them, 1,024 per port | 1,024 cycles | 1,024 | bench workload, dce09b2 and 5f2b69f |
+| mutants caught | 85% of 30, 70% of 20 in control | pass at every level; top 28 of 30 and 20 of 20 in control, the two survivors now caught by new bench tests in hand-mutated copies (sign-off's own mutant run with those tests is CI's) | signoff mutants, 7584ecc and 5f2b69f |
+| coverage | 90% of lines and branches | pass at every level (99.60% of lines, 98.84% of branches at the top) | signoff coverage, 7584ecc |
 | SLVT share | at most 25% of cells | 6.8% `srf_part`, 17.9% `cs_switch`, 9.4% top, routed | make slvt on srf_part-route-4, cs_switch-route-5, kangaroo_srf-route-4 |
 | utilization at RTL freeze | `srf_part` 52%, `cs_switch` 50% | 52.5% and 51.9% at placement; 53.6% and 60.3% routed with the tree and hold cells | place-4 runs; srf_part-route-4, cs_switch-route-5 |
 | top channels | at most 12 um | 12.0, 12.0, 11.976, 12.0 and 11.992 um between the blocks and beside the column, 6.0 um west, 11.84 um north, 10.08 um south; die 818.400 x 243.590 um; the PLL column is the one region that is not a channel | kangaroo_srf-route-4 (floorplan check on its final database) |
-| clock insertion from the PLL pin | at most 595 ps | partitions 240 ps (`srf_part`) and 200 ps (`cs_switch`) from their pins; flat design 683.9 ps mean, 833.7 ps latest (make clock-tree): **missed** | srf_part-route-4, cs_switch-route-5, kangaroo_srf-route-4 |
-| clock skew | at most 100 ps | 31 ps in `srf_part`, 20 ps in `cs_switch`; 179.4 ps over the flat design's 48,498 registers: **missed** | same |
+| clock insertion from the PLL pin | at most 595 ps | flat design 683.9 ps mean, 833.7 ps latest routed (make clock-tree, route-4); the rebuilt tree balances to 664 ps at placement estimate, set by `u_srf0`'s pin at about 455 ps plus its own tree: **missed** | kangaroo_srf-route-4, kangaroo_srf-cts-7 |
+| clock skew | at most 100 ps | 179.4 ps over the flat design's 48,498 registers routed (route-4); the top's own registers 71.1 ps at SS and 123.3 ps at FF at placement estimate (cts-7): **missed** routed | kangaroo_srf-route-4, kangaroo_srf-cts-7 |
 | static IR drop | 3% (0.5% a partition, 2.5% top), 2% VDDPLL | both partitions within their share in sign-off; top VDD 1.14%, VSS 1.04% in sign-off (2.70% and 8.98% in route-3); VDDPLL 0.000% (make vddpll-drop) | sign-off ir, route-2 runs, srf_part-route-4, cs_switch-route-5, kangaroo_srf-route-4 |
 | scan | chains of at most 1,500 flops, shift simulation through every chain | 8 chains of 1,204 to 1,208 flops in `srf_part`, 623 to 630 in `cs_switch`, both shift clean (route-1 runs); top 40 chains of 751 to 1,328 flops through the partitions, 56 lockup latches, shift clean with the PLL configuration held | make scan-shift; kangaroo_srf-route-4 |
+| phase of `core_clk_out` | within 5% of the period of the port registers' clock (review finding DR-12) | +61.1 ps at SS and -4.1 ps at FF from the mean of the 3,677 port registers, against 44.4 ps: **missed** at SS; the port's buffer has its own tap since route-5 | make clock-tree on kangaroo_srf-route-4 |
 | four-state simulation | no unknown control output after reset | 81 control outputs known over 500 cycles | make four-state, CI at cbafc41 |
-| PLL keep-out, output load, configuration timing | clear ring, at most 12 fF, 120/60 ps | make pll-keepout and make pll-load pass on the routed top; sign-off's electrical check holds `u_pll/clk_out` at 1.79 fF at SS against 12 fF | kangaroo_srf-route-4, kangaroo_srf-route-3 |
-| cells | about 23,000 / 20,000 / 11,000 | 59,398 / 30,149 routed (route-2 runs); top 37,322 routed | route-2 runs, kangaroo_srf-route-4 |
+| PLL keep-out, output load, configuration timing | clear ring, at most 12 fF, 120/60 ps | make pll-keepout and make pll-load pass on the routed top; `u_pll/cfg` setup slack +7,303.2 ps at SS and hold slack +70.8 ps at FF beyond the view's 120 and 60 ps (make flat-timing) | kangaroo_srf-route-4 |
+| cells | about 23,000 / 20,000 / 11,000 | 59,398 / 30,149 routed (route-2 runs); top 37,322 routed (route-4), 24,304 synthesized with the new reset and memory port | route-2 runs, kangaroo_srf-route-4, synthesis at 7584ecc |
 
 ## What is closed and what is open
 
@@ -79,28 +92,44 @@ Closed:
 - The project's own checks, each with cases that it must fail: scan shift simulation, four-state
   simulation, flat timing, clock insertion and skew, SLVT share, PLL keep-out and load, the drop
   on VDDPLL, and the floorplan and scan check. `make signoff` runs them with the sign-off command.
+- The closure's RTL changes: copies kept apart with a synthesis check, the reset release
+  pipeline, the registered memory port and the register port's rules around a core reset, with
+  new bench tests for each review finding and the two mutants that had survived.
+- Flat timing reports the PLL configuration's slack, the clock-tree check the phase of
+  `core_clk_out`, and `make top-image` draws the plain picture above.
 - CI: lock, configurations, bench, mutants and coverage at every level, both partitions through
   placement, early sign-off of every level, the floorplan check and its cases, the four-state
   simulation and the other checks' cases.
 
 Open (each is listed in `signoff/pending` with its figure):
 
-- The top's setup: -364 ps routed (run `kangaroo_srf-route-4`): the command broadcast from the
-  column to `u_srf0` and `u_srf1` (flat timing -565.8 ps inside `u_srf0`), the memory port's load
-  control from `mem_ld_valid`, whose gates lie far from its pin, and the recovery bound to
-  `seq_ready`'s synchronizer at the west edge (-316 ps). Its hold (-38 ps) waits for an ECO.
-- Clock insertion (684 ps mean and 834 ps latest against 595) and skew (179 ps against 100).
-- The partitions' last few ps of hold on switch inputs (3.7 ps in `srf_part`, 0.64 ps in
-  `cs_switch`).
-- The rest of the top's sign-off (run `kangaroo_srf-route-4`): 9 routing-rule misses, M6 shorts
-  with the partitions' VSS pins over their SRAM rows, which LVS counts as one short and where DRC
-  finds 4 M6 bends (410 of 2,050 windows); 81 slew misses, 72 of them on `scan_en`'s tree;
-  port-register skew 52.1 ps against 44.4 and one clock pin at 60.2 ps against 60.
-- `make signoff` from a clean checkout has not been run end to end in one go: each level's
-  stages and checks were run by their own targets. The partition results come from the flows of
-  commits cbafc41 (`srf_part`) and 7970c4c (`cs_switch`). Later commits change the shared stage
-  scripts only in branches for the top, but `srf_part`'s fanout trees differ from commit 7970c4c
-  on, so a clean build gives a slightly different `srf_part`.
+- The top's setup. In its last full sign-off (run `kangaroo_srf-route-4`, -364 ps) the command
+  broadcast, the memory port's load control and the reset recovery missed. The first is fixed by
+  the copies kept apart, the other two by the new reset release and memory port. The rebuilt top
+  (run `kangaroo_srf-route-7`) now misses at the store slices' valid copies behind `mem_st_ready`,
+  which must stay unregistered (C-3), and its first global route overflows 12,227 times, mostly
+  vertically and in the south channel below `u_srf2`, where its store lane 5 was placed.
+- The memory load rate beside the aligned workload fell from 0.981 to 0.717 beats a cycle with the
+  load lanes' seven-place flag (C-13). The specification gives no bound, and the four throughput
+  figures are unchanged.
+- Clock insertion (684 ps mean and 834 ps latest routed) and skew (179 ps). The extracted trunk
+  costs 0.45 ps/um, because extraction reads the double-width trunk at the layer's single
+  resistance, so the north-channel trunk cannot bring `u_srf0`'s registers under 595 ps (record:
+  The top's clock trunk, command copies and global route). The next attempts are the partitions'
+  clock pins at the centre of their logic and a trunk on M8.
+- The phase of `core_clk_out` (+61.1 ps at SS routed); its buffer has its own tap since run
+  `kangaroo_srf-route-5`, not yet measured routed.
+- The rest of the top's sign-off (run `kangaroo_srf-route-4`): hold -38 ps for the ECO, 9 routing
+  shorts with the partitions' VSS pins over their SRAM rows (the first global route with M6 at its
+  full capacity crosses no row), 81 slew misses on `scan_en`'s tree (now bounded by span), and
+  port-register skew 52.1 ps against 44.4 (port registers now tapped apart).
+- The partitions' last few ps of hold on switch inputs, and `cs_switch`'s routed utilization.
+- `make signoff` from a clean checkout has not been run end to end. The new RTL changes
+  `srf_part` (its reset entry stage and its memory lanes), so the partitions must be rebuilt
+  before the top's views and flat timing mean anything for it.
+- Review findings C-1 to C-20 are open until their tests and runs are in (`doc/design_review.rst`).
+  The C-20 random synchronizer delay is not built, since sign-off's design check refuses
+  simulation-only code outside assertions.
 
 ## Layout of the repository
 
@@ -134,5 +163,6 @@ The test command, which CI runs, is
 a link to a cache.
 
 Figures in this file come from the runs named in the table and the commits given there; the
-README itself is of the commit that carries it. The top's figures are of run
-`kangaroo_srf-route-4`, built with the flow of commit 524349c.
+README itself is of the commit that carries it. The top's sign-off figures are of run
+`kangaroo_srf-route-4` (flow of commit 524349c), and its placed and global-route figures of runs
+`kangaroo_srf-route-5` to `kangaroo_srf-route-7` (commits f80c853 to 486e6ad).
