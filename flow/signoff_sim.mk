@@ -1,4 +1,4 @@
-# Scan shift and four-state simulations in Icarus
+# Scan shift and four-state simulations in Icarus, and the bench with its internal probes in Verilator
 # Each target prints one line a check and fails when a check fails or cannot run. Logs and
 # benches go to $(SIM_CHECKS), and each target's lines to a report there.
 
@@ -14,11 +14,12 @@ $(foreach level,$(SIM_LEVELS),$(eval SCAN_SHIFT_STITCH_$(level) ?= $(BUILD)/$(le
 SCAN_SHIFT_BLOCKS_kangaroo_srf = $(foreach block,$(SIM_BLOCKS),$(SCAN_SHIFT_NETLIST_$(block)))
 SCAN_SHIFT_ARGS_kangaroo_srf = $(foreach block,$(SIM_BLOCKS),--block $(block)=$(SCAN_SHIFT_NETLIST_$(block)))
 
-.PHONY: sim-checks sim-check-cases scan-shift four-state scan-shift-cases four-state-cases \
+.PHONY: sim-checks sim-check-cases scan-shift four-state bench-probes scan-shift-cases four-state-cases \
+	bench-probes-cases \
 	$(foreach level,$(SIM_LEVELS),scan-shift-$(level))
 
-sim-checks: scan-shift four-state
-sim-check-cases: scan-shift-cases four-state-cases
+sim-checks: scan-shift four-state bench-probes
+sim-check-cases: scan-shift-cases four-state-cases bench-probes-cases
 scan-shift: $(foreach level,$(SIM_LEVELS),scan-shift-$(level))
 
 # $(1) command, $(2) report: the lines go to the report and the console, and the command's
@@ -40,9 +41,15 @@ $(foreach level,$(SIM_LEVELS),$(eval $(call scan_shift_rules,$(level))))
 four-state:
 	$(call sim_session,$(PYTHON) scripts/four_state.py --work $(SIM_CHECKS)/four_state,$(SIM_CHECKS)/four_state.rpt)
 
+bench-probes:
+	$(call sim_session,scripts/bench_probes.sh --work $(SIM_CHECKS)/bench_probes,$(SIM_CHECKS)/bench_probes.rpt)
+
 # Planted faults, each of which must fail its check
 scan-shift-cases:
 	SCRATCH=$(SIM_CHECKS)/scan_shift_cases tests/cases/scan_shift/run.sh
 
 four-state-cases:
 	SCRATCH=$(SIM_CHECKS)/four_state_cases tests/cases/four_state/run.sh
+
+bench-probes-cases:
+	SCRATCH=$(SIM_CHECKS)/bench_probes_cases tests/cases/bench_probes/run.sh

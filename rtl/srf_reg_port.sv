@@ -143,19 +143,14 @@ module srf_reg_port (
   assign cfg_send     = reg_rst_n && ref_up && cfg_idle && (cfg_pending_q || need_sync);
   assign pll_busy     = hold_sync || cfg_pending_q || !cfg_idle;
 
-  // A request seen low at any edge of the reset counts as seen low. The master may raise the
-  // next request in the first cycle after rst_reg_n, before our synchronizer releases, and that
+  // A request seen low at any edge of the reset, or at the edge before it, counts as seen low: in
+  // IDLE the last request sampled was low. The master may raise the next request just after
+  // rst_reg_n asserts or in the first cycle after it, before our synchronizer releases, and that
   // request must not be taken for one held through the reset.
-  logic in_reset_q;
-
-  always_ff @(posedge clk) begin
-    in_reset_q <= !reg_rst_n;
-  end
-
   // Handshake
   always_ff @(posedge clk) begin
     if (!reg_rst_n) begin
-      state_q       <= (!reg_req || (in_reset_q && state_q == IDLE)) ? IDLE : WAIT_LOW;
+      state_q       <= (!reg_req || state_q == IDLE) ? IDLE : WAIT_LOW;
       ack_q         <= 1'b0;
       err_q         <= 1'b0;
       rdata_q       <= '0;

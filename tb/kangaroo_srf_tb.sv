@@ -25,6 +25,16 @@ package srf_probe_pkg;
   bit load_command = 0;
   bit load_command_start = 0;
 
+  // what each kind of probe saw in the run
+  int release_count = 0;
+  longint lane_samples = 0;
+  int access_count = 0;
+  longint part_samples = 0;
+
+  // reset stages whose output did not follow their clear
+  int clear_checks = 0;
+  string clear_failures [$];
+
 endpackage
 
 // Inputs of the design, driven by the bench
@@ -403,6 +413,18 @@ module kangaroo_srf_tb;
     bit reg_expect_ack = 0;
     real reg_req_fell = -100.0;
     bit reg_monitor_on = 0;
+
+    // A request that is high when rst_reg_n asserts, as the pin rules judge it at the assertion.
+    // It is dropped when the port sampled it high at an earlier edge, and kept for S after the
+    // release when it was low at the last edge. Within a flop's window of the edge that decides,
+    // either may happen.
+    localparam int HELD_NONE = 0;
+    localparam int HELD_DROPPED = 1;
+    localparam int HELD_KEPT = 2;
+    localparam int HELD_EITHER = 3;
+    int held_request = HELD_NONE;
+    realtime reg_reset_fell = -1.0;
+    realtime reg_reset_rose = -1.0;
 
     function new(virtual srf_bench_drive drive, virtual srf_bench_sense sense);
       this.drive = drive;
@@ -974,6 +996,9 @@ module kangaroo_srf_tb;
              "memory outputs not from registers");
       if (checks_on) begin
         if (sense.seq_ready !== 1'b1) begin
+          // a release cut short within the last cycle starts the settling count again
+          if (core_up_since > $realtime - ref_period / 9.0)
+            cycles_down = 0;
           cycles_down++;
           hist_valid_cycles = 0;
           if (cycles_down > RESET_SETTLE_CYCLES)
@@ -1259,6 +1284,19 @@ module kangaroo_srf_tb;
         fail("the first cycle out of reset took fewer than 16 index reads");
     endfunction
 
+    // One line for the probe check, printed only where the probes are compiled
+    function void probe_summary();
+      if (srf_probe_pkg::release_names.size() == 0)
+        return;
+      while (srf_probe_pkg::clear_failures.size() > 0)
+        fail(srf_probe_pkg::clear_failures.pop_front(), "reset stage not cleared");
+      $display("PROBES release groups %0d releases %0d judged %0d lanes %0d samples %0d accesses %0d partitions %0d samples %0d ld_ready %0d clears %0d",
+               srf_probe_pkg::release_names.size(), srf_probe_pkg::release_count, release_checks,
+               srf_probe_pkg::lane_names.size(), srf_probe_pkg::lane_samples, srf_probe_pkg::access_count,
+               srf_probe_pkg::part_probes, srf_probe_pkg::part_samples, ld_ready_compared,
+               srf_probe_pkg::clear_checks);
+    endfunction
+
     // mem_ld_ready predicted cycle by cycle from the rule of the interface: the load's START at the
     // port 4 cycles back and no STOP since, every bank's flag at its partition pin 3 cycles back,
     // and fewer beats moved up to the cycle before than the stream has. The port sees a command
@@ -1340,16 +1378,54 @@ module kangaroo_srf_tb;
     function void lane_check();
       while (srf_probe_pkg::lane_overruns.size() > 0)
         fail(srf_probe_pkg::lane_overruns.pop_front(), "load lane overrun");
+      while (srf_probe_pkg::clear_failures.size() > 0)
+        fail(srf_probe_pkg::clear_failures.pop_front(), "reset stage not cleared");
     endfunction
 
     // ------------------------------------------------------------------
     // register port
 
-    // An acknowledge must answer a request that the bench still expects to be served.
+    // An acknowledge must answer a request that the bench still expects to be served. One that
+    // rises in the time step in which rst_reg_n asserts comes from an edge at the assertion itself,
+    // which the port may have taken before the reset.
     function void reg_ack_rose();
+      if (reg_reset_now())
+        return;
       if (reg_monitor_on && (!drive.reg_req || !reg_expect_ack))
         fail($sformatf("reg_ack rose with reg_req %b and no access outstanding", drive.reg_req));
     endfunction
+
+    // rst_reg_n fell in this time step, whether or not the monitor that stamps the fall has run
+    function bit reg_reset_now();
+      return drive.rst_reg_n === 1'b0 && (reg_reset_fell == $realtime || reg_reset_rose > reg_reset_fell);
+    endfunction
+
+    // Waits after rst_reg_n for the answer to a request held through it. A kept request must be
+    // answered, a dropped one never, and one in the window may go either way.
+    task finish_held_request(output bit acked, output bit error);
+      acked = 0;
+      error = 0;
+      reg_expect_ack = (held_request != HELD_DROPPED);
+      for (int n = 0; n < 16 && !acked; n++) begin
+        @(negedge drive.reg_clk);
+        #0.02;
+        acked = (sense.reg_ack === 1'b1);
+      end
+      if (acked) begin
+        error = sense.reg_err;
+        if (error === 1'b1 && sense.reg_rdata !== 32'd0)
+          fail($sformatf("reg_rdata is %h with reg_err", sense.reg_rdata));
+      end
+      else if (held_request == HELD_KEPT)
+        fail("request low at the last edge before rst_reg_n and held through it not acknowledged",
+             "request kept through rst_reg_n");
+      drive.reg_req = 0;
+      for (int n = 0; n < REG_TIMEOUT && sense.reg_ack !== 1'b0; n++)
+        @(negedge drive.reg_clk);
+      reg_expect_ack = 0;
+      if (sense.reg_ack !== 1'b0)
+        fail("reg_ack did not fall after reg_req");
+    endtask
 
     // The first-cycle register write runs beside the test's own accesses, so the port is taken in turn.
     bit reg_in_use = 0;
@@ -2175,6 +2251,8 @@ module kangaroo_srf_tb;
       preload(0, 0, 16);
       start_stream(6, accepted);
       finish_stream(6);
+
+      pll_in_long_reset(16'h0019);
     endtask
 
     // Loss of lock outside a reconfiguration: the reference stops, so the PLL model drops lock.
@@ -2210,6 +2288,7 @@ module kangaroo_srf_tb;
       end
       #(20.0 * ref_period);
       drive.ref_scale = 1.0;
+      poll_status(20000.0);
       wait_core_up(20000.0);
       core_reset_expected = 0;
       repeat (4) @(negedge drive.reg_clk);
@@ -2390,6 +2469,9 @@ module kangaroo_srf_tb;
       if (first_cycles_checked == checked)
         fail("first cycle after the core reset was not probed");
       check_recovery();
+      pll_in_long_reset(16'h0009);
+      core_reset_across_write();
+      reset_after_release();
       register_at_release();
     endtask
 
@@ -2439,28 +2521,239 @@ module kangaroo_srf_tb;
         fail("core writes around the release were all taken or all refused, so the sweep missed the rise");
     endtask
 
-    task test_reset_reg();
+    // PLL_STATUS read back to back until seq_ready has been high for 100 ns. The monitor at the
+    // pins judges [2] and [1] of each read against seq_ready.
+    int status_polls = 0;
+
+    task poll_status(real timeout_ns);
       logic [31:0] read_data;
       bit error;
       bit completed;
+      realtime start;
+      start = $realtime;
+      while ($realtime - start < timeout_ns && !(sense.seq_ready === 1'b1 && $realtime - core_up_since > 100.0)) begin
+        reg_access(0, ADDR_PLL_STATUS, 0, read_data, error, completed);
+        status_polls++;
+        if (!completed || error)
+          fail($sformatf("PLL_STATUS read while polling: done %b err %b", completed, error));
+      end
+    endtask
+
+    // PLL registers while the core is held in reset for more than 1 us: never refused, and the
+    // configuration can be replaced. The release is then polled through PLL_STATUS.
+    task pll_in_long_reset(logic [15:0] config_value);
+      logic [31:0] read_data;
+      bit error;
+      bit completed;
+      core_reset_expected = 1;
+      @(negedge drive.reg_clk);
+      drive.rst_core_n = 0;
+      #1200.0;
+      reg_access(0, ADDR_PLL_STATUS, 0, read_data, error, completed);
+      if (!completed || error !== 1'b0 || read_data[2] !== 1'b1)
+        fail($sformatf("PLL_STATUS with the core held in reset: done %b err %b data %h", completed, error, read_data),
+             "PLL register in a long core reset");
+      reg_access(1, ADDR_PLL_CONFIG, {16'd0, config_value}, read_data, error, completed);
+      if (!completed || error !== 1'b0)
+        fail($sformatf("PLL_CONFIG write with the core held in reset: done %b err %b", completed, error),
+             "PLL register in a long core reset");
+      else
+        model.pll_config = config_value;
+      reg_access(0, ADDR_PLL_CONFIG, 0, read_data, error, completed);
+      if (!completed || error !== 1'b0 || read_data !== {16'd0, model.pll_config})
+        fail($sformatf("PLL_CONFIG read with the core held in reset: done %b err %b data %h, expected %h", completed,
+                       error, read_data, model.pll_config), "PLL register in a long core reset");
+      expect_register_error(8'h05);
+      #1500.0;
+      drive.rst_core_n = 1;
+      poll_status(20000.0);
+      wait_core_up();
+      core_reset_expected = 0;
+    endtask
+
+    // rst_core_n asserted in 0.37 ns steps from just before S of a core write to past its
+    // reg_ack, so that the fall of seq_ready meets every phase of the wait and of the crossing.
+    // The monitor checks that each access completes once and by its bound.
+    task core_reset_across_write();
+      int taken;
+      int refused;
+      taken = 0;
+      refused = 0;
+      first_access_on = 0;
+      for (int k = 0; k < 108; k++) begin
+        logic [31:0] read_data;
+        bit error;
+        bit completed;
+        realtime asserted;
+        core_reset_expected = 1;
+        fork
+          reg_access(1, 8'(4 * (k % 15) + 1), 32'(k + 1), read_data, error, completed);
+          begin
+            @(posedge drive.reg_req);
+            #(1.0 + k * 0.37);
+            drive.rst_core_n = 0;
+            asserted = $realtime;
+          end
+        join
+        if (!completed)
+          fail($sformatf("core write with rst_core_n asserted %0.2f ns after reg_req not acknowledged", 1.0 + k * 0.37),
+               "reset during an access");
+        else if (error)
+          refused++;
+        else
+          taken++;
+        if ($realtime - asserted < RESET_MIN_NS)
+          #(RESET_MIN_NS - ($realtime - asserted));
+        drive.rst_core_n = 1;
+        wait_core_up();
+        core_reset_expected = 0;
+      end
+      first_access_on = 1;
+      note($sformatf("rst_core_n across a core write: %0d taken, %0d refused", taken, refused));
+    endtask
+
+    // A core write first sampled just before seq_ready rises, with rst_core_n asserted again at
+    // each core cycle from the rise on, up to four reg_clk cycles later. The view can then be high
+    // for one look only, and the access must still end once.
+    task reset_after_release();
+      int taken;
+      int refused;
+      taken = 0;
+      refused = 0;
+      first_access_on = 0;
+      for (int k = 0; k < 24; k++) begin
+        logic [31:0] read_data;
+        bit error;
+        bit completed;
+        realtime asserted;
+        core_reset_expected = 1;
+        @(negedge drive.reg_clk);
+        #((k % 8) * 0.625);
+        drive.rst_core_n = 0;
+        #(RESET_MIN_NS);
+        drive.rst_core_n = 1;
+        fork
+          begin
+            repeat (10) @(negedge drive.reg_clk);
+            reg_access(1, 8'(4 * (k % 15) + 2), 32'(k + 1), read_data, error, completed);
+          end
+          begin
+            @(posedge sense.seq_ready);
+            #(k * ref_period / 9.0 + 0.05);
+            drive.rst_core_n = 0;
+            asserted = $realtime;
+          end
+        join
+        if (!completed)
+          fail($sformatf("core write with rst_core_n asserted %0d core cycles after seq_ready rose not acknowledged", k),
+               "reset after the release");
+        else if (error)
+          refused++;
+        else
+          taken++;
+        if ($realtime - asserted < RESET_MIN_NS)
+          #(RESET_MIN_NS - ($realtime - asserted));
+        drive.rst_core_n = 1;
+        wait_core_up();
+        core_reset_expected = 0;
+      end
+      first_access_on = 1;
+      note($sformatf("rst_core_n again just after the release, across a core write: %0d taken, %0d refused", taken, refused));
+    endtask
+
+    // Accesses in the first cycle after rst_reg_n, with the core running: a core write raised
+    // during the reset is taken at the third edge after the release, and PLL_STATUS shows the
+    // core out of reset. Then rst_reg_n at each edge of the wait with the core held in reset: the
+    // access is dropped, and the next one is refused by the rule.
+    task first_cycle_after_reg_reset();
+      logic [31:0] read_data;
+      bit error;
+      bit completed;
+      logic [7:0] address [2] = '{8'h21, ADDR_PLL_STATUS};
+      for (int n = 0; n < 2; n++) begin
+        realtime released;
+        @(negedge drive.reg_clk);
+        drive.rst_reg_n = 0;
+        #(RESET_MIN_NS);
+        @(negedge drive.reg_clk);
+        drive.reg_we = (n == 0);
+        drive.reg_addr = address[n];
+        drive.reg_wdata = 32'h1a5;
+        drive.reg_req = 1;
+        #1.0;
+        drive.rst_reg_n = 1;
+        released = $realtime;
+        reg_expect_ack = 1;
+        model.pll_config = PLL_CONFIG_RESET;
+        for (int e = 0; e < 20 && sense.reg_ack !== 1'b1; e++)
+          @(negedge drive.reg_clk);
+        #0.02;
+        if (sense.reg_ack !== 1'b1 || sense.reg_err !== 1'b0)
+          fail($sformatf("%s raised during rst_reg_n: ack %b err %b", n == 0 ? "core write" : "PLL_STATUS read",
+                         sense.reg_ack, sense.reg_err), "access in the first cycle after rst_reg_n");
+        else if (n == 0)
+          void'(model.write_register(address[n], 32'h1a5));
+        else if (sense.reg_rdata[2] !== 1'b0)
+          fail($sformatf("PLL_STATUS %h in the first cycle after rst_reg_n with the core running", sense.reg_rdata),
+               "access in the first cycle after rst_reg_n");
+        drive.reg_req = 0;
+        for (int e = 0; e < 20 && sense.reg_ack !== 1'b0; e++)
+          @(negedge drive.reg_clk);
+        reg_expect_ack = 0;
+      end
+      reg_expect(8'h21, model.read_register(8'h21));
+
+      for (int j = 0; j < 4; j++) begin
+        core_reset_expected = 1;
+        @(negedge drive.reg_clk);
+        drive.rst_core_n = 0;
+        #200.0;
+        @(negedge drive.reg_clk);
+        drive.reg_we = 1;
+        drive.reg_addr = 8'h05;
+        drive.reg_wdata = 32'h7;
+        drive.reg_req = 1;
+        reg_expect_ack = 1;
+        @(posedge drive.reg_clk);
+        repeat (j) @(posedge drive.reg_clk);
+        #0.3;
+        if (sense.reg_ack === 1'b1 && j < 3)
+          fail($sformatf("core write in reset acknowledged before S + %0d", j + 1), "rst_reg_n during the wait");
+        drive.rst_reg_n = 0;
+        #0.1;
+        reg_expect_ack = 0;
+        #(RESET_MIN_NS);
+        drive.reg_req = 0;
+        drive.rst_reg_n = 1;
+        model.pll_config = PLL_CONFIG_RESET;
+        repeat (4) @(negedge drive.reg_clk);
+        expect_register_error(8'h05);
+        drive.rst_core_n = 1;
+        wait_core_up();
+        core_reset_expected = 0;
+        reg_expect(8'h05, 32'h0);
+      end
+    endtask
+
+    // A core write to DESC_BASE(13), raised at a falling edge of reg_clk and held through
+    // rst_reg_n asserted the given time later. It is dropped once the port has sampled it and
+    // then done in full or not at all, and one taken after the release has its effect.
+    task held_write_across_reset(logic [31:0] data, real delay);
+      logic [31:0] old_value;
       logic [31:0] value;
-      bit accepted;
-
-      // a loaded configuration other than the reset value
-      preload(0, 0, 64);
-      reconfigure(16'h0031, 0);
-      background_traffic();
-      wait_cycles(50);
-
-      // reset during a core write, with reg_req held through it: dropped, never replayed
-      reg_write(8'h35, 32'h11);
+      bit acked;
+      bit held_error;
+      bit error;
+      bit completed;
+      string held;
+      old_value = model.read_register(8'h35);
       @(negedge drive.reg_clk);
       drive.reg_we = 1;
       drive.reg_addr = 8'h35;
-      drive.reg_wdata = 32'h22;
+      drive.reg_wdata = data;
       drive.reg_req = 1;
       reg_expect_ack = 1;
-      #($urandom % 12);
+      #(delay);
       if (sense.reg_ack === 1'b1)
         reg_expect_ack = 0;
       drive.rst_reg_n = 0;
@@ -2468,17 +2761,56 @@ module kangaroo_srf_tb;
       reg_expect_ack = 0;
       #(RESET_MIN_NS + $urandom % 10);
       drive.rst_reg_n = 1;
-      repeat (12) @(negedge drive.reg_clk);
-      drive.reg_req = 0;
-      repeat (3) @(negedge drive.reg_clk);
       model.pll_config = PLL_CONFIG_RESET;
+      finish_held_request(acked, held_error);
+      case (held_request)
+        HELD_KEPT: held = "kept";
+        HELD_DROPPED: held = "dropped";
+        HELD_EITHER: held = "either";
+        default: held = "not held";
+      endcase
+      held = {held, acked ? ", acknowledged" : ", not acknowledged"};
+      note($sformatf("core write held through rst_reg_n %0.3f ns after it rose: %s", delay, held));
+      repeat (3) @(negedge drive.reg_clk);
       reg_access(0, 8'h35, 32'd0, value, error, completed);
       if (!completed || error)
         fail($sformatf("read of DESC_BASE(13) after rst_reg_n: done %b err %b", completed, error));
-      if (value !== 32'h11 && value !== 32'h22)
-        fail($sformatf("DESC_BASE(13) reads %h after a reset during its write, expected 11 or 22", value));
+      if (acked && !held_error && value !== data)
+        fail($sformatf("DESC_BASE(13) reads %h after its write was taken after rst_reg_n, expected %h", value, data));
+      if (value !== old_value && value !== data)
+        fail($sformatf("DESC_BASE(13) reads %h after a reset during its write, expected %h or %h", value, old_value, data));
       model.base[13] = value[9:0];
       reg_expect(ADDR_PLL_CONFIG, 32'h9);
+    endtask
+
+    task test_reset_reg();
+      logic [31:0] read_data;
+      bit error;
+      bit completed;
+      logic [31:0] value;
+      bit accepted;
+      real rise;
+      real half;
+
+      // a loaded configuration other than the reset value
+      preload(0, 0, 64);
+      reconfigure(16'h0031, 0);
+      background_traffic();
+      wait_cycles(50);
+
+      // reset during a core write, with reg_req held through it
+      reg_write(8'h35, 32'h11);
+      held_write_across_reset(32'h22, $urandom % 12);
+      held_write_across_reset(32'h66, 1.0);
+
+      // the same with rst_reg_n at the edge that would take the write, and just before and after it
+      @(posedge drive.reg_clk);
+      rise = $realtime;
+      @(negedge drive.reg_clk);
+      half = $realtime - rise;
+      held_write_across_reset(32'h33, half - 0.02);
+      held_write_across_reset(32'h44, half);
+      held_write_across_reset(32'h55, half + 0.02);
 
       // reset with reg_req low, and an access in the first cycle after it ends
       @(negedge drive.reg_clk);
@@ -2541,6 +2873,7 @@ module kangaroo_srf_tb;
       finish_stream(10);
       wait_index_idle();
       readback(256, 64);
+      first_cycle_after_reg_reset();
     endtask
 
     task test_reset_ref();
@@ -2672,6 +3005,9 @@ module kangaroo_srf_tb;
       logic [31:0] value;
       bit acked;
       bit hold_request;
+      bit held_acked;
+      bit held_error;
+      bit held_taken;
       real start;
 
       address = pll_access ? ADDR_PLL_CONFIG : 8'(4 * (iteration % 16) + 1);
@@ -2709,8 +3045,9 @@ module kangaroo_srf_tb;
       drive.rst_reg_n = 1;
       drive.rst_ref_n = 1;
 
-      // finish the access: served unless the register port was reset under it
+      // finish the access: served unless the register port was reset under it after sampling it
       start = $realtime;
+      held_taken = 0;
       if (!reset_reg) begin
         while (sense.reg_ack !== 1'b1 && $realtime - start < 2000.0)
           #1;
@@ -2718,26 +3055,32 @@ module kangaroo_srf_tb;
           fail($sformatf("access to 0x%02h not acknowledged after resets %b%b%b at %0.1f ns", address,
                          reset_core, reset_reg, reset_ref, offset));
       end
-      else if (hold_request)
-        repeat (12) @(negedge drive.reg_clk);
+      else if (hold_request) begin
+        finish_held_request(held_acked, held_error);
+        held_taken = held_acked && !held_error;
+      end
       reg_expect_ack = 0;
       drive.reg_req = 0;
       start = $realtime;
       while (sense.reg_ack !== 1'b0 && $realtime - start < 200.0)
         #1;
 
-      // the first access after the register port reset takes effect
+      // the first access after the register port reset takes effect, and so does a held write
+      // that the port took after the release
       if (reset_reg) begin
         logic [31:0] read_data;
+        logic [31:0] expected;
         bit error;
         bit completed;
+        expected = (pll_access && held_taken) ? new_value : 32'h9;
         reg_access(0, ADDR_PLL_CONFIG, 0, read_data, error, completed);
-        if (!completed || error || read_data !== 32'h9)
-          fail($sformatf("first access after rst_reg_n (request %s, reset %0.1f ns into a %s access): done %b err %b data %h",
-                         hold_request ? "held through the reset" : "low during the reset", offset,
-                         pll_access ? "PLL_CONFIG" : "DESC_BASE", completed, error, read_data),
+        if (!completed || error || read_data !== expected)
+          fail($sformatf("first access after rst_reg_n (request %s, reset %0.1f ns into a %s access): done %b err %b data %h, expected %h",
+                         hold_request ? (held_taken ? "held through the reset and taken after it" : "held through the reset")
+                                      : "low during the reset", offset,
+                         pll_access ? "PLL_CONFIG" : "DESC_BASE", completed, error, read_data, expected),
                hold_request ? "first access after rst_reg_n, request held" : "first access after rst_reg_n, request low");
-        model.pll_config = PLL_CONFIG_RESET;
+        model.pll_config = expected[15:0];
       end
 
       // let any core reset or reconfiguration that was started run to its end
@@ -2754,13 +3097,18 @@ module kangaroo_srf_tb;
           fail($sformatf("read of 0x%02h after resets %b%b%b failed", address, reset_core, reset_reg, reset_ref));
       end
       if (pll_access) begin
-        if (!reset_reg && value !== new_value)
+        if ((!reset_reg || held_taken) && value !== new_value)
           fail($sformatf("PLL_CONFIG reads %h after resets %b%b%b at %0.1f ns, expected %h", value,
                          reset_core, reset_reg, reset_ref, offset, new_value));
         model.pll_config = value[15:0];
       end
       else begin
-        if (reset_core || reset_ref) begin
+        if (held_taken) begin
+          if (value !== new_value)
+            fail($sformatf("DESC_BASE reads %h after its write was taken after rst_reg_n (resets %b%b%b at %0.1f ns), expected %h",
+                           value, reset_core, reset_reg, reset_ref, offset, new_value));
+        end
+        else if (reset_core || reset_ref) begin
           if (value !== 32'h0)
             fail($sformatf("DESC_BASE reads %h after a core reset, expected 0", value));
         end
@@ -3822,8 +4170,366 @@ module kangaroo_srf_tb;
   srf_bench bench;
   real ref_period = 8.0;
   real reg_phase = 1.3;
+  real reg_period = srf_bench::REG_PERIOD;
   string test_name = "workload";
   int seed = 1;
+
+  // Register port rules at the pins
+  // S is the edge that takes an access. Every access completes once, by its latency bound, and a
+  // core register is taken or refused as seq_ready decides. The lists below count the cases.
+  localparam real REG_WINDOW = 0.05;
+  int reg_edges = 0;
+  realtime reg_edge_time = -1.0;
+  bit reg_seen_low = 0;
+  bit reg_req_last = 0;
+  bit reg_held_either = 0;
+  int reg_first_edge = 0;
+  bit reg_first_uncertain = 0;
+  bit acc_active = 0;
+  bit acc_acked = 0;
+  bit acc_core = 0;
+  bit acc_we = 0;
+  logic [7:0] acc_addr;
+  int acc_s_edge;
+  realtime acc_s_time;
+  bit acc_s_uncertain;
+  bit acc_optional;
+  bit acc_seq_at_s;
+  bit acc_seq_moved_at_s;
+  realtime acc_rise_after_s;
+  realtime acc_fall_after_s;
+  int acc_fall_edge;
+  bit acc_hang_reported;
+  realtime seq_rise_time = -1.0e9;
+  realtime seq_fall_time = -1.0e9;
+  int rule_accesses = 0;
+  int rule_core = 0;
+  int rule_dropped = 0;
+  int rule_kept = 0;
+  int rule_either = 0;
+  int either_answered = 0;
+  int rule_first_after_reg_reset = 0;
+  int rule_first_core_after_reg_reset = 0;
+  int window_taken = 0;
+  int window_refused = 0;
+  realtime window_taken_latest = -1.0;
+  realtime window_refused_earliest = 1.0e9;
+  int fall_taken = 0;
+  int fall_refused = 0;
+  int taken_last_look = 0;
+  int short_view = 0;
+  int pll_in_long_reset = 0;
+  int pll_in_window = 0;
+  int status_core_down = 0;
+  int status_core_up = 0;
+  int status_either = 0;
+  int status_busy_judged = 0;
+  realtime pll_write_time = -1.0;
+  realtime pll_done_rise = -1.0;
+  bit pll_write_clean = 0;
+  realtime busy_read_times [$];
+  bit busy_read_values [$];
+  int latency_worst [string];
+
+  function automatic void rule_fail(string message);
+    if (bench != null)
+      bench.fail(message, "register port rule");
+  endfunction
+
+  // The refusal edge is exact only when the view has shown the core in reset since before S
+  function automatic bit rise_clear(realtime s_time);
+    return seq_fall_time < s_time - 15.0 && seq_rise_time < seq_fall_time;
+  endfunction
+
+  function automatic string acc_name();
+    return $sformatf("%s of 0x%02h with S at %0.3f ns", acc_we ? "write" : "read", acc_addr, acc_s_time);
+  endfunction
+
+  always @(sense.seq_ready) begin
+    if (sense.seq_ready === 1'b1) begin
+      seq_rise_time = $realtime;
+      if (acc_active && !acc_acked && acc_rise_after_s < 0.0 && $realtime > acc_s_time)
+        acc_rise_after_s = $realtime;
+      judge_busy_reads();
+    end else begin
+      seq_fall_time = $realtime;
+      if (acc_active && !acc_acked && $realtime > acc_s_time) begin
+        if (acc_fall_after_s < 0.0)
+          acc_fall_after_s = $realtime;
+        acc_fall_edge = reg_edges;
+      end
+    end
+    if (acc_active && !acc_acked && $realtime == acc_s_time)
+      acc_seq_moved_at_s = 1;
+  end
+
+  // The reconfiguration's flag is judged when seq_ready rises at its end: 1 up to 80 ns before.
+  function automatic void judge_busy_reads();
+    if (pll_write_time < 0.0 || pll_done_rise > pll_write_time || seq_fall_time < pll_write_time)
+      return;
+    pll_done_rise = $realtime;
+    if (pll_write_clean)
+      foreach (busy_read_times[n]) begin
+        status_busy_judged++;
+        if (busy_read_times[n] < $realtime - 80.0 && busy_read_values[n] !== 1'b1)
+          rule_fail($sformatf("PLL_STATUS[1] read 0 at %0.3f ns, %0.1f ns before seq_ready rose at the end of the reconfiguration",
+                              busy_read_times[n], $realtime - busy_read_times[n]));
+      end
+    busy_read_times.delete();
+    busy_read_values.delete();
+  endfunction
+
+  always @(negedge drive.rst_core_n or negedge drive.rst_ref_n or negedge drive.rst_reg_n or drive.ref_scale)
+    pll_write_clean = 0;
+
+  // rst_reg_n drops an access that the port has taken, and the master must lower its request
+  // before the next one counts. A request that was low at the last edge has been seen low, so it
+  // is kept and taken at S after the release. Where the assertion falls within a flop's window of
+  // the edge that decides, the port may do either, and the access taken after the release need
+  // not be answered.
+  always @(negedge drive.rst_reg_n) begin
+    bit near_last;
+    bit near_next;
+    bit took_last;
+    bit could_take_last;
+    int held;
+    near_last = $realtime - reg_edge_time < REG_WINDOW;
+    near_next = reg_edge_time + reg_period - $realtime < REG_WINDOW;
+    took_last = acc_active && !acc_acked && acc_s_edge == reg_edges;
+
+    // S passed up at the last edge only because the reset asserted in the same time step
+    could_take_last = !acc_active && reg_req_last && reg_seen_low && reg_edges >= reg_first_edge;
+
+    if (near_last && (took_last || could_take_last)) begin
+      reg_seen_low = 1;
+      reg_held_either = 1;
+      rule_either++;
+      held = srf_bench::HELD_EITHER;
+    end else if (acc_active && !acc_acked) begin
+      rule_dropped++;
+      held = srf_bench::HELD_DROPPED;
+    end else if (drive.reg_req === 1'b1 && reg_seen_low && near_next && reg_edges + 1 >= reg_first_edge) begin
+      reg_held_either = 1;
+      rule_either++;
+      held = srf_bench::HELD_EITHER;
+    end else if (drive.reg_req === 1'b1 && reg_seen_low) begin
+      rule_kept++;
+      held = srf_bench::HELD_KEPT;
+    end else
+      held = (drive.reg_req === 1'b1) ? srf_bench::HELD_DROPPED : srf_bench::HELD_NONE;
+    acc_active = 0;
+    if (bench != null) begin
+      bench.held_request = held;
+      bench.reg_reset_fell = $realtime;
+    end
+  end
+
+  always @(posedge drive.rst_reg_n) begin
+    reg_first_edge = reg_edges + 3;
+    reg_first_uncertain = ($realtime - reg_edge_time < REG_WINDOW) || ($realtime - reg_edge_time > reg_period - REG_WINDOW);
+    if (bench != null)
+      bench.reg_reset_rose = $realtime;
+  end
+
+  always @(posedge drive.reg_clk) begin
+    int bound;
+    reg_edges++;
+    reg_edge_time = $realtime;
+    reg_req_last = (reg_req_pin === 1'b1);
+
+    // S
+    if (!acc_active && reg_req_pin === 1'b1 && reg_seen_low && rst_reg_n_pin === 1'b1 && drive.rst_reg_n === 1'b1
+        && reg_edges >= reg_first_edge) begin
+      acc_active = 1;
+      acc_acked = 0;
+      acc_optional = reg_held_either;
+      reg_held_either = 0;
+      acc_addr = reg_addr_pin;
+      acc_we = reg_we_pin;
+      acc_core = (reg_addr_pin <= 8'h42);
+      acc_s_edge = reg_edges;
+      acc_s_time = $realtime;
+      acc_s_uncertain = reg_first_uncertain && reg_edges == reg_first_edge;
+      acc_seq_at_s = (sense.seq_ready === 1'b1);
+      acc_seq_moved_at_s = (seq_rise_time == $realtime || seq_fall_time == $realtime);
+      acc_rise_after_s = -1.0;
+      acc_fall_after_s = -1.0;
+      acc_fall_edge = 0;
+      acc_hang_reported = 0;
+      reg_seen_low = 0;
+      rule_accesses++;
+      if (acc_core)
+        rule_core++;
+      if (reg_edges == reg_first_edge) begin
+        rule_first_after_reg_reset++;
+        if (acc_core)
+          rule_first_core_after_reg_reset++;
+      end
+      if (!acc_core && sense.seq_ready === 1'b0 && $realtime - seq_fall_time >= 1000.0)
+        pll_in_long_reset++;
+      if (!acc_core && ($realtime - seq_rise_time < 10.0 || (sense.seq_ready === 1'b0 && $realtime - seq_fall_time < 15.0)))
+        pll_in_window++;
+    end
+    if (reg_req_pin !== 1'b1) begin
+      reg_seen_low = 1;
+      reg_held_either = 0;
+    end
+
+    // a hang is reported once the largest bound has passed
+    if (acc_active && !acc_acked && !acc_hang_reported) begin
+      bound = acc_core ? 8 : 0;
+      if (acc_fall_after_s >= 0.0 && acc_fall_edge + 4 > acc_s_edge + bound)
+        bound = acc_fall_edge + 4 - acc_s_edge;
+      if (acc_s_uncertain)
+        bound++;
+      if (reg_edges - acc_s_edge > bound && acc_optional)
+        acc_active = 0;
+      else if (reg_edges - acc_s_edge > bound) begin
+        rule_fail($sformatf("%s: no reg_ack by edge S + %0d", acc_name(), bound));
+        acc_hang_reported = 1;
+      end
+    end
+  end
+
+  always @(posedge sense.reg_ack) begin
+    int latency;
+    int bound;
+    string what;
+    if (!acc_active || acc_acked) begin
+      if (rst_reg_n_pin === 1'b1 && drive.rst_reg_n === 1'b1 && bench != null && bench.reg_monitor_on)
+        rule_fail($sformatf("reg_ack rose at %0.3f ns with no access taken since the last one completed", $realtime));
+    end else begin
+      acc_acked = 1;
+      if (acc_optional)
+        either_answered++;
+      latency = reg_edges - acc_s_edge;
+      #0.001;
+      if (!acc_core) begin
+        what = "PLL_CONFIG, PLL_STATUS or unmapped";
+        bound = 0;
+        if ((acc_addr == 8'h50 || acc_addr == 8'h51) && sense.reg_err !== 1'b0)
+          rule_fail($sformatf("%s: reg_err %b for a PLL register", acc_name(), sense.reg_err));
+        if (acc_addr != 8'h50 && acc_addr != 8'h51 && sense.reg_err !== 1'b1)
+          rule_fail($sformatf("%s: unmapped address answered with reg_err %b", acc_name(), sense.reg_err));
+        if (acc_addr == 8'h51 && !acc_we)
+          judge_status(sense.reg_rdata);
+        if (acc_addr == 8'h50 && acc_we && sense.reg_err === 1'b0) begin
+          pll_write_time = $realtime;
+          pll_write_clean = (drive.rst_core_n === 1'b1 && drive.rst_ref_n === 1'b1);
+          busy_read_times.delete();
+          busy_read_values.delete();
+        end
+      end else if (acc_fall_after_s >= 0.0) begin
+        what = "core, seq_ready falls after S";
+        bound = 8;
+        if (acc_fall_edge + 4 > acc_s_edge + bound)
+          bound = acc_fall_edge + 4 - acc_s_edge;
+        if (sense.reg_err === 1'b1)
+          fall_refused++;
+        else
+          fall_taken++;
+        if (acc_fall_after_s - seq_rise_time < 5.0)
+          short_view++;
+      end else if (acc_seq_at_s && !acc_seq_moved_at_s) begin
+        what = "core, taken";
+        bound = 8;
+        if (sense.reg_err !== 1'b0)
+          rule_fail($sformatf("%s: seq_ready high from S to reg_ack, but reg_err %b", acc_name(), sense.reg_err));
+      end else if (!acc_seq_at_s && !acc_seq_moved_at_s && (acc_rise_after_s < 0.0 || acc_rise_after_s > acc_s_time + 10.0)) begin
+        what = "core, refused";
+        bound = 3;
+        if (sense.reg_err !== 1'b1)
+          rule_fail($sformatf("%s: seq_ready low from S to 10 ns after it, but reg_err %b", acc_name(), sense.reg_err));
+        else if (latency != 3 && !acc_s_uncertain && rise_clear(acc_s_time))
+          rule_fail($sformatf("%s: refused with reg_ack at S + %0d, where the plan's wait refuses right after S + 3",
+                              acc_name(), latency));
+      end else begin
+        realtime offset;
+        offset = (acc_rise_after_s >= 0.0) ? acc_rise_after_s - acc_s_time : 0.0;
+        what = "core, seq_ready rises within 10 ns of S";
+        bound = (sense.reg_err === 1'b1) ? 3 : 8;
+        // The plan's wait looks at S + 1 to S + 3, which puts the boundary 5.9 ns after S.
+        if (offset > 0.0 && offset < 5.6 && sense.reg_err === 1'b1)
+          rule_fail($sformatf("%s: refused with seq_ready rising %0.3f ns after S, where the plan's wait takes it",
+                              acc_name(), offset));
+        if (offset > 6.2 && sense.reg_err !== 1'b1)
+          rule_fail($sformatf("%s: taken with seq_ready rising %0.3f ns after S, where the plan's wait refuses it",
+                              acc_name(), offset));
+        if (sense.reg_err === 1'b1) begin
+          window_refused++;
+          if (offset < window_refused_earliest)
+            window_refused_earliest = offset;
+        end else begin
+          window_taken++;
+          if (offset > window_taken_latest)
+            window_taken_latest = offset;
+          if (latency >= 4)
+            taken_last_look++;
+        end
+      end
+      if (acc_s_uncertain)
+        bound++;
+      if (!latency_worst.exists(what) || latency > latency_worst[what])
+        latency_worst[what] = latency;
+      if (latency > bound)
+        rule_fail($sformatf("%s: reg_ack at S + %0d, bound S + %0d (%s)", acc_name(), latency, bound, what));
+      if (sense.reg_err === 1'b1 && sense.reg_rdata !== 32'd0)
+        rule_fail($sformatf("%s: reg_rdata %h with reg_err", acc_name(), sense.reg_rdata));
+    end
+  end
+
+  always @(negedge sense.reg_ack)
+    if (acc_active && acc_acked)
+      acc_active = 0;
+
+  // PLL_STATUS[2] against seq_ready over the 15 ns before S, and [1] kept for the rise
+  function automatic void judge_status(logic [31:0] value);
+    bit low_before;
+    bit high_before;
+    low_before = !acc_seq_at_s && seq_rise_time < acc_s_time - 15.0 && seq_fall_time < acc_s_time - 15.0;
+    high_before = acc_seq_at_s && seq_fall_time < acc_s_time - 15.0 && seq_rise_time < acc_s_time - 15.0;
+    if (low_before) begin
+      status_core_down++;
+      if (value[2] !== 1'b1)
+        rule_fail($sformatf("%s: PLL_STATUS[2] reads %b with seq_ready low since %0.3f ns", acc_name(), value[2], seq_fall_time));
+    end else if (high_before) begin
+      status_core_up++;
+      if (value[2] !== 1'b0)
+        rule_fail($sformatf("%s: PLL_STATUS[2] reads %b with seq_ready high since %0.3f ns", acc_name(), value[2], seq_rise_time));
+    end else
+      status_either++;
+    if (pll_write_time >= 0.0 && pll_write_clean && acc_s_time > pll_write_time) begin
+      if (pll_done_rise > pll_write_time && acc_s_time >= pll_done_rise) begin
+        status_busy_judged++;
+        if (value[1] !== 1'b0)
+          rule_fail($sformatf("%s: PLL_STATUS[1] reads 1 after seq_ready rose at the end of the reconfiguration (%0.3f ns)",
+                              acc_name(), seq_rise_time));
+      end else begin
+        busy_read_times.push_back(acc_s_time);
+        busy_read_values.push_back(value[1]);
+      end
+    end
+  endfunction
+
+  function automatic void reg_rule_summary();
+    string worst;
+    worst = "";
+    foreach (latency_worst[what])
+      worst = {worst, $sformatf("; %s S + %0d", what, latency_worst[what])};
+    $display("[%0.1f ns] register port rule: %0d accesses (%0d core), %0d dropped by rst_reg_n, %0d kept through it, %0d within a flop's window of its edge (%0d answered), %0d taken at the first edge after rst_reg_n (%0d core)%s",
+             $realtime, rule_accesses, rule_core, rule_dropped, rule_kept, rule_either, either_answered, rule_first_after_reg_reset,
+             rule_first_core_after_reg_reset, worst);
+    $display("[%0.1f ns] PLL_STATUS reads: [2] judged %0d with the core down, %0d up, %0d either; [1] judged %0d",
+             $realtime, status_core_down, status_core_up, status_either, status_busy_judged);
+    $display("COVER core access inside the window taken: %0d (seq_ready rising up to %0.3f ns after S)", window_taken, window_taken_latest);
+    $display("COVER core access inside the window refused: %0d (seq_ready rising from %0.3f ns after S)", window_refused,
+             window_refused < 1 ? 0.0 : window_refused_earliest);
+    $display("COVER core access taken on the wait's last look (reg_ack at S + 4 or later, seq_ready low at S): %0d", taken_last_look);
+    $display("COVER core access with seq_ready falling after S: %0d taken, %0d refused", fall_taken, fall_refused);
+    $display("COVER core access with seq_ready high for less than one reg_clk cycle after S: %0d", short_view);
+    $display("COVER PLL register access with the core in reset 1 us or more: %0d, inside the window: %0d",
+             pll_in_long_reset, pll_in_window);
+  endfunction
 
   // clocks
   initial begin
@@ -3835,9 +4541,19 @@ module kangaroo_srf_tb;
     end
   end
 
+  // The register and reset runs give reg_clk a period 8 ps long, so that its phase against the
+  // core clock moves by 8 ps a cycle. At 5.000 ns only eight alignments occur, one of them with
+  // both edges at the same time.
   initial begin
+    string name;
+    if ($value$plusargs("test=%s", name))
+      ;
+    case (name)
+      "registers", "reset_core", "reset_reg", "reset_ref", "lock_loss", "reset_sweep": reg_period = srf_bench::REG_PERIOD + 0.008;
+      default: ;
+    endcase
     #(reg_phase);
-    forever #(srf_bench::REG_PERIOD / 2.0) drive.reg_clk = ~drive.reg_clk;
+    forever #(reg_period / 2.0) drive.reg_clk = ~drive.reg_clk;
   end
 
   initial forever #(srf_bench::TEST_PERIOD / 2.0) drive.test_clk = ~drive.test_clk;
@@ -3934,6 +4650,7 @@ module kangaroo_srf_tb;
       "reset_sweep", "reset_sweep_ref": limit_ns = 600000.0;
       "workload": limit_ns = 60000.0;
       "memory": limit_ns = 250000.0;
+      "reset_core": limit_ns = 80000.0;
       default: limit_ns = 40000.0;
     endcase
     fork
@@ -3951,6 +4668,8 @@ module kangaroo_srf_tb;
     bench.run_test(test_name);
     bench.wait_cycles(20);
     bench.reset_summary();
+    reg_rule_summary();
+    bench.probe_summary();
     bench.fail_summary();
     if (bench.errors == 0)
       $display("BENCH PASS");
