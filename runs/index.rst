@@ -52,6 +52,7 @@ kangaroo_srf-place-6     top        detail place -0.383    -28.0       -0.029   
 kangaroo_srf-route-6     top        global route -0.209    n/a         n/a       12,174     n/a   n/a        2dbac08
 kangaroo_srf-place-7     top        detail place -0.169    -25.3       -0.028    n/a        n/a   4,392      486e6ad
 kangaroo_srf-cts-7       top        clock tree   -0.226    -44.0       -0.006    n/a        n/a   5,067      486e6ad
+kangaroo_srf-route-7     top        global route -0.212    -52.3       -0.023    10,930     n/a   5,449      486e6ad
 ======================== ========== ============ ========= =========== ========= ========== ===== ========== ===========
 
 Records

@@ -142,19 +142,30 @@ global route before any detailed route:
      - 2,942, -259 ps
      - 12,174, -209 ps
      - 12,227, -210 ps
-   * - setup after the global route's setup repair
-     - no setup repair
-     - -214.6 ps
+   * - end of the global route stage: overflow, WNS, FF hold
+     - 5,144, -355 ps (no setup repair), +16 ps
+     - stopped in hold repair; -214.6 ps after setup repair
      - stopped
-     - see the run table
+     - 10,930, -212 ps, -23 ps (14 endpoints)
+   * - top's registers at global route: mean, skew SS / FF
+     - 730.5 ps, 165.1 / 179.2 ps
+     - n/a
+     - n/a
+     - 679.7 ps, 92.3 / 134.4 ps
 
 In route-5 the command paths left the worst list: ``u_srf0``'s command copy stands beside its
-pins (87.8, 9.1 um), and the worst paths are the memory port's load control from ``mem_ld_valid``
-(-258 ps at detailed placement) and the recovery bound to ``seq_ready``'s synchronizer
-(-80 ps). In route-6 and route-7 both are gone from the list. Their worst paths are now the
-store slices' valid copies behind ``mem_st_ready``, which by review finding C-3 drives the
-slices without a register (-233 ps at detailed placement), and scan joins from the memory lanes
-to the stream controller, which the flow times in both modes.
+pins (87.8, 9.1 um). On route-7's global-routed database (placement estimate) the path from
+``g_cmd_part[0].u_cmd_part.q[5]`` to ``u_srf0/cmd_length[5]`` has +395.4 ps, against -363.6 ps
+from ``u_cmd_switch.q[5]`` in route-4's sign-off, and the copies for ``u_srf1``, the switch and
+``u_srf3`` have +382.2, +388.5 and +358.5 ps.
+
+In route-5 the worst paths were the memory port's load control from ``mem_ld_valid`` (-258 ps at
+detailed placement) and the recovery bound to ``seq_ready``'s synchronizer (-80 ps). In route-6
+and route-7 both are gone from the list. Their worst paths are now the store slices' output
+registers behind ``mem_st_ready``, which by review finding C-3 drives the slices without a
+register (-233 ps at detailed placement in route-6, -212 ps at the end of route-7's global route
+on ``u_mem_port.g_out_slice[5].out_q``), and scan joins from the memory lanes to the stream
+controller, which the flow times in both modes.
 
 The first global route of route-6 and route-7 overflows four times as often as route-5's, mostly
 vertically (M5 5,533 and M7 3,400 in route-7) and in the south channel below ``u_srf2``, where

@@ -29,7 +29,7 @@ C-1 to C-20):
 The bench, coverage and mutants pass at every level on this RTL. The top has been rebuilt three
 times up to its global route on the partitions of the runs above (`kangaroo_srf-route-5` to
 `kangaroo_srf-route-7`). The command broadcast and the reset recovery left the worst paths. The new
-memory port's placement now overflows the first global route 12,227 times. Its store valids miss
+memory port's placement leaves the global route with 10,930 overflows. Its store valids miss
 setup by about 230 ps, and its load rate beside the aligned workload fell from 0.98 to 0.72 beats
 a cycle. The clock tree was rebuilt as an express line. The extracted trunk costs 0.45 ps/um, so
 `u_srf0`'s registers still sit at about 663 ps against 595 ps.
@@ -42,7 +42,7 @@ typical-only or hand-written, so every timing figure that involves them is an es
 
 | target | specification | measured | run |
 |---|---|---|---|
-| setup, SS | met at every level (0.8889 ns) | in sign-off `srf_part` +2.8 ps and `cs_switch` +4.5 ps; top -364 ps routed in sign-off, flat -565.8 ps inside `u_srf0` behind its late command inputs (route-4); top rebuilt with the copies kept apart -215 ps after its global route's setup repair (route-5), and with the new reset and memory port -169 ps placed and -210 ps at the first global route (route-7, estimate) | srf_part-route-4 (cbafc41), cs_switch-route-5 (7970c4c); kangaroo_srf-route-4 (524349c), kangaroo_srf-route-5 (f80c853), kangaroo_srf-route-7 (486e6ad) |
+| setup, SS | met at every level (0.8889 ns) | in sign-off `srf_part` +2.8 ps and `cs_switch` +4.5 ps; top -364 ps routed in sign-off, flat -565.8 ps inside `u_srf0` behind its late command inputs (route-4); top rebuilt with the copies kept apart -215 ps after its global route's setup repair (route-5), and with the new reset and memory port -169 ps placed and -212 ps at the end of its global route, where the command copy's path to `u_srf0` has +395 ps (route-7, estimate) | srf_part-route-4 (cbafc41), cs_switch-route-5 (7970c4c); kangaroo_srf-route-4 (524349c), kangaroo_srf-route-5 (f80c853), kangaroo_srf-route-7 (486e6ad) |
 | hold, FF | met at every level | in sign-off `srf_part` -3.7 ps on nine switch inputs (+0.4 ps in route-2), `cs_switch` -0.64 ps on two switch inputs; top -38 ps routed (84 endpoints; -30 ps in route-3) | same |
 | conditional write, 1,024 records | 128 cycles | 128 | bench workload, dce09b2 and 5f2b69f |
 | conditional read, 1,024 records | 128 cycles | 128 | bench workload, dce09b2 and 5f2b69f |
@@ -107,8 +107,9 @@ Open (each is listed in `signoff/pending` with its figure):
   broadcast, the memory port's load control and the reset recovery missed. The first is fixed by
   the copies kept apart, the other two by the new reset release and memory port. The rebuilt top
   (run `kangaroo_srf-route-7`) now misses at the store slices' valid copies behind `mem_st_ready`,
-  which must stay unregistered (C-3), and its first global route overflows 12,227 times, mostly
-  vertically and in the south channel below `u_srf2`, where its store lane 5 was placed.
+  which must stay unregistered (C-3, -212 ps at global route), and its global route ends with
+  10,930 overflows, mostly vertical and in the south channel below `u_srf2`, where its store
+  lane 5 was placed.
 - The memory load rate beside the aligned workload fell from 0.981 to 0.717 beats a cycle with the
   load lanes' seven-place flag (C-13). The specification gives no bound, and the four throughput
   figures are unchanged.
