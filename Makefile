@@ -201,8 +201,9 @@ include flow/signoff_sim.mk flow/signoff_checks.mk
 .PHONY: own-checks $(foreach level,$(LEVELS),floorplan-$(level))
 own-checks: $(foreach level,$(LEVELS),floorplan-$(level)) sim-checks pd-checks
 vddpll-drop: signoff-kangaroo_srf
-$(foreach level,$(LEVELS),$(eval floorplan-$(level): $(BUILD)/$(level)/final.odb ; \
-	scripts/check_floorplan.sh $(level) $(BUILD)/$(level)/final.odb))
+# The utilization targets hold at placement, so the routed database goes with its placed one.
+$(foreach level,$(LEVELS),$(eval floorplan-$(level): $(BUILD)/$(level)/final.odb $(BUILD)/$(level)/detail.odb ; \
+	PLACED=$(BUILD)/$(level)/detail.odb scripts/check_floorplan.sh $(level) $(BUILD)/$(level)/final.odb))
 
 # $(1) level
 define signoff_rules

@@ -17,15 +17,25 @@ if {$level eq "kangaroo_srf"} {
 set route_options {}
 
 # Every stage after the tree reads the SDC with the tree built, so the port budgets count from
-# the registers' mean clock arrival.
-proc load_clocked_stage {} {
+# the registers' mean clock arrival. The SDC comes after the parasitics, as in sign-off, since the
+# budgets count from the register nearest the mean when it is read. Read with no parasitics, it
+# picked a register 6 ps after the extracted mean in cs_switch (run cs_switch-route-5), and every
+# input's hold read 6 ps better than in sign-off. A routed stage passes 0, then reads its extracted
+# parasitics and the SDC itself.
+proc load_clocked_stage {{constraints 1}} {
   set ::clock_tree_built 1
-  load_stage
+  read_db $::env(INPUT)
+  set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+  set_parasitics
   if {$::level ne "kangaroo_srf"} {
     reserve_top_m6
   }
   set_wire_rc -clock -layers $::clock_layers
   set_level_routing_layers [lindex $::clock_layers 0]-[lindex $::clock_layers end]
+  if {$constraints} {
+    estimate_parasitics -placement
+    read_constraints
+  }
 }
 
 # Slack by corner
@@ -111,29 +121,50 @@ proc repair_timing_open {args} {
   }
 }
 
+# Hold margins at the fast corner, in ps
+# Hold is fixed last by the ECO on the extracted layout. Its own extraction reads hold within
+# 0.1 ps of sign-off's, and its reroute moved input hold by -3.4 to +2.7 ps (cs_switch-route-5),
+# which 10 ps covers. Inputs keep 5 ps more, since flat timing reads a partition's input hold 4 to
+# 6 ps worse than the partition alone. Global route repairs to the same margins.
+set hold_margin 10
+set input_hold_margin 15
+
 # Hold fixes that the repair leaves
 # repair_timing skips a hold miss whose driver also feeds a setup miss (RSZ-0064), which leaves
 # some -40 ps input paths short (rst_n into a reset term, for one). Such a path gets one of the
-# kit's hold cells a round, on its own in front of the input pin nearest the endpoint whose setup
-# slack takes a cell's slow-corner delay with 15 ps to spare. The table gives each cell's fast
-# and slow delay in ps with a 1 fF load, rounded up. Before and after are scripts that open and close
+# kit's hold cells a round, on its own in front of the input pin nearest the start whose setup
+# slack takes a cell's slow-corner delay with 15 ps to spare. A cell near the start serves every
+# endpoint behind it: placed nearest the endpoint, the 3,072 expansion-buffer entries behind the
+# 256 ex_data inputs of cs_switch took a cell each. Pins on a fanout tree's nets are passed over,
+# since those nets are dont_touch and the insertion fails there. The table gives each cell's fast and slow delay in
+# ps with a 1 fF load, rounded up. The SLVT HB1 costs less setup for its delay, so it stands in
+# where the RVT one does not fit: the switch inputs of srf_part have about 45 ps of setup slack at
+# SS, and went without a cell at 3.7 ps short. Before and after are scripts that open and close
 # a round (parasitics, incremental route). From limits the paths to those from some pins.
-set hold_cells {HB1xp67 {12 35} HB2xp67 {20 50} HB3xp67 {28 65} HB4xp67 {36 85}}
+set hold_cells {
+  HB1xp67_ASAP7_75t_R {12 35} HB1xp67_ASAP7_75t_SL {12 26} HB2xp67_ASAP7_75t_R {20 50}
+  HB3xp67_ASAP7_75t_R {28 65} HB4xp67_ASAP7_75t_R {36 85}
+}
 
-# The smallest cell that covers the deficit, or else the largest that the setup slack allows
+# The first cell of the table that covers the deficit and that the setup slack allows, or else
+# the allowed cell with the most delay at FF
 proc hold_cell {deficit setup} {
-  set fitting ""
+  set chosen ""
+  set chosen_fast 0
   dict for {cell delays} $::hold_cells {
     lassign $delays fast slow
     if {$slow + 15 > $setup} {
-      break
+      continue
     }
-    set fitting $cell
     if {$fast >= $deficit} {
-      break
+      return $cell
+    }
+    if {$fast > $chosen_fast} {
+      set chosen $cell
+      set chosen_fast $fast
     }
   }
-  return $fitting
+  return $chosen
 }
 
 proc mend_hold {margin before after {from {}}} {
@@ -152,7 +183,7 @@ proc mend_hold {margin before after {from {}}} {
           lappend inputs [get_full_name $pin]
         }
       }
-      lappend misses [list [get_property $path slack] [lreverse $inputs]]
+      lappend misses [list [get_property $path slack] $inputs]
     }
     set fixes [dict create]
     foreach miss $misses {
@@ -161,6 +192,9 @@ proc mend_hold {margin before after {from {}}} {
       foreach name $inputs {
         if {[dict exists $fixes $name]} {
           break
+        }
+        if {[[[sta::sta_to_db_pin [get_pins $name]] getNet] isDoNotTouch]} {
+          continue
         }
         set cell [hold_cell $deficit [get_property [get_pins $name] slack_max]]
         if {$cell ne ""} {
@@ -176,7 +210,7 @@ proc mend_hold {margin before after {from {}}} {
     dict for {name cell} $fixes {
       set pin [get_pins $name]
       lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
-      insert_buffer -buffer_cell [lindex [get_lib_cells */${cell}_ASAP7_75t_R] 0] -load_pins $pin \
+      insert_buffer -buffer_cell [lindex [get_lib_cells */$cell] 0] -load_pins $pin \
         -buffer_name mend_hold -net_name mend_hold_net \
         -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
       incr added

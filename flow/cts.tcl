@@ -287,10 +287,13 @@ foreach inst $clock_cells {
   set_dont_touch [get_nets [$inst getName]_net]
 }
 
-# Constraints again with the tree built, so the port budgets count from the mean arrival
+# Constraints again with the tree built, so the port budgets count from the mean arrival. They
+# follow the tree's parasitics, which decide the register nearest the mean. The estimate leaves
+# out the nets of an ideal clock, so the clock is propagated first.
 set ::clock_tree_built 1
-read_constraints
+set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+read_constraints
 report_clock_tree tree_
 report_clock_slew tree_
 report_corner_timing tree_

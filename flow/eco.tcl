@@ -6,14 +6,7 @@
 # unchanged.
 
 source flow/backend.tcl
-load_clocked_stage
-
-# Hold inside a partition reads a few ps worse in flat timing than alone, so the ECO repairs to
-# 10 ps. The input paths keep 30 ps: their slack hangs on the registers' clock against the mean,
-# which the full reroute moves, and after 20 ps on every path (7,022 hold cells in srf_part)
-# seven switch inputs still came out 3 ps short.
-set margin 10
-set input_margin 30
+load_clocked_stage 0
 
 # Pins over their slew limit, from the timer's report
 proc slew_violators {} {
@@ -47,15 +40,19 @@ proc net_pins {} {
 }
 
 read_extracted $build_dir/eco.spef
+read_constraints
 report_corner_timing before_
 set slew_misses [sta::max_slew_violation_count]
 set cap_misses [sta::max_capacitance_violation_count]
 report_value before_slew_misses $slew_misses
 report_value before_cap_misses $cap_misses
 
-# The margin is in the SDC's unit (ps).
-set hold_short [expr {[sta::worst_slack -min] < [sta::time_sta_ui [expr {$margin * 1e-12}]]}]
-set setup_short [expr {[sta::worst_slack -max] < 0}]
+# The margins (flow/backend.tcl) are in the SDC's unit (ps).
+set input_hold [get_property [lindex [find_timing_paths -path_delay min -from [all_inputs]] 0] slack]
+report_value before_input_hold_ps [format %.1f $input_hold]
+set hold_short [expr {[sta::worst_slack -min] < $hold_margin || $input_hold < $input_hold_margin}]
+set setup_margin 10
+set setup_short [expr {[sta::worst_slack -max] < $setup_margin}]
 
 # The top's ECO would cost it a full detailed route again (its first round alone takes 25 to 35
 # minutes), while its setup still misses by hundreds of ps on the memory handshakes. Until that is
@@ -89,17 +86,24 @@ if {$repair} {
   report_value eco_upsized_drivers $upsized
 
   # Setup, by resizing only
-  # The reroute of the ECO itself moves setup by a few ps (cs_switch came out of its detailed
-  # route 7 ps short on 5 endpoints), so the misses get larger or faster cells with 5 ps to spare.
+  # The reroute of the ECO itself moves setup by several ps: cs_switch came out of its detailed
+  # route 7 ps short on 5 endpoints, and an input path of srf_part went from at least +6 ps before
+  # the ECO to -0.11 ps in sign-off after it (run srf_part-route-5). So every endpoint under 10 ps
+  # gets larger or faster cells.
   if {$setup_short} {
-    repair_timing_open -setup -setup_margin 5 -skip_buffering -skip_gate_cloning \
+    repair_timing_open -setup -setup_margin $setup_margin -skip_buffering -skip_gate_cloning \
       -skip_buffer_removal -skip_pin_swap -verbose
   }
 
   # Hold
+  # On the extracted layout the ECO also takes the SLVT BUFx2 (10 ps at FF, 18 ps at SS with
+  # 1 fF) as its smallest step. Some switch inputs have too little setup slack for any hold cell
+  # with 15 ps to spare: sw0_wb_valid of srf_part came out of the ECO 0.9 ps short with 39 ps of
+  # setup at SS (run srf_part-route-5, first ECO).
   unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
-  mend_hold $margin {} {}
-  mend_hold $input_margin {} {} [all_inputs]
+  dict set hold_cells BUFx2_ASAP7_75t_SL {10 18}
+  mend_hold $hold_margin {} {}
+  mend_hold $input_hold_margin {} {} [all_inputs]
   detailed_placement
 
   # Every signal net loses its wires and is routed again along the incremental global route.
@@ -153,6 +157,8 @@ if {$repair} {
   write_stage
   read_extracted $build_dir/eco.spef
   report_corner_timing
+  report_value input_hold_ps [format %.1f \
+    [get_property [lindex [find_timing_paths -path_delay min -from [all_inputs]] 0] slack]]
   report_value slew_misses [sta::max_slew_violation_count]
   report_value cap_misses [sta::max_capacitance_violation_count]
 } else {

@@ -1,7 +1,7 @@
 # Final database, DEF, netlist and extracted parasitics, with the timing they give
 
 source flow/backend.tcl
-load_clocked_stage
+load_clocked_stage 0
 global_connect_all
 check_placement -verbose
 
@@ -22,6 +22,7 @@ write_verilog -remove_cells $physical_only $stem.v
 # Parasitics
 # The kit has one set of extraction rules, so one SPEF serves both corners.
 read_extracted $stem.spef
+read_constraints
 report_parasitic_annotation -report_unannotated
 
 report_corner_timing

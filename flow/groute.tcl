@@ -58,18 +58,16 @@ detailed_placement
 global_route -end_incremental {*}$::route_options
 estimate_parasitics -global_routing
 
-# Input paths keep 25 ps of hold here. Their slack hangs on the gap between the register's clock
-# and the mean, which moved by up to 15 ps from this estimate to the extracted layout and left
-# 32 switch inputs 12 ps short at the fast corner. At the top an incremental route after the
-# input hold cells stopped in the crowded south channel (GRT-0232), so the top leaves its remaining
-# hold to the ECO stage.
+# Hold to the ECO's margins (flow/backend.tcl), so that the ECO has little left to do. At the top an
+# incremental route after the input hold cells stopped in the crowded south channel (GRT-0232), so
+# the top leaves its remaining hold to the ECO stage.
 if {$level ne "kangaroo_srf"} {
-  mend_hold 10 {global_route -start_incremental} {
+  mend_hold $hold_margin {global_route -start_incremental} {
     detailed_placement
     global_route -end_incremental {*}$::route_options
     estimate_parasitics -global_routing
   }
-  mend_hold 25 {global_route -start_incremental} {
+  mend_hold $input_hold_margin {global_route -start_incremental} {
     detailed_placement
     global_route -end_incremental {*}$::route_options
     estimate_parasitics -global_routing

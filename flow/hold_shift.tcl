@@ -17,8 +17,10 @@ mend_hold 10 {} {estimate_parasitics -placement}
 
 # The scan inputs keep 40 ps. Their slack hangs on the chain head's clock against the mean, and
 # the routed partitions came out 7 ps short at the fast corner after 10 ps here, and cs_switch
-# 0.4 ps short after 25.
-mend_hold 40 {} {estimate_parasitics -placement} [all_inputs]
+# 0.4 ps short after 25. The other inputs are left to the functional stages, since their paths
+# and clocks are the same in both modes: given 40 ps here as well, the ex_data inputs of cs_switch
+# took 2,897 cells (run cs_switch-route-5).
+mend_hold 40 {} {estimate_parasitics -placement} [get_ports scan_in*]
 detailed_placement
 check_placement -verbose
 global_connect_all

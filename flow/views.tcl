@@ -18,8 +18,8 @@ if {[llength $corners] != 1} {
 rename set_driving_cell sdc_set_driving_cell
 proc set_driving_cell {args} {}
 set ::clock_tree_built 1
-read_constraints
 read_spef $::env(SPEF)
+read_constraints
 
 set corner [lindex $corners 0]
 write_timing_model -scene $corner -library_name ${level}_$corner -cell_name $level $::env(OUTPUT)

@@ -1,7 +1,8 @@
 #!/bin/sh
 # Usage: scripts/check_floorplan.sh LEVEL DATABASE [LEF...]
 # Holds a placed database (.odb, or .def with its LEFs) and the flow settings that it records to
-# the floorplan and scan targets.
+# the floorplan and scan targets. For a routed database, PLACED names the placed .odb of the same
+# design, which the utilization targets hold.
 set -eu
 [ $# -ge 2 ] || { echo "usage: $0 LEVEL DATABASE [LEF...]" >&2; exit 2; }
 level=$1

@@ -224,15 +224,55 @@ proc check_sides {rules} {
 
 # Utilization
 # Cells, taps and macros over the core, as sign-off's placement figures count them.
-proc utilization {} {
+proc utilization {block} {
     set area 0.0
-    foreach inst [$::block getInsts] {
+    foreach inst [$block getInsts] {
         set master [$inst getMaster]
         if {[$master getType] in {CORE_SPACER}} continue
         if {[string match -nocase *fill* [$master getName]] || [string match -nocase *decap* [$master getName]]} continue
         set area [expr {$area + double([$master getWidth]) * [$master getHeight]}]
     }
-    return [expr {100.0 * $area / ([$::core dx] * double([$::core dy]))}]
+    set core [$block getCoreArea]
+    return [expr {100.0 * $area / ([$core dx] * double([$core dy]))}]
+}
+
+proc is_routed {block} {
+    foreach net [$block getNets] {
+        if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+            return 1
+        }
+    }
+    return 0
+}
+
+# The block whose utilization the targets hold: this one if it is placed only, else the placed
+# database that PLACED names, or "" with a failure
+proc placed_block {} {
+    if {![is_routed $::block]} {
+        return $::block
+    }
+    puts "routed utilization [format %.1f [utilization $::block]]%"
+    if {![info exists ::env(PLACED)] || $::env(PLACED) eq ""} {
+        fail "$::database is routed, and no placed database (PLACED) gives the utilization at placement"
+        return ""
+    }
+    if {![file isfile $::env(PLACED)]} {
+        fail "missing input $::env(PLACED)"
+        return ""
+    }
+    set placed [odb::dbDatabase_create]
+    odb::read_db $placed $::env(PLACED)
+    set block [[$placed getChip] getBlock]
+    set die [$block getDieArea]
+    if {[$block getName] ne $::level || [$die dx] != [$::die dx] || [$die dy] != [$::die dy]} {
+        fail "placed database $::env(PLACED) holds [$block getName] on a die of [fmt [$die dx]] x [fmt [$die dy]] um, not this design"
+        return ""
+    }
+    if {[is_routed $block]} {
+        fail "placed database $::env(PLACED) is routed"
+        return ""
+    }
+    return $block
 }
 
 # Scan chains
@@ -376,13 +416,19 @@ proc check_chains {} {
 }
 
 # Levels
+# The utilization targets are those of the placed design at RTL freeze, which fixed the outlines,
+# so a routed database is held to them by its placed one, before the tree and hold cells.
 if {$level in {srf_part cs_switch}} {
     set target [dict get $utilization_target $level]
-    set measured [utilization]
-    if {abs($measured - $target) <= $utilization_tolerance} {
-        pass "utilization [format %.1f $measured]% (target $target% +/- $utilization_tolerance)"
-    } else {
-        fail "utilization [format %.1f $measured]% is off the target of $target% by more than $utilization_tolerance points"
+    set placed [placed_block]
+    if {$placed ne ""} {
+        set measured [utilization $placed]
+        set where [expr {$placed eq $block ? "" : " at placement"}]
+        if {abs($measured - $target) <= $utilization_tolerance} {
+            pass "utilization$where [format %.1f $measured]% (target $target% +/- $utilization_tolerance)"
+        } else {
+            fail "utilization$where [format %.1f $measured]% is off the target of $target% by more than $utilization_tolerance points"
+        }
     }
 
     # The mirrored copies must land on the M5 grid.

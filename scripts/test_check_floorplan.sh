@@ -37,7 +37,7 @@ expect_fail() {
     done
 }
 
-for name in srf_part_good srf_part_bad top_good top_bad; do
+for name in srf_part_good srf_part_bad srf_part_routed top_good top_bad; do
     build $name
 done
 
@@ -59,6 +59,19 @@ expect_fail kangaroo_srf top_bad \
     "flop chain0 on clk_ref is on the chain" \
     "pin reg_ack is on M8, above M7"
 expect_fail srf_part missing_database "FAIL missing input"
+
+# A routed partition is held to the utilization of its placed database and reports its own.
+expect_fail srf_part srf_part_routed "is routed, and no placed database (PLACED) gives the utilization at placement"
+export PLACED=$scratch/srf_part_good.odb
+expect_pass srf_part srf_part_routed
+if grep -q "routed utilization 58" "$scratch/srf_part_routed.log" && grep -q "pass utilization at placement 52" "$scratch/srf_part_routed.log"; then
+    echo "ok   srf_part_routed reports its routed figure and passes at placement"
+else
+    echo "FAIL srf_part_routed does not report both figures"; cat "$scratch/srf_part_routed.log"; failed=1
+fi
+export PLACED=$scratch/srf_part_bad.odb
+expect_fail srf_part srf_part_routed "not this design"
+unset PLACED
 
 if [ $failed -ne 0 ]; then
     echo "floorplan check cases: FAIL"
