@@ -44,6 +44,10 @@ kangaroo_srf-place-4     top        detail place -0.375    -30.8       -0.029   
 kangaroo_srf-cts-3       top        clock tree   -0.449    -62.6       -0.005    n/a        n/a   4,708      524349c
 kangaroo_srf-route-4     top        global route -0.355    -106.8      +0.016    5,144      n/a   5,225      524349c
 kangaroo_srf-route-4     top        final        -0.364    -113.1      -0.038    n/a        7     5,225      524349c
+srf_part-route-5         srf_part   global route +0.002    0.000       +0.001    0          n/a   8,137      649d034+
+srf_part-route-5         srf_part   final        +0.005    0.000       +0.004    0          0     8,145      649d034+
+cs_switch-route-6        cs_switch  global route -0.005    -0.011      +0.007    0          n/a   3,909      649d034+
+cs_switch-route-6        cs_switch  final        -0.001    -0.001      +0.006    0          0     3,942      649d034+
 kangaroo_srf-cts-4       top        clock tree   -0.430    -60.9       +0.009    n/a        n/a   4,736      3120380
 kangaroo_srf-place-5     top        detail place -0.258    -21.6       -0.029    n/a        n/a   4,209      f80c853
 kangaroo_srf-cts-5       top        clock tree   -0.336    -39.5       +0.010    n/a        n/a   4,752      f80c853
@@ -89,3 +93,7 @@ Records
 - ``kangaroo_srf-route-4`` (reports): the PLL configuration's slack, the phase of ``core_clk_out``
   to the port registers and a plain picture of the routed top (record: PLL configuration,
   forwarded clock and layout picture of the routed top).
+- ``srf_part-route-5`` and ``cs_switch-route-6``: where the hold cells of ``cs_switch`` came from,
+  the port budgets' reference register, hold fixed last by the ECO, and the fanout trees cut by
+  span (record: Partition hold cells, input hold and the fanout trees' spans). Their commit
+  649d034+ is the flow of commit 9107f78 on the RTL of commit 649d034.

@@ -11,11 +11,13 @@ copies of the SRF partition `srf_part` and one switch partition `cs_switch`, wit
 
 ![Routed top of run kangaroo_srf-route-4: the four SRF partitions (blue) and the switch (green) in a row with their SRAM rows (grey) along their north edges, the top's cells (orange) in the channels and the logic column, and the PLL (red) with its keep-out ring in the northeast corner](runs/kangaroo_srf_layout.png)
 
-The design is **not signed off**. Its last full sign-off runs are `srf_part-route-4`,
-`cs_switch-route-5` and `kangaroo_srf-route-4`. The partitions pass every check there but hold on
-a few switch inputs (3.7 ps and 0.64 ps). The top misses setup (-364 ps), hold (-38 ps), slew on
-`scan_en`'s tree, port-register skew, clock insertion and skew, and has nine routing shorts with
-the partitions' supply pins.
+The design is **not signed off**. The partitions were rebuilt with the final flow on the frozen
+RTL (runs `srf_part-route-5` and `cs_switch-route-6`). `srf_part`'s last full sign-off failed only
+on a pending row that it made stale, and its rerun without the row had passed every check that had
+reported when this file was written. `cs_switch` misses setup by 0.61 ps on one switch input (it
+passed with the run's first ECO). The top's last full sign-off is run `kangaroo_srf-route-4`. It
+misses setup (-364 ps), hold (-38 ps), slew on `scan_en`'s tree, port-register skew, clock insertion
+and skew, and has nine routing shorts with the partitions' supply pins.
 
 Since then the RTL has been changed after its freeze (commit dce09b2) for the top's structural
 misses, each change reviewed once against the requirements and the plan (`doc/design_review.rst`,
@@ -42,8 +44,8 @@ typical-only or hand-written, so every timing figure that involves them is an es
 
 | target | specification | measured | run |
 |---|---|---|---|
-| setup, SS | met at every level (0.8889 ns) | in sign-off `srf_part` +2.8 ps and `cs_switch` +4.5 ps; top -364 ps routed in sign-off, flat -565.8 ps inside `u_srf0` behind its late command inputs (route-4); top rebuilt with the copies kept apart -215 ps after its global route's setup repair (route-5), and with the new reset and memory port -169 ps placed and -212 ps at the end of its global route, where the command copy's path to `u_srf0` has +395 ps (route-7, estimate) | srf_part-route-4 (cbafc41), cs_switch-route-5 (7970c4c); kangaroo_srf-route-4 (524349c), kangaroo_srf-route-5 (f80c853), kangaroo_srf-route-7 (486e6ad) |
-| hold, FF | met at every level | in sign-off `srf_part` -3.7 ps on nine switch inputs (+0.4 ps in route-2), `cs_switch` -0.64 ps on two switch inputs; top -38 ps routed (84 endpoints; -30 ps in route-3) | same |
+| setup, SS | met at every level (0.8889 ns) | in sign-off `srf_part` +4.97 ps and `cs_switch` -0.61 ps on one switch input (+0.26 ps with the run's first ECO) on the frozen RTL with the final flow; top -364 ps routed in sign-off, flat -565.8 ps inside `u_srf0` behind its late command inputs (route-4); top rebuilt with the copies kept apart -215 ps after its global route's setup repair (route-5), and with the new reset and memory port -169 ps placed and -212 ps at the end of its global route, where the command copy's path to `u_srf0` has +395 ps (route-7, estimate) | srf_part-route-5, cs_switch-route-6 (9107f78 on 649d034); kangaroo_srf-route-4 (524349c), kangaroo_srf-route-5 (f80c853), kangaroo_srf-route-7 (486e6ad) |
+| hold, FF | met at every level | in sign-off `srf_part` +3.96 ps and `cs_switch` +5.79 ps (their switch inputs, short of the ECO's 15 ps target because setup leaves no room); top -38 ps routed (route-4), -23 ps on 14 endpoints at route-7's global route | srf_part-route-5, cs_switch-route-6; kangaroo_srf-route-4, kangaroo_srf-route-7 |
 | conditional write, 1,024 records | 128 cycles | 128 | bench workload, dce09b2 and 5f2b69f |
 | conditional read, 1,024 records | 128 cycles | 128 | bench workload, dce09b2 and 5f2b69f |
 | three reads and a write per cluster, 1,024 records each | 1,024 cycles | 1,024 | bench workload, dce09b2 and 5f2b69f |
@@ -51,7 +53,7 @@ typical-only or hand-written, so every timing figure that involves them is an es
 | mutants caught | 85% of 30, 70% of 20 in control | pass at every level; top 28 of 30 and 20 of 20 in control, the two survivors now caught by new bench tests in hand-mutated copies (sign-off's own mutant run with those tests is CI's) | signoff mutants, 7584ecc and 5f2b69f |
 | coverage | 90% of lines and branches | pass at every level (99.60% of lines, 98.84% of branches at the top) | signoff coverage, 7584ecc |
 | SLVT share | at most 25% of cells | 6.8% `srf_part`, 17.9% `cs_switch`, 9.4% top, routed | make slvt on srf_part-route-4, cs_switch-route-5, kangaroo_srf-route-4 |
-| utilization at RTL freeze | `srf_part` 52%, `cs_switch` 50% | 52.5% and 51.9% at placement; 53.6% and 60.3% routed with the tree and hold cells | place-4 runs; srf_part-route-4, cs_switch-route-5 |
+| utilization at RTL freeze | `srf_part` 52%, `cs_switch` 50% | 52.5% and 51.9% at placement, which the floorplan check holds; 53.3% and 55.9% routed (`cs_switch` was 60.3% before its shift stage stopped giving every input 40 ps of hold) | srf_part-route-5, cs_switch-route-6 (make floorplan-LEVEL) |
 | top channels | at most 12 um | 12.0, 12.0, 11.976, 12.0 and 11.992 um between the blocks and beside the column, 6.0 um west, 11.84 um north, 10.08 um south; die 818.400 x 243.590 um; the PLL column is the one region that is not a channel | kangaroo_srf-route-4 (floorplan check on its final database) |
 | clock insertion from the PLL pin | at most 595 ps | flat design 683.9 ps mean, 833.7 ps latest routed (make clock-tree, route-4); the rebuilt tree balances to 664 ps at placement estimate, set by `u_srf0`'s pin at about 455 ps plus its own tree: **missed** | kangaroo_srf-route-4, kangaroo_srf-cts-7 |
 | clock skew | at most 100 ps | 179.4 ps over the flat design's 48,498 registers routed (route-4); the top's own registers 71.1 ps at SS and 123.3 ps at FF at placement estimate (cts-7): **missed** routed | kangaroo_srf-route-4, kangaroo_srf-cts-7 |
@@ -92,6 +94,11 @@ Closed:
 - The project's own checks, each with cases that it must fail: scan shift simulation, four-state
   simulation, flat timing, clock insertion and skew, SLVT share, PLL keep-out and load, the drop
   on VDDPLL, and the floorplan and scan check. `make signoff` runs them with the sign-off command.
+- The partitions' hold cells: `cs_switch`'s shift stage no longer gives every input 40 ps of hold
+  (2,897 cells), hold cells stand near a path's start, and every stage reads the SDC after its
+  parasitics, as sign-off does (record: Partition hold cells, input hold and the fanout trees'
+  spans). `cs_switch` went from 6,568 hold cells to 2,784 and from 60.3% to 55.9% routed.
+- The fanout trees are cut by span as well as count (widest net 149.7 um in `srf_part`).
 - The closure's RTL changes: copies kept apart with a synthesis check, the reset release
   pipeline, the registered memory port and the register port's rules around a core reset, with
   new bench tests for each review finding and the two mutants that had survived.
@@ -124,7 +131,13 @@ Open (each is listed in `signoff/pending` with its figure):
   shorts with the partitions' VSS pins over their SRAM rows (the first global route with M6 at its
   full capacity crosses no row), 81 slew misses on `scan_en`'s tree (now bounded by span), and
   port-register skew 52.1 ps against 44.4 (port registers now tapped apart).
-- The partitions' last few ps of hold on switch inputs, and `cs_switch`'s routed utilization.
+- `cs_switch`'s setup on one switch input (-0.61 ps). Its `ex_data` inputs have a window of a few
+  ps between setup at SS and hold at FF, and the ECO's full reroute moves them after the ECO has
+  judged them. The partitions' switch inputs end at +4 to +6 ps of hold, which flat timing reads 4
+  to 6 ps worse, and flat timing has not been run on these partitions.
+- Three mutants of sign-off's run at the top survive (`srf_stream_control.sv:280`,
+  `srf_arbiter.sv:80` and `srf_mem_port.sv:320`), though the check passes (28 of 30). The arbiter's
+  is caught by the memory run in a copy mutated by hand, so sign-off's mutation differs from it.
 - `make signoff` from a clean checkout has not been run end to end. The new RTL changes
   `srf_part` (its reset entry stage and its memory lanes), so the partitions must be rebuilt
   before the top's views and flat timing mean anything for it.
