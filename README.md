@@ -29,10 +29,10 @@ C-1 to C-20):
 - The register port's behaviour around a core reset is stated exactly at the pins.
 
 The bench, coverage and mutants pass at every level on this RTL. The top has been rebuilt three
-times up to its global route on the partitions of the runs above (`kangaroo_srf-route-5` to
-`kangaroo_srf-route-7`). The command broadcast and the reset recovery left the worst paths. The new
-memory port's placement leaves the global route with 10,930 overflows. Its store valids miss
-setup by about 230 ps, and its load rate beside the aligned workload fell from 0.98 to 0.72 beats
+times up to its global route on the partitions of runs `srf_part-route-4` and `cs_switch-route-5`
+(`kangaroo_srf-route-5` to `kangaroo_srf-route-7`). The command broadcast and the reset recovery
+left the worst paths. The new memory port's placement leaves the global route with 10,930
+overflows. Its store slices miss setup by about 210 ps behind `mem_st_ready`, and its load rate beside the aligned workload fell from 0.98 to 0.72 beats
 a cycle. The clock tree was rebuilt as an express line. The extracted trunk costs 0.45 ps/um, so
 `u_srf0`'s registers still sit at about 663 ps against 595 ps.
 
@@ -106,14 +106,14 @@ Closed:
   `core_clk_out`, and `make top-image` draws the plain picture above.
 - CI: lock, configurations, bench, mutants and coverage at every level, both partitions through
   placement, early sign-off of every level, the floorplan check and its cases, the four-state
-  simulation and the other checks' cases.
+  simulation, the bench with its internal probes and the other checks' cases.
 
 Open (each is listed in `signoff/pending` with its figure):
 
 - The top's setup. In its last full sign-off (run `kangaroo_srf-route-4`, -364 ps) the command
   broadcast, the memory port's load control and the reset recovery missed. The first is fixed by
   the copies kept apart, the other two by the new reset release and memory port. The rebuilt top
-  (run `kangaroo_srf-route-7`) now misses at the store slices' valid copies behind `mem_st_ready`,
+  (run `kangaroo_srf-route-7`) now misses at the store slices' output registers behind `mem_st_ready`,
   which must stay unregistered (C-3, -212 ps at global route), and its global route ends with
   10,930 overflows, mostly vertical and in the south channel below `u_srf2`, where its store
   lane 5 was placed.
