@@ -113,10 +113,10 @@ Open (each is listed in `signoff/pending` with its figure):
 - The top's setup. In its last full sign-off (run `kangaroo_srf-route-4`, -364 ps) the command
   broadcast, the memory port's load control and the reset recovery missed. The first is fixed by
   the copies kept apart, the other two by the new reset release and memory port. The rebuilt top
-  (run `kangaroo_srf-route-7`) now misses at the store slices' output registers behind `mem_st_ready`,
-  which must stay unregistered (C-3, -212 ps at global route), and its global route ends with
-  10,930 overflows, mostly vertical and in the south channel below `u_srf2`, where its store
-  lane 5 was placed.
+  (run `kangaroo_srf-route-7`) now misses at the store slices' output registers behind
+  `mem_st_ready`, which must stay unregistered (C-3, -212 ps at global route), and its global
+  route ends with 10,930 overflows, mostly vertical and in the south channel below `u_srf2`,
+  where its store lane 5 was placed.
 - The memory load rate beside the aligned workload fell from 0.981 to 0.717 beats a cycle with the
   load lanes' seven-place flag (C-13). The specification gives no bound, and the four throughput
   figures are unchanged.
