@@ -175,10 +175,10 @@ Each level had a full run, as ``make signoff-LEVEL SIGNOFF_FLAGS="-j 4 --record"
      fail pending/hold/*: nothing fails under the pending row srf_part:slack:hold/*: remove the row
      setup_slack_ns=0.004973 hold_slack_ns=0.003955, drop 0.31%, utilization 53.3%
    SIGNOFF OPEN cs_switch (not signed off): 26 passed; open: slack (2nd ECO, with its pending row)
+   SIGNOFF PASS srf_part: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
-The last ``srf_part`` run failed only on the hold row of the pending list, which the run made
-stale and which is gone. Its rerun with the row removed had not finished when this record was
-written (log ``build/signoff/srf_part.log``). Both levels pass the bench, equivalence, gate-level
+The third ``srf_part`` run failed only on the hold row of the pending list, which the run made
+stale and which is gone. Its rerun with the row removed gives SIGNOFF PASS. Both levels pass the bench, equivalence, gate-level
 simulation, mutants, coverage, crossings, LVS, DRC (the deck on a sample of windows), routing,
 electrical, drop and clocks in every run above.
 

@@ -3,19 +3,19 @@ cs_switch,bench_cond_read_cycles,128
 cs_switch,bench_cond_write_cycles,128
 cs_switch,bench_index_cycles,1024
 cs_switch,bench_seq_cycles,1024
-cs_switch,cell_area_um2,4254.2
+cs_switch,cell_area_um2,3941.75
 cs_switch,core_area_um2,7159.03
 cs_switch,die_area_um2,7203.39
 cs_switch,excepted_endpoints,32
 cs_switch,exceptions,7
-cs_switch,hold_slack_ns,-0.000636
+cs_switch,hold_slack_ns,0.00579
 cs_switch,max_delays_ns,0.4
 cs_switch,period_ns,0.8889
-cs_switch,power_mw,12.5322
-cs_switch,setup_slack_ns,0.004541
+cs_switch,power_mw,12.3992
+cs_switch,setup_slack_ns,-0.000609
 cs_switch,synth_cells,22370
 cs_switch,timed_endpoints,26287
-cs_switch,wire_length_um,198981
+cs_switch,wire_length_um,194945
 kangaroo_srf,bench_cond_read_cycles,128
 kangaroo_srf,bench_cond_write_cycles,128
 kangaroo_srf,bench_index_cycles,1024
@@ -37,16 +37,16 @@ srf_part,bench_cond_read_cycles,128
 srf_part,bench_cond_write_cycles,128
 srf_part,bench_index_cycles,1024
 srf_part,bench_seq_cycles,1024
-srf_part,cell_area_um2,8226.23
+srf_part,cell_area_um2,8144.72
 srf_part,core_area_um2,36605.1
 srf_part,die_area_um2,36793.7
 srf_part,excepted_endpoints,32
 srf_part,exceptions,7
-srf_part,hold_slack_ns,-0.00372
+srf_part,hold_slack_ns,0.003955
 srf_part,max_delays_ns,0.4
 srf_part,period_ns,0.8889
-srf_part,power_mw,79.9786
-srf_part,setup_slack_ns,0.002759
+srf_part,power_mw,79.9419
+srf_part,setup_slack_ns,0.004973
 srf_part,synth_cells,55237
 srf_part,timed_endpoints,51756
-srf_part,wire_length_um,485736
+srf_part,wire_length_um,484098

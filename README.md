@@ -12,10 +12,9 @@ copies of the SRF partition `srf_part` and one switch partition `cs_switch`, wit
 ![Routed top of run kangaroo_srf-route-4: the four SRF partitions (blue) and the switch (green) in a row with their SRAM rows (grey) along their north edges, the top's cells (orange) in the channels and the logic column, and the PLL (red) with its keep-out ring in the northeast corner](runs/kangaroo_srf_layout.png)
 
 The design is **not signed off**. The partitions were rebuilt with the final flow on the frozen
-RTL (runs `srf_part-route-5` and `cs_switch-route-6`). `srf_part`'s last full sign-off failed only
-on a pending row that it made stale, and its rerun without the row had passed every check that had
-reported when this file was written. `cs_switch` misses setup by 0.61 ps on one switch input (it
-passed with the run's first ECO). The top's last full sign-off is run `kangaroo_srf-route-4`. It
+RTL (runs `srf_part-route-5` and `cs_switch-route-6`). `srf_part` gives **SIGNOFF PASS** there (28
+checks passed). `cs_switch` misses setup by 0.61 ps on one switch input; it had passed with the
+run's first ECO. The top's last full sign-off is run `kangaroo_srf-route-4`. It
 misses setup (-364 ps), hold (-38 ps), slew on `scan_en`'s tree, port-register skew, clock insertion
 and skew, and has nine routing shorts with the partitions' supply pins.
 
