@@ -48,6 +48,10 @@ srf_part-route-5         srf_part   global route +0.002    0.000       +0.001   
 srf_part-route-5         srf_part   final        +0.005    0.000       +0.004    0          0     8,145      649d034+
 cs_switch-route-6        cs_switch  global route -0.005    -0.011      +0.007    0          n/a   3,909      649d034+
 cs_switch-route-6        cs_switch  final        -0.001    -0.001      +0.006    0          0     3,942      649d034+
+srf_part-route-6         srf_part   global route -0.004    -0.004      +0.001    0          n/a   8,096      9107f78
+srf_part-route-6         srf_part   final        +0.009    0.000       +0.002    0          0     8,106      9107f78
+cs_switch-route-7        cs_switch  global route -0.014    -0.122      -0.001    0          n/a   3,924      9107f78
+cs_switch-route-7        cs_switch  final        -0.016    -0.059      +0.006    0          0     3,956      9107f78
 kangaroo_srf-cts-4       top        clock tree   -0.430    -60.9       +0.009    n/a        n/a   4,736      3120380
 kangaroo_srf-place-5     top        detail place -0.258    -21.6       -0.029    n/a        n/a   4,209      f80c853
 kangaroo_srf-cts-5       top        clock tree   -0.336    -39.5       +0.010    n/a        n/a   4,752      f80c853
@@ -97,3 +101,6 @@ Records
   the port budgets' reference register, hold fixed last by the ECO, and the fanout trees cut by
   span (record: Partition hold cells, input hold and the fanout trees' spans). Their commit
   649d034+ is the flow of commit 9107f78 on the RTL of commit 649d034.
+- ``srf_part-route-6`` and ``cs_switch-route-7``: both partitions rebuilt in the build cache with
+  the final flow and the RTL of the reset release and memory port (commit 9107f78), to GDS and
+  views; figures are the flow's own extraction, and sign-off was not run on them.

@@ -138,8 +138,10 @@ Open (each is listed in `signoff/pending` with its figure):
   `srf_arbiter.sv:80` and `srf_mem_port.sv:320`), though the check passes (28 of 30). The arbiter's
   is caught by the memory run in a copy mutated by hand, so sign-off's mutation differs from it.
 - `make signoff` from a clean checkout has not been run end to end. The new RTL changes
-  `srf_part` (its reset entry stage and its memory lanes), so the partitions must be rebuilt
-  before the top's views and flat timing mean anything for it.
+  `srf_part` (its reset entry stage and its memory lanes). Both partitions were rebuilt with it
+  and the final flow to GDS and views (runs `srf_part-route-6`, +9 ps setup and +2 ps hold, and
+  `cs_switch-route-7`, -16 ps setup, in the flow's own extraction), but sign-off has not been run
+  on them and the top has not been rebuilt on their views.
 - Review findings C-1 to C-20 are open until their tests and runs are in (`doc/design_review.rst`).
   The C-20 random synchronizer delay is not built, since sign-off's design check refuses
   simulation-only code outside assertions.
