@@ -9,8 +9,13 @@ OPENROAD ?= openroad
 PYTHON ?= python3
 RTL ?= rtl
 THREADS ?= 4
+# The top's stages run at 8 threads: its detailed route takes about 85 minutes at 8 and up to
+# 36 GB. A run repeats exactly only at the same count, so both counts stay fixed. The setting
+# is private, so the partitions that the top's stages wait for keep theirs.
+TOP_THREADS ?= 8
 BUILD ?= build
 MODE ?= func
+$(BUILD)/kangaroo_srf/%: private override THREADS = $(TOP_THREADS)
 
 PARTITIONS := srf_part cs_switch
 LEVELS := $(PARTITIONS) kangaroo_srf
@@ -78,7 +83,7 @@ $(BUILD)/$(1)/stamps/synth: FORCE
 $(BUILD)/$(1)/synth.v: $(BUILD)/$(1)/stamps/synth
 	rm -rf $$($(1)_ORFS) && mkdir -p $(BUILD)/$(1)/logs $(BUILD)/$(1)/reports
 	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/$(1)/config.mk \
-		WORK_HOME=$$($(1)_ORFS) NUM_CORES=$(THREADS) VERILOG_FILES="$$($(1)_RTL)" \
+		WORK_HOME=$$($(1)_ORFS) NUM_CORES=$$(THREADS) VERILOG_FILES="$$($(1)_RTL)" \
 		ASAP7_USE_VT="$(ASAP7_USE_VT)" SYNTH_ARGS="$(SYNTH_ARGS)" DONT_USE_CELLS="$(DONT_USE_CELLS)" \
 		$$($(1)_ORFS)/results/asap7/$(1)/base/1_2_yosys.v > $(BUILD)/$(1)/logs/synth.log 2>&1 \
 		|| { tail -40 $(BUILD)/$(1)/logs/synth.log; exit 1; }
@@ -105,8 +110,8 @@ $(BUILD)/$(1)/stamps/$(2): $(BUILD)/$(1)/$$($(2)_FROM) $(4) FORCE
 $(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/stamps/$(2)
 	@mkdir -p $(BUILD)/$(1)/logs $(BUILD)/$(1)/reports
 	@echo "$(1) $(2)"
-	$(STAGE_ENV) LEVEL=$(1) STAGE=$(2) INPUT=$(BUILD)/$(1)/$$($(2)_FROM) OUTPUT=$$@ \
-		$(OPENROAD) -no_init -no_splash -exit -threads $(THREADS) $(3) > $(BUILD)/$(1)/logs/$(2).log 2>&1 \
+	$$(STAGE_ENV) LEVEL=$(1) STAGE=$(2) INPUT=$(BUILD)/$(1)/$$($(2)_FROM) OUTPUT=$$@ \
+		$(OPENROAD) -no_init -no_splash -exit -threads $$(THREADS) $(3) > $(BUILD)/$(1)/logs/$(2).log 2>&1 \
 		|| { rm -f $$@; tail -40 $(BUILD)/$(1)/logs/$(2).log; exit 1; }
 	@cat $(BUILD)/$(1)/reports/$(2).rpt
 
@@ -117,8 +122,8 @@ endef
 define check_rules
 $(BUILD)/$(1)/reports/$(2).rpt: $(BUILD)/$(1)/stamps/$(2)
 	@mkdir -p $(BUILD)/$(1)/logs
-	$(STAGE_ENV) LEVEL=$(1) STAGE=$(2) INPUT=$(BUILD)/$(1)/$(3) \
-		$(OPENROAD) -no_init -no_splash -exit -threads $(THREADS) $(4) > $(BUILD)/$(1)/logs/$(2).log 2>&1 \
+	$$(STAGE_ENV) LEVEL=$(1) STAGE=$(2) INPUT=$(BUILD)/$(1)/$(3) \
+		$(OPENROAD) -no_init -no_splash -exit -threads $$(THREADS) $(4) > $(BUILD)/$(1)/logs/$(2).log 2>&1 \
 		|| { rm -f $$@; tail -40 $(BUILD)/$(1)/logs/$(2).log; exit 1; }
 	@cat $$@
 

@@ -51,8 +51,8 @@ $(BUILD)/$(1)/stamps/$(2): $(BUILD)/$(1)/$$($(2)_FROM) $$($(1)_$(2)_INPUTS) FORC
 $(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/stamps/$(2)
 	@mkdir -p $(BUILD)/$(1)/logs $(BUILD)/$(1)/reports
 	@echo "$(1) $(2)"
-	$(STAGE_ENV) MODE=$$($(2)_MODE) LEVEL=$(1) STAGE=$(2) INPUT=$(BUILD)/$(1)/$$($(2)_FROM) OUTPUT=$$@ \
-		$(PIN) $(OPENROAD) -no_init -no_splash -exit -threads $(THREADS) $(call stage_script,$(1),$(2)) \
+	$$(STAGE_ENV) MODE=$$($(2)_MODE) LEVEL=$(1) STAGE=$(2) INPUT=$(BUILD)/$(1)/$$($(2)_FROM) OUTPUT=$$@ \
+		$(PIN) $(OPENROAD) -no_init -no_splash -exit -threads $$(THREADS) $(call stage_script,$(1),$(2)) \
 		> $(BUILD)/$(1)/logs/$(2).log 2>&1 || { rm -f $$@; tail -40 $(BUILD)/$(1)/logs/$(2).log; exit 1; }
 	@cat $(BUILD)/$(1)/reports/$(2).rpt
 
@@ -65,8 +65,8 @@ $(BUILD)/$(1)/final.def $(BUILD)/$(1)/final.v $(BUILD)/$(1)/final.spef: $(BUILD)
 
 # Scan shift timing of the final layout, from its parasitics
 $(BUILD)/$(1)/reports/final_shift.rpt: $(BUILD)/$(1)/final.spef flow/timing.tcl
-	$(STAGE_ENV) MODE=shift LEVEL=$(1) STAGE=final_shift INPUT=$(BUILD)/$(1)/final.odb \
-		SPEF=$(BUILD)/$(1)/final.spef $(PIN) $(OPENROAD) -no_init -no_splash -exit -threads $(THREADS) \
+	$$(STAGE_ENV) MODE=shift LEVEL=$(1) STAGE=final_shift INPUT=$(BUILD)/$(1)/final.odb \
+		SPEF=$(BUILD)/$(1)/final.spef $(PIN) $(OPENROAD) -no_init -no_splash -exit -threads $$(THREADS) \
 		flow/timing.tcl > $(BUILD)/$(1)/logs/final_shift.log 2>&1 \
 		|| { rm -f $$@; tail -40 $(BUILD)/$(1)/logs/final_shift.log; exit 1; }
 	@cat $$@
@@ -108,8 +108,8 @@ define view_lib_rule
 $(BUILD)/$(1)/views/$(1)_$(2).lib: $(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final.spef flow/views.tcl \
 		constraints/$(1)_func.sdc $(call view_libs,$(1),$(2))
 	@mkdir -p $$(@D) $(BUILD)/$(1)/logs
-	$(STAGE_ENV) LEVEL=$(1) STAGE=views VIEW=lib CORNERS=$(2) INPUT=$$< SPEF=$(BUILD)/$(1)/final.spef \
-		OUTPUT=$$@ $(PIN) $(OPENROAD) -no_init -no_splash -exit -threads $(THREADS) flow/views.tcl \
+	$$(STAGE_ENV) LEVEL=$(1) STAGE=views VIEW=lib CORNERS=$(2) INPUT=$$< SPEF=$(BUILD)/$(1)/final.spef \
+		OUTPUT=$$@ $(PIN) $(OPENROAD) -no_init -no_splash -exit -threads $$(THREADS) flow/views.tcl \
 		> $(BUILD)/$(1)/logs/views_$(2).log 2>&1 || { rm -f $$@; tail -40 $(BUILD)/$(1)/logs/views_$(2).log; exit 1; }
 endef
 
@@ -119,8 +119,8 @@ define view_sdc_rule
 $(BUILD)/$(1)/views/$(1)_$(2).sdc: $(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final.spef flow/views.tcl \
 		constraints/$(1)_$(2).sdc $(call view_libs,$(1),slow) $(call view_libs,$(1),fast)
 	@mkdir -p $$(@D) $(BUILD)/$(1)/logs
-	$(STAGE_ENV) LEVEL=$(1) STAGE=views VIEW=sdc MODE=$(2) INPUT=$$< SPEF=$(BUILD)/$(1)/final.spef \
-		OUTPUT=$$@ $(PIN) $(OPENROAD) -no_init -no_splash -exit -threads $(THREADS) flow/views.tcl \
+	$$(STAGE_ENV) LEVEL=$(1) STAGE=views VIEW=sdc MODE=$(2) INPUT=$$< SPEF=$(BUILD)/$(1)/final.spef \
+		OUTPUT=$$@ $(PIN) $(OPENROAD) -no_init -no_splash -exit -threads $$(THREADS) flow/views.tcl \
 		> $(BUILD)/$(1)/logs/views_$(2)_sdc.log 2>&1 || { rm -f $$@; tail -40 $(BUILD)/$(1)/logs/views_$(2)_sdc.log; exit 1; }
 endef
 
@@ -130,8 +130,8 @@ define view_rules
 $(BUILD)/$(1)/views/$(1).lef: $(BUILD)/$(1)/final.odb flow/views.tcl flow/block_lef.tcl \
 		$(call view_libs,$(1),slow) $(call view_libs,$(1),fast)
 	@mkdir -p $$(@D) $(BUILD)/$(1)/logs
-	$(STAGE_ENV) LEVEL=$(1) STAGE=views VIEW=lef INPUT=$$< OUTPUT=$$@ \
-		$(PIN) $(OPENROAD) -no_init -no_splash -exit -threads $(THREADS) flow/views.tcl \
+	$$(STAGE_ENV) LEVEL=$(1) STAGE=views VIEW=lef INPUT=$$< OUTPUT=$$@ \
+		$(PIN) $(OPENROAD) -no_init -no_splash -exit -threads $$(THREADS) flow/views.tcl \
 		> $(BUILD)/$(1)/logs/views_lef.log 2>&1 || { rm -f $$@; tail -40 $(BUILD)/$(1)/logs/views_lef.log; exit 1; }
 
 $(BUILD)/$(1)/views/$(1).v: $(BUILD)/$(1)/final.v
