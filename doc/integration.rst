@@ -36,7 +36,7 @@ north       ``mem_ld_valid``, ``mem_ld_ready``,       5     x 366.8 to 389.6, ab
             ``mem_st_last``
 north       ``reg_*`` (``reg_clk`` aside)             76    x 722.7 to 761.1, west of the PLL
 west        ``seq_*``                                 18    y 3.3 to 48.7
-east        ``core_clk_out``, ``ref_clk``,            7     y 3.1 to 14.0, in that order
+east        ``core_clk_out``, ``ref_clk``,            6     y 3.1 to 14.0, in that order
             ``reg_clk``, ``rst_core_n``,
             ``rst_ref_n``, ``rst_reg_n``
 east        ``scan_en``, ``scan_in[39:0]``            41    y 16.2 to 103.5
@@ -64,7 +64,9 @@ The core clock starts inside the block, so the chip sees it only as ``core_clk_o
 carries the gated core clock from the core tree, and the clusters, the sequencer and the memory
 engine clock their side of the synchronous ports from it. The hand-off SDC defines it as a
 generated clock on the port. Its edge leaves the port at the mean clock arrival of the port
-registers, which is where the budgets count from, within 5% of the period (44.4 ps).
+registers, which is where the budgets count from, within 5% of the period (44.4 ps). Run
+``kangaroo_srf-route-8`` meets that, and run ``kangaroo_srf-route-10``, with the clock trunk at
+double width, misses it at SS (see Open and estimated items).
 
 ======= ============================================ ======================
 corner  ``core_clk_out`` from the port registers'    run
@@ -72,6 +74,7 @@ corner  ``core_clk_out`` from the port registers'    run
 ======= ============================================ ======================
 SS      +36.7 ps                                     kangaroo_srf-route-8
 FF      +12.4 ps                                     kangaroo_srf-route-8
+SS      +61.4 ps (missed)                            kangaroo_srf-route-10
 ======= ============================================ ======================
 
 An input may arrive at its pin up to the budget after the core clock edge at the port registers,
@@ -352,8 +355,8 @@ layout. Every budget then names, as its reference pin, the register that the con
 as nearest the mean clock arrival, and a tool can read the file without the sign-off procedures
 that the committed constraints source. The reason for each timing exception is given in the committed
 constraints. The ``func`` view of ``srf_part`` reads back in OpenSTA with its netlist and SPEF views
-without a message, at +8.6 ps of setup slack at SS, the figure of its own sign-off run
-(run ``srf_part-route-6``).
+without a message, at +8.6 ps of setup slack at SS, within 0.1 ps of its own sign-off run
+(+8.5 ps, run ``srf_part-route-6``).
 
 The fakeram SRAMs and the PLL have no layout in the kit, so they appear in the GDS as empty cells
 of their own names and must be replaced at chip assembly.
@@ -361,20 +364,27 @@ of their own names and must be replaced at chip assembly.
 Open and estimated items
 ------------------------
 
-The block is not signed off. Each miss stands in the sign-off pending list with its figure.
+The block is not signed off. Each miss stands in the sign-off pending list with its figure. The
+figures below are of run ``kangaroo_srf-route-8``, the last top with a full sign-off run, except
+where run ``kangaroo_srf-route-10`` is named. Both partitions have since given SIGNOFF PASS on the
+current flow (runs ``srf_part-route-8`` and ``cs_switch-route-8``), and the top has not been
+rebuilt on them.
 
 =================================== ===================================== ================================
-item                                figure (run kangaroo_srf-route-8)     reason
+item                                figure                                reason
 =================================== ===================================== ================================
-clock insertion from the PLL pin    792.7 ps latest, against 595 ps       the trunk and the tap nets read
-                                                                          slower extracted than estimated
-clock skew over every register      160.4 ps, against 100 ps              the same
+clock insertion from the PLL pin    757.5 ps latest, against 595 ps       the top's own west-edge groups
+                                    (route-10, route-8 792.7 ps)          read up to 95 ps later extracted
+                                                                          than the tree's balance
+clock skew over every register      163.0 ps, against 100 ps              the same
+                                    (route-10, route-8 160.4 ps)
+phase of ``core_clk_out``           +61.4 ps at SS, against 44.4 ps       balanced on the same estimate
+                                    (route-10, route-8 +36.7 ps)
 setup at SS, top                    -198.3 ps on 925 endpoints            mostly the clock skew
 hold at FF, top                     -57.9 ps on 87 endpoints              the top's ECO still passes the
                                                                           database through
-flat setup at SS                    -420.3 ps on 1,110 endpoints          clocks delivered up to 50 ps
-                                                                          apart to the partitions, and
-                                                                          the unrepeated switch nets
+flat setup at SS                    -344.8 ps on 832 endpoints            the unrepeated switch nets
+                                    (route-10, route-8 -420.3 ps)         across the channel
 routing, DRC and LVS of the top     9 shorts, 19 DRC markers, 1 LVS short top wires on the partitions'
                                                                           supply pins
 slew at SS                          40 pins, worst 0.95 ns                the ``test_mode`` net and long

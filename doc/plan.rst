@@ -208,7 +208,7 @@ the north channel passes it, since the PLL ring closes the column's top, and the
 with the column's own logic, which synthesis leaves unnamed and so outside the column's region.
 That corner held most of the top's detailed-route markers (run ``kangaroo_srf-route-2``). The
 channel is now a full 12 um, and the column's unnamed logic joins its region before placement
-(runs/top-3.rst).
+(record: The top's global route over the SRAM rows, and its placement).
 
 Partition pins
 ~~~~~~~~~~~~~~

@@ -9,7 +9,7 @@ expands conditional streams across the eight banks. The block is hardened in thr
 copies of the SRF partition `srf_part` and one switch partition `cs_switch`, with 32
 `fakeram_256x128` SRAMs and a PLL black box `srf_pll` whose views are in `views/`.
 
-![Routed top of run kangaroo_srf-route-10: the four SRF partitions (blue) and the switch (green) in a row with their SRAM rows (grey) along their north edges, the top's cells (orange) in the channels, the north channel holding the memory port's store lanes, and the logic column, and the PLL (red) with its keep-out ring in the northeast corner](runs/kangaroo_srf_layout.png)
+![Routed top of run kangaroo_srf-route-10: the four SRF partitions (blue) and the switch (green) in a row with their SRAM rows (grey) along their north edges, the top's cells (orange) in the channels and the logic column, with the memory port's store lanes in the north channel, and the PLL (red) with its keep-out ring in the northeast corner](runs/kangaroo_srf_layout.png)
 
 The design is **not signed off**. The RTL was changed after its freeze (commit dce09b2) for the
 top's structural misses, each change reviewed once against the requirements and the plan
@@ -65,7 +65,7 @@ typical-only or hand-written, so every timing figure that involves them is an es
 | coverage | 90% of lines and branches | pass at every level (99.60% of lines, 98.84% of branches at the top) | signoff coverage, 7584ecc |
 | SLVT share | at most 25% of cells | 6.8% `srf_part`, 17.9% `cs_switch`, 9.4% top, routed; top 13.8% in run kangaroo_srf-route-8 (flow report) | make slvt on srf_part-route-4, cs_switch-route-5, kangaroo_srf-route-4 |
 | utilization at RTL freeze | `srf_part` 52%, `cs_switch` 50% | 52.5% and 52.0% at placement, which the floorplan check holds; 53.3% and 55.8% routed (`cs_switch` was 60.3% before its shift stage stopped giving every input 40 ps of hold) | srf_part-route-8, cs_switch-route-8 (flow reports) |
-| top channels | at most 12 um | 12.0, 12.0, 11.976, 12.0 and 11.992 um between the blocks and beside the column, 6.0 um west, 11.84 um north, 10.08 um south; die 818.400 x 243.590 um; the PLL column is the one region that is not a channel | kangaroo_srf-route-4 (floorplan check on its final database) |
+| top channels | at most 12 um | 12.0, 12.0, 11.976, 12.0 and 11.992 um between the blocks and beside the column, 6.0 um west, 11.84 um north, 10.08 um south; die 818.400 x 243.590 um (243.320 um in run kangaroo_srf-route-8, whose partitions are one row shorter); the PLL column is the one region that is not a channel | kangaroo_srf-route-4 (floorplan check on its final database), kangaroo_srf-route-8 (its abstract) |
 | clock insertion from the PLL pin | at most 595 ps | flat design 632.7 ps mean, 757.5 ps latest routed (`u_active_centre.q[13]`); partitions' registers 594.5 to 663.2 ps; **missed** (route-8: 681.1 and 792.7 ps) | make clock-tree on kangaroo_srf-route-10 |
 | clock skew | at most 100 ps | 163.0 ps over the flat design's 48,908 registers routed at SS (route-8: 160.4 ps): **missed** | make clock-tree on kangaroo_srf-route-10 |
 | static IR drop | 3% (0.5% a partition, 2.5% top), 2% VDDPLL | both partitions within their share in sign-off; top VDD 1.28%, VSS 1.28%, VDDPLL 0.00% in sign-off | sign-off ir on srf_part-route-6, cs_switch-route-6, kangaroo_srf-route-8 |
@@ -100,8 +100,8 @@ Closed:
   removed the hold cells that had cost the register target 650 ps of setup and the shift-mode
   port skew miss. The top's drop: the PLL's VSS straps carry bumps and the column's clock taps no
   longer stack beside the PLL ring (record: The top's test clock, slew, drop and hold).
-- A full sign-off run of every level, the top's twice (runs `kangaroo_srf-route-3` and
-  `kangaroo_srf-route-4`), with every miss in `signoff/pending`.
+- A full sign-off run of every level, the top's three times (runs `kangaroo_srf-route-3`,
+  `kangaroo_srf-route-4` and `kangaroo_srf-route-8`), with every miss in `signoff/pending`.
 - The project's own checks, each with cases that it must fail: scan shift simulation, four-state
   simulation, flat timing, clock insertion and skew, SLVT share, PLL keep-out and load, the drop
   on VDDPLL, and the floorplan and scan check. `make signoff` runs them with the sign-off command.
@@ -119,13 +119,11 @@ Closed:
   hold +2.1 ps), once its design description calls its reset asynchronous, which the reset entry
   stage made it.
 - The top's store path: the store lanes and output slices stand in the north channel under their
-  pins, which took the first global route from 12,227 overflows to 4,903 and the store slices
-  from -212 ps to -59 ps at global route (record: The store path in the north channel, and the
-  first routed top on the new RTL).
+  pins, which took the global route from 10,930 overflows to 4,543 and the store slices from
+  -212 ps to -59 ps at the end of the global route (record: The store path in the north channel,
+  and the first routed top on the new RTL).
 - The top's crossings with the reset release pipeline and the PLL write flag: 13 of 13 in
   sign-off on run `kangaroo_srf-route-8` with the entries of commit 211b16b.
-- The phase of `core_clk_out` to the port registers: +36.7 ps at SS and +12.4 ps at FF on the
-  routed top (run `kangaroo_srf-route-8`).
 - Both partitions on the current flow: SIGNOFF PASS in runs `cs_switch-route-8` and
   `srf_part-route-8` (record: Measured hold cells and the switch's reset budget).
 - The hand-off views of every level, the top's among them: `make views` (record: Hand-off views
@@ -140,19 +138,21 @@ Open (the misses of sign-off and of the project's own checks are listed in `sign
 with their figures):
 
 - The top's timing on the routed database (run `kangaroo_srf-route-8`): setup -198 ps at SS and
-  hold -58 ps at FF in sign-off, flat -420 ps inside `u_srf1`. The clock tree was balanced on the
-  layers' own wire figures, and extracted it reads 50 to 150 ps later and unevenly, worst on the
-  long nets from trunk taps down to their groups (13.4 ohm/um and 0.21 fF/um extracted, two
-  thirds of it coupling). The store slices behind `mem_st_ready`, which must stay unregistered
-  (C-3), were at -59 ps at global route. Recovery misses by 9.5 ps and removal by 8.2 ps on the
-  release pipeline's longest stages. The top's hold ECO still passes through.
+  hold -58 ps at FF in sign-off, flat -420 ps inside `u_srf1` (route-10: -345 ps inside `u_srf0`).
+  The clock tree was balanced on the layers' own wire figures, and extracted it reads 50 to 150 ps
+  later and unevenly, worst on the long nets from trunk taps down to their groups (13.4 ohm/um and
+  0.21 fF/um extracted, two thirds of it coupling). The store slices behind `mem_st_ready`, which
+  must stay unregistered (C-3), were at -59 ps at global route. Recovery misses by 9.5 ps and
+  removal by 8.2 ps on the release pipeline's longest stages. The top's hold ECO still passes
+  through.
 - Clock insertion (633 ps mean and 758 ps latest routed) and skew (163 ps), run
   `kangaroo_srf-route-10` with the trunk at double width. The partitions' registers sit at 595 to
   663 ps, each partition's tree adding about 225 ps below its pin. The latest registers are the
   top's small groups at the west edge, which extraction reads up to 95 ps later than the balance,
   and `core_clk_out`, balanced on the same estimate, now leaves 61 ps after the port registers
-  (limit 44 ps). The plan's fallback, the partitions' clock pins at the centre of their logic, has
-  not been tried. A trunk on M8 is ruled out, since the limits hold the top's routing to M7.
+  (limit 44 ps, met in route-8 at +36.7 ps at SS and +12.4 ps at FF). The plan's fallback, the
+  partitions' clock pins at the centre of their logic, has not been tried. A trunk on M8 is ruled
+  out, since the limits hold the top's routing to M7.
 - The partitions' port budgets in flat timing (route-8): missed on 10 of 14 port groups, worst the
   switch's lane outputs, where a partition's `BUFx2` port buffer drove about 80 fF of unrepeated
   top wire into the other partition's first hold cell (about 1 ns of slew). The partitions' views
@@ -208,8 +208,10 @@ with their figures):
 | `constraints/` | SDC for each level in modes `func` and `shift` |
 | `flow/`, `Makefile` | ORFS synthesis and the project's own OpenROAD stages to GDS and views |
 | `views/` | the PLL's abstract and timing views, with their generator |
+| `design.json`, `designs/` | the design descriptions that sign-off reads (sources, clocks, resets and bench runs), for the top and for each partition |
 | `signoff/` | sign-off configuration per level, the locked limits and the pending list |
 | `scripts/`, `tests/cases/` | the project's own checks and the bad inputs that each must fail |
+| `.ci/run` | the test command |
 | `doc/` | the plan, the interface, the design review and the integration notes |
 | `runs/` | the run table, the records and the recorded sign-off figures |
 
@@ -217,18 +219,32 @@ with their figures):
 
 The project needs the installed `signoff` command, which is its sign-off: only SIGNOFF PASS at every
 level signs the design off. It also needs OpenROAD-flow-scripts with its ASAP7 platform
-(`$FLOW_HOME`), OpenROAD and OpenSTA, Yosys with `read_slang`, Verilator 5, Icarus Verilog and
-KLayout.
+(`FLOW_HOME`, `/opt/orfs/flow` by default), OpenROAD and OpenSTA, Yosys with `read_slang`,
+Verilator 5, Icarus Verilog and KLayout.
 
 The test command, which CI runs, is
 
     bash .ci/run
 
-`make LEVEL` builds a level through detailed placement (`make help` lists the stages),
-`make LEVEL-backend` continues it through the clock tree, routing, ECO, GDS and views, and
-`make signoff` rebuilds every level to GDS, runs the sign-off command on each into
-`build/signoff/LEVEL` and then the project's own checks. `build/` is a scratch folder that can be
-a link to a cache.
+It builds both partitions through detailed placement and synthesizes the top beside the benches,
+with its logs in `build/ci/`. The project's own checks are tried on their planted cases in
+`tests/cases/` by `make pd-check-cases`, `make sim-check-cases` and
+`scripts/test_check_floorplan.sh`, which CI runs as well.
+
+`make LEVEL` builds a level through detailed placement (`make help` lists the stages), and
+`make LEVEL-backend` continues it through the clock tree, routing, ECO, GDS and views. The top's
+floorplan reads the partitions' hand-off views, so `make kangaroo_srf` first builds both
+partitions to their final layouts. `make -k signoff` rebuilds every level to GDS, runs the
+sign-off command on each into `build/signoff/LEVEL` (log `build/signoff/LEVEL.log`) and then the
+project's own checks, whose reports go to `build/checks/` and `build/sim_checks/`. With `-k` a
+failed level does not stop the others, and the exit status still shows the failure.
+`SIGNOFF_FLAGS=--record` renews the recorded figures in `runs/signoff.csv`.
+
+Partition stages run at `THREADS` (4) and the top's stages at `TOP_THREADS` (8), whatever the
+target that starts them. A run repeats exactly only at the same thread count, so both are best
+left at their defaults. The top's detailed router reached 35.4 GB in run `kangaroo_srf-route-10`,
+so no other large run should share the machine with it. `build/` (make variable `BUILD`) is a
+scratch folder that can be a link to a cache.
 
 `make views` writes the hand-off views of every level into `build/LEVEL/views/`, none of them
 committed:
@@ -237,12 +253,14 @@ committed:
 |---|---|
 | `LEVEL.gds` | the layout, with the SRAMs and the PLL as empty cells of their own names |
 | `LEVEL.lef` | the abstract, pins and obstructions |
-| `LEVEL_slow.lib`, `LEVEL_typical.lib`, `LEVEL_fast.lib` | timing models at SS, TT and FF, one corner a session |
+| `LEVEL_slow.lib`, `LEVEL_typical.lib`, `LEVEL_fast.lib` | timing models at SS, TT and FF, each written with only its corner loaded |
 | `LEVEL.v` | the routed netlist, scan included |
 | `LEVEL.spef` | the extracted parasitics; the kit has one set of extraction rules, so one file serves every corner |
 | `LEVEL_func.sdc`, `LEVEL_shift.sdc` | the constraints of each mode |
 
-`make port-budgets` sets each partition's port budgets beside flat timing at its pins.
+`make port-budgets` measures, in flat timing of the routed hierarchy, what each copy of a
+partition sees at its pins against the budgets in that partition's SDC. The budgets are the
+flow's own, not targets of the specification, so `make signoff` does not run it.
 
 Figures in this file come from the runs named in the table and the commits given there; the
 README itself is of the commit that carries it. The top's sign-off figures are of run
