@@ -6,13 +6,12 @@ source flow/backend.tcl
 load_stage
 
 # Clock wires as extracted
-# The trunk, the taps and the drops are routed at double width and spacing (below), and the
-# balance takes their figures for every clock net, since the long nets set the arrivals. Run
-# kangaroo_srf-route-8's SPEF read these nets at single width, because the rule was never made:
-# M7 at 13.4 ohm/um and 0.21 fF/um, two thirds of it coupling, and M6 at 16.4 ohm/um. Double
-# width halves the resistance, and double spacing takes about half the coupling while the wider
-# plate adds some ground capacitance. The short nets below the drops are underestimated by this.
-set_wire_rc -clock -resistance 7.5e-3 -capacitance 1.8e-1
+# The trunk, the taps and the drops are routed at 0.16 um on M6 and M7 (below), and the balance
+# takes that width's figures for every clock net, since the long nets set the arrivals. The kit's
+# extraction gives 16.4 ohm/um on M6 and 13.4 on M7 at their 0.032 um width (run
+# kangaroo_srf-route-8), so 0.16 um gives about 3.3 and 2.7; the capacitance is an estimate for
+# the wider plate at 0.072 um spacing. The short nets below the drops are underestimated by this.
+set_wire_rc -clock -resistance 3.0e-3 -capacitance 2.3e-1
 
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
@@ -118,16 +117,16 @@ for {set index 0} {$index <= $segments} {incr index} {
   lappend nodes [list $x $input $branch]
 }
 
-# The trunk's nets get double width and spacing on M6 and M7, which halves their resistance.
-# create_ndr takes layer and value as separate list items. Written as M6:0.064 (runs up to
-# kangaroo_srf-route-9), each item was refused with a warning (ODB-1009) and the rule came out at
-# the default width with no spacing.
-create_ndr -name clock_trunk -width {M6 0.064 M7 0.064} -spacing {M6 0.064 M7 0.064}
+# The trunk's nets are 0.16 um wide on M6 and M7, which takes their resistance to a fifth. The kit
+# allows only odd multiples of the 0.032 um minimum (DRC M6.W.3 and M7.W.3), and its LEF only
+# 0.032, 0.16 and wider, so the double width of runs kangaroo_srf-route-9 and -10 (0.064 um)
+# would fail DRC. A wire over 0.032 um needs 0.072 um of spacing.
+create_ndr -name clock_trunk -width {M6 0.16 M7 0.16} -spacing {M6 0.072 M7 0.072}
 set trunk_rule [$block findNonDefaultRule clock_trunk]
 foreach layer {M6 M7} {
   set rule [$trunk_rule getLayerRule [[ord::get_db_tech] findLayer $layer]]
-  if {$rule eq "NULL" || [$rule getWidth] != [um 0.064] || [$rule getSpacing] != [um 0.064]} {
-    error "clock_trunk rule on $layer is not double width and spacing"
+  if {$rule eq "NULL" || [$rule getWidth] != [um 0.16] || [$rule getSpacing] != [um 0.072]} {
+    error "clock_trunk rule on $layer is not 0.16 um wide at 0.072 um spacing"
   }
 }
 foreach node $nodes {
@@ -319,10 +318,22 @@ if {[llength $free_registers]} {
 
 # The core_clk_out port's buffer gets a tap of its own, balanced so that the port's edge leaves
 # with the port registers' (review finding DR-12). As one more register of a column group it left
-# 61 ps after their mean at SS (run kangaroo_srf-route-4).
+# 61 ps after their mean at SS (run kangaroo_srf-route-4). The tap stands on the trunk with its
+# delay chain, and a drop buffer beside the port's buffer takes the wire down to the south edge.
+# With the tap and its chain at the port (run kangaroo_srf-route-10), a branch net carried that
+# 232 um wire, and the 19 register taps that shared it read 269 ps of slew and 87 ps of wire.
+set forward_buffer ""
 if {$forward ne ""} {
   lassign $forward x y iterm
-  set output [add_clock_buffer clock_tap_forward BUFx12f_ASAP7_75t_SL $x $y [branch_net_at $x]]
+  set forward_buffer [[$iterm getInst] getName]
+  set tap_x $x
+  if {$x > $east_x} {
+    set tap_x [expr {$east_x - [um 4.0] * $column_taps}]
+    incr column_taps
+  }
+  set tap_net [add_clock_buffer clock_tap_forward BUFx16f_ASAP7_75t_SL $tap_x $north_y [branch_net_at $x]]
+  assign_ndr -ndr clock_trunk -net [$tap_net getName]
+  set output [add_clock_buffer clock_drop_forward BUFx12f_ASAP7_75t_SL $x $y $tap_net]
   $iterm connect $output
   dict set taps forward [list forward [$block findInst clock_tap_forward]]
 }
@@ -363,13 +374,7 @@ proc tap_arrivals {} {
   dict for {name tap} $::taps {
     lassign $tap kind inst
     if {$kind eq "forward"} {
-      set buffer [[lindex [[[$inst findITerm Y] getNet] getITerms] 0] getInst]
-      foreach load [[[$inst findITerm Y] getNet] getITerms] {
-        if {[$load isInputSignal]} {
-          set buffer [$load getInst]
-        }
-      }
-      set vertex [lindex [[sta::find_pin [$buffer getName]/Y] vertices] 0]
+      set vertex [lindex [[sta::find_pin $::forward_buffer/Y] vertices] 0]
       dict set arrivals $name [dict get [::clock_arrival::at_vertex $vertex rise] clk_core slow]
     } elseif {$kind eq "partition"} {
       set part [$::block findInst $name]

@@ -5,8 +5,8 @@ source flow/setup.tcl
 load_stage
 set_placement_layers
 
-# A double-width M6 wire halves the resistance and adds about a fifth to the capacitance.
-set_wire_rc -clock -resistance [expr {1.18619e-2 / 2}] -capacitance [expr {1.76146e-1 * 1.2}]
+# The trunk is 0.16 um wide on M6 and M7, as in the tree stage.
+set_wire_rc -clock -resistance 3.0e-3 -capacitance 2.3e-1
 
 # Clock path cells
 # The PLL buffer stands just outside the ring below the PLL's clk_out pin, and the test mux and
