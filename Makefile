@@ -207,6 +207,11 @@ include flow/signoff_sim.mk flow/signoff_checks.mk
 .PHONY: own-checks $(foreach level,$(LEVELS),floorplan-$(level))
 own-checks: $(foreach level,$(LEVELS),floorplan-$(level)) sim-checks pd-checks
 vddpll-drop: signoff-kangaroo_srf
+# The checks of the routed levels wait for their layouts, so that make -j signoff orders them.
+ROUTED_FILES = $(foreach level,$(LEVELS),$(addprefix $(BUILD)/$(level)/final,.odb .v .spef))
+$(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),flat-timing-$(mode)-$(corner))) \
+	$(foreach corner,slow fast,clock-tree-$(corner)) $(foreach level,$(SLVT_LEVELS),slvt-$(level)) \
+	pll-keepout: $(ROUTED_FILES)
 # The utilization targets hold at placement, so the routed database goes with its placed one.
 $(foreach level,$(LEVELS),$(eval floorplan-$(level): $(BUILD)/$(level)/final.odb $(BUILD)/$(level)/detail.odb ; \
 	PLACED=$(BUILD)/$(level)/detail.odb scripts/check_floorplan.sh $(level) $(BUILD)/$(level)/final.odb))
