@@ -7,12 +7,13 @@ pin_access
 
 # The clock subtrees' wide rules go at the top, where the router began its extra rounds again each
 # time that it took one of them off during the repairs' incremental routes; only the trunk keeps
-# its double width. The top takes two extra rounds, three minutes each on a loaded machine, in
-# every route of the stage: an incremental route without the option goes back to 50 rounds, and
-# one of them after the electrical repair had not ended after 15 minutes. Its critical nets take
-# the low-resistance layers, which moved the worst slow-corner path from -564 to -499 ps and the
-# fast corner's from -338 to -64 ps on the same tree.
+# its 0.16 um width. The top's incremental routes take two extra rounds, three minutes each on a
+# loaded machine: without the option one goes back to 50 rounds, and one of them after the
+# electrical repair had not ended after 15 minutes. Its critical nets take the low-resistance
+# layers, which moved the worst slow-corner path from -564 to -499 ps and the fast corner's from
+# -338 to -64 ps on the same tree.
 set ::route_options {}
+set first_options {}
 if {$level eq "kangaroo_srf"} {
   foreach net [[ord::get_db_block] getNets] {
     set rule [$net getNonDefaultRule]
@@ -22,9 +23,16 @@ if {$level eq "kangaroo_srf"} {
   }
   set ::route_options {-congestion_iterations 2 -allow_congestion -resistance_aware \
                        -critical_nets_percentage 10}
+
+  # The first route takes ten extra rounds. After two, 17 nets between buffers in neighbouring
+  # vertical channels still ran straight across a partition at 290 gcells of overflow each
+  # (6,408 in all), and such a net ends as shorts on the partition's pins: one of them held 49
+  # of route-10's 65 markers. After ten none crosses a partition, and 596 overflows are left, all
+  # in the north channel (run kangaroo_srf-route-11).
+  set first_options [lreplace $::route_options 1 1 10]
 }
 
-global_route_report groute_first {*}$::route_options
+global_route_report groute_first {*}$first_options
 estimate_parasitics -global_routing
 report_corner_timing first_
 
