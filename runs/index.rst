@@ -73,6 +73,8 @@ srf_part-route-8         srf_part   final        +0.015    0.000       +0.001   
 kangaroo_srf-cts-10      top        clock tree   -0.036    -2.3        +0.010    n/a        n/a   5,154      0310176
 kangaroo_srf-route-10    top        global route -0.059    -8.0        +0.011    5,989      n/a   5,640      0310176
 kangaroo_srf-route-10    top        final        -0.185    -30.0       -0.057    n/a        65    5,640      0310176
+cs_switch-route-9        cs_switch  final        +0.003    0.000       +0.004    0          0     3,930      35fcc85
+srf_part-route-9         srf_part   final        +0.015    0.000       +0.001    0          0     8,108      35fcc85
 ======================== ========== ============ ========= =========== ========= ========== ===== ========== ===========
 
 Records
@@ -133,3 +135,7 @@ Records
 - ``kangaroo_srf-cts-10`` and ``kangaroo_srf-route-10``: the trunk's non-default rule, which had
   never been made, and the ``test_mode`` tree (record: The clock trunk's rule, and the nets across
   the partitions' edges).
+- ``cs_switch-route-9`` and ``srf_part-route-9``: both partitions rebuilt by ``make`` in a fresh
+  clone with an empty build folder, through sign-off with ``--record`` (SIGNOFF PASS, 27 and 28
+  checks, 64 and 105 minutes from the clone to the verdict at 4 threads). Their netlists and
+  final reports are byte for byte those of route-8, so the flow repeats at a fixed thread count.

@@ -3,19 +3,19 @@ cs_switch,bench_cond_read_cycles,128
 cs_switch,bench_cond_write_cycles,128
 cs_switch,bench_index_cycles,1024
 cs_switch,bench_seq_cycles,1024
-cs_switch,cell_area_um2,3941.75
-cs_switch,core_area_um2,7159.03
-cs_switch,die_area_um2,7203.39
+cs_switch,cell_area_um2,3930.16
+cs_switch,core_area_um2,7150.27
+cs_switch,die_area_um2,7194.61
 cs_switch,excepted_endpoints,32
 cs_switch,exceptions,7
-cs_switch,hold_slack_ns,0.00579
+cs_switch,hold_slack_ns,0.004527
 cs_switch,max_delays_ns,0.4
 cs_switch,period_ns,0.8889
-cs_switch,power_mw,12.3992
-cs_switch,setup_slack_ns,-0.000609
+cs_switch,power_mw,12.3817
+cs_switch,setup_slack_ns,0.002833
 cs_switch,synth_cells,22370
 cs_switch,timed_endpoints,26287
-cs_switch,wire_length_um,194945
+cs_switch,wire_length_um,193563
 kangaroo_srf,bench_cond_read_cycles,128
 kangaroo_srf,bench_cond_write_cycles,128
 kangaroo_srf,bench_index_cycles,1024
@@ -37,16 +37,16 @@ srf_part,bench_cond_read_cycles,128
 srf_part,bench_cond_write_cycles,128
 srf_part,bench_index_cycles,1024
 srf_part,bench_seq_cycles,1024
-srf_part,cell_area_um2,8106.17
+srf_part,cell_area_um2,8108.13
 srf_part,core_area_um2,36560.3
 srf_part,die_area_um2,36748.9
 srf_part,excepted_endpoints,32
 srf_part,exceptions,7
-srf_part,hold_slack_ns,0.002091
+srf_part,hold_slack_ns,0.001157
 srf_part,max_delays_ns,0.4
 srf_part,period_ns,0.8889
-srf_part,power_mw,82.1052
-srf_part,setup_slack_ns,0.008477
+srf_part,power_mw,82.1077
+srf_part,setup_slack_ns,0.014542
 srf_part,synth_cells,54835
 srf_part,timed_endpoints,51758
-srf_part,wire_length_um,481902
+srf_part,wire_length_um,481685
