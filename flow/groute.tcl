@@ -24,10 +24,10 @@ if {$level eq "kangaroo_srf"} {
   set ::route_options {-congestion_iterations 2 -allow_congestion -resistance_aware \
                        -critical_nets_percentage 10}
 
-  # The first route takes ten extra rounds. After two, 17 nets between buffers in neighbouring
-  # vertical channels still ran straight across a partition at 290 gcells of overflow each
-  # (6,408 in all), and such a net ends as shorts on the partition's pins: one of them held 49
-  # of route-10's 65 markers. After ten none crosses a partition, and 596 overflows are left, all
+  # The first route takes ten extra rounds. After two, 18 nets between buffers in neighbouring
+  # vertical channels still ran straight across a partition, 291 gcells of overflow for each SRF
+  # partition crossed (6,408 in all), and such a net ends as shorts on the partition's pins: one
+  # of them held 49 of route-10's 65 markers. After ten none crosses a partition, and 596 overflows are left, all
   # in the north channel (run kangaroo_srf-route-11).
   set first_options [lreplace $::route_options 1 1 10]
 }
