@@ -903,7 +903,7 @@ Clock tree
 
 The PLL output drives one buffer just outside its ring, which keeps the pin load under 12 fF. The
 clock mux and the lock gate follow in the logic column. The trunk then climbs to the north channel
-and runs west on double-width M6 and M7 to a tap near the die centre, and balanced branches reach
+and runs west on wide M6 and M7 to a tap near the die centre, and balanced branches reach
 each partition's clock pin and the top's own registers. Every partition builds its own tree, and
 the top tree is balanced to the insertion in the partitions' timing views.
 
@@ -923,8 +923,11 @@ top insertion with 5% OCV, default width           about 370 to 415 ps
 ================================================== ====================
 
 We give the top about 340 ps and each partition about 230 ps, which adds up to 570 ps against
-the specification's 595 ps from the PLL pin and leaves 25 ps. The double-width trunk is
-therefore required, and even then the high end sits at the top's budget. The bare trunk is timed
+the specification's 595 ps from the PLL pin and leaves 25 ps. A wide trunk is therefore
+required, and even then the high end sits at the top's budget. The kit allows M6 and M7 only at
+odd multiples of their 0.032 um minimum width (DRC rules M6.W.3 and M7.W.3) and its LEF only at
+0.032, 0.16 um and wider, so the trunk is drawn at 0.16 um with 0.072 um spacing, a fifth of the
+default resistance, rather than at double width. The bare trunk is timed
 at floorplan before any other clock work. Clock cells are LVT, with SLVT where needed inside the
 specification's 25% share, and ``set_wire_rc -clock`` gives the trunk layer.
 
@@ -942,7 +945,7 @@ every 47 um behind the synthesized RVT mux and gate.
 The top's tree is now built by its own script. The PLL buffer, the test mux and the lock gate are
 sized up to SLVT cells (``BUFx4f``, ``AO22x2``, ``ICGx4``) at the top of the logic column. The
 trunk climbs channel E to the north channel and runs west with a ``BUFx24`` about every 128 um,
-on a double-width, double-spacing rule on M6 and M7, to the clock pin of ``u_srf0``. Each
+on a 0.16 um rule on M6 and M7, to the clock pin of ``u_srf0``. Each
 partition's clock pin takes a tap buffer straight above it. The top's own registers are grouped by
 the trunk segment nearest them and cut into groups of at most 400 registers or 150 um, each with a
 tap above its centroid, a second buffer at the centroid when that lies more than 30 um below the
@@ -959,9 +962,12 @@ of them. The specification's 595 ps is therefore missed by about 80 ps, and the 
 partition tree with one level fewer, since its 217 ps is the largest single share, and a trunk
 that is timed on its double-width parasitics rather than on the single-width estimate.
 
-``core_clk_out`` leaves from the lock gate's output, ahead of the trunk. The constraints define it
-as a generated clock on its port, and the testbench clocks its port models from it. Its phase
-against the port registers, about 600 ps later, is not yet judged.
+``core_clk_out`` is driven by a buffer beside its port on the south edge. The buffer has a tap of
+its own on the trunk, delayed like the others so that the port's edge leaves with the port
+registers' mean (review finding DR-12), and a drop buffer beside the port's buffer takes the wire
+down from the north channel. The constraints define it as a generated clock on its port, and the
+testbench clocks its port models from it. ``make clock-tree`` measures its phase against the
+port registers on the routed top.
 
 Scan
 ----
