@@ -75,6 +75,9 @@ kangaroo_srf-route-10    top        global route -0.059    -8.0        +0.011   
 kangaroo_srf-route-10    top        final        -0.185    -30.0       -0.057    n/a        65    5,640      0310176
 cs_switch-route-9        cs_switch  final        +0.003    0.000       +0.004    0          0     3,930      35fcc85
 srf_part-route-9         srf_part   final        +0.015    0.000       +0.001    0          0     8,108      35fcc85
+kangaroo_srf-cts-11      top        clock tree   -0.057    -4.6        +0.010    n/a        n/a   6,175      424da83
+kangaroo_srf-route-11    top        global route -0.111    -16.1       +0.014    681        n/a   6,792      2d9dd1d
+kangaroo_srf-route-11    top        final        -0.260    -60.2       -0.071    n/a        24    6,792      2d9dd1d
 ======================== ========== ============ ========= =========== ========= ========== ===== ========== ===========
 
 Records
@@ -139,3 +142,7 @@ Records
   clone with an empty build folder, through sign-off with ``--record`` (SIGNOFF PASS, 27 and 28
   checks, 64 and 105 minutes from the clone to the verdict at 4 threads). Their netlists and
   final reports are byte for byte those of route-8, so the flow repeats at a fixed thread count.
+- ``kangaroo_srf-cts-11`` and ``kangaroo_srf-route-11``: the first top on both partitions' current
+  flow, with the trunk at 0.16 um, ``core_clk_out``'s own tap, and ten extra rounds in the first
+  global route, which took the nets across the partitions from 18 to none (record: The trunk at
+  0.16 um, the forwarded clock's tap, and nets across the partitions).

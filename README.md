@@ -9,43 +9,40 @@ expands conditional streams across the eight banks. The block is hardened in thr
 copies of the SRF partition `srf_part` and one switch partition `cs_switch`, with 32
 `fakeram_256x128` SRAMs and a PLL black box `srf_pll` whose views are in `views/`.
 
-![Routed top of run kangaroo_srf-route-10: the four SRF partitions (blue) and the switch (green) in a row with their SRAM rows (grey) along their north edges, the top's cells (orange) in the channels and the logic column, with the memory port's store lanes in the north channel, and the PLL (red) with its keep-out ring in the northeast corner](runs/kangaroo_srf_layout.png)
+![Routed top of run kangaroo_srf-route-11: the four SRF partitions (blue) and the switch (green) in a row with their SRAM rows (grey) along their north edges, the top's cells (orange) in the channels and the logic column, with the memory port's store lanes in the north channel, and the PLL (red) with its keep-out ring in the northeast corner](runs/kangaroo_srf_layout.png)
 
-The design is **not signed off**. The RTL was changed after its freeze (commit dce09b2) for the
-top's structural misses, each change reviewed once against the requirements and the plan
-(`doc/design_review.rst`, C-1 to C-20):
+The design is **not signed off**. Both partitions give **SIGNOFF PASS** on the current flow,
+rebuilt by `make` in a fresh clone with an empty build folder (runs `srf_part-route-9`, 28
+checks, setup +14.5 ps, hold +1.2 ps, and `cs_switch-route-9`, 27 checks, setup +2.8 ps, hold
++4.5 ps, commit 35fcc85). Their netlists and reports are byte for byte those of runs
+`srf_part-route-8` and `cs_switch-route-8`, so the flow repeats at its fixed thread counts. The top does not pass. Its latest run,
+`kangaroo_srf-route-11` (commit 2d9dd1d, on those partitions), is routed with 24 markers and no
+net across a partition, and `core_clk_out` now leaves with the port registers (-5.8 ps from
+their mean at SS, -25.9 ps at FF). In the flow's extraction it misses setup by 260 ps and hold
+by 71 ps, and the clock tree misses its insertion (760.7 ps latest against 595 ps) and skew
+(205.9 ps against 100 ps). Three trunks have been tried. In this kit's extraction the wide one
+is no faster than the narrow one, so `u_srf0`'s pin is reached at 457 ps and its registers at
+646 ps mean, which no balance below the pins can bring to 595 ps.
+
+The RTL was changed after its freeze (commit dce09b2) for the top's structural misses, each
+change reviewed once against the requirements and the plan (`doc/design_review.rst`, C-1 to
+C-20):
 
 - The command, reset and status copies are kept apart in synthesis, which fails if one is merged.
 - The core reset leaves the column through a release pipeline of equal depth to every group.
 - The memory port's handshakes end and start in registers beside its pins.
 - The register port's behaviour around a core reset is stated exactly at the pins.
 
-The bench, coverage and mutants pass at every level on this RTL. On it, `cs_switch` gives
-**SIGNOFF PASS** on the current flow (run `cs_switch-route-8`, 28 checks, setup +2.8 ps, hold
-+4.5 ps), with its hold cells costed at their measured delays and its reset input given the budget
-of the register beside its pin. `srf_part` gives **SIGNOFF PASS** on the same flow (run
-`srf_part-route-8`, 29 checks, setup +14.5 ps, hold +1.2 ps), once the ECO gives a flop that drives
-a slew miss a stronger drive. The top has not been rebuilt on these partitions.
+The bench, coverage and mutants pass at every level on this RTL.
 
-The top was routed and signed off on this RTL for the first time in run `kangaroo_srf-route-8`,
-with the memory port's store lanes and output slices placed in the north channel under their
-pins. That took its global route from 10,930 overflows to 4,543 and the store slices from -212 ps
-to -59 ps at global route. Extracted, the top misses setup by 198 ps and hold by 58 ps, mostly
-through its clock tree, which reads 50 to 150 ps later extracted than the estimate it was
-balanced on, and unevenly: skew went from 87 ps at global route to 157 ps. The tree's insertion
-(793 ps latest) and skew (160 ps) miss their limits, slew misses on the `test_mode` and `scan_en`
-trees, and the router left 9 shorts with the partitions' supply pins. The phase of `core_clk_out`,
-the crossings and the PLL configuration's timing passed there. The memory load rate beside the aligned
-workload fell from 0.98 to 0.72 beats a cycle with the registered memory port.
+## Release
 
-The clock trunk's double-width rule had never been made (`create_ndr` refused the way it was
-written), so route-8's trunk ran at single width. With the rule in place, run
-`kangaroo_srf-route-10` reaches the partitions' pins 40 to 50 ps sooner, and the flat design's
-registers sit at 633 ps mean and 758 ps latest (skew 163 ps), with the partitions' registers at
-595 to 663 ps. The latest are the top's own small groups at the west edge, which extraction still
-reads up to 95 ps later than the tree's balance, and `core_clk_out`, balanced on the same
-estimate, now leaves 61 ps after the port registers' mean (limit 44 ps). That run was not signed
-off.
+Release 1.0 has not been made. Its run is `make -k signoff` in a fresh clone with an empty build
+folder, which builds every level and its views and runs sign-off and the project's own checks.
+Measured in pieces on this machine, it takes about 6.5 hours: the partitions 64 and 105 minutes
+to their verdicts (runs `cs_switch-route-9`, `srf_part-route-9`), then the top about 4 hours to
+its views (run `kangaroo_srf-route-11`) and an hour for its sign-off (run
+`kangaroo_srf-route-8`). That run has not yet been made in one piece.
 
 ## Targets and results
 
@@ -66,14 +63,14 @@ typical-only or hand-written, so every timing figure that involves them is an es
 | SLVT share | at most 25% of cells | 6.8% `srf_part`, 17.9% `cs_switch`, 9.4% top, routed; top 13.8% in run kangaroo_srf-route-8 (flow report) | make slvt on srf_part-route-4, cs_switch-route-5, kangaroo_srf-route-4 |
 | utilization at RTL freeze | `srf_part` 52%, `cs_switch` 50% | 52.5% and 52.0% at placement, which the floorplan check holds; 53.3% and 55.8% routed (`cs_switch` was 60.3% before its shift stage stopped giving every input 40 ps of hold) | srf_part-route-8, cs_switch-route-8 (flow reports) |
 | top channels | at most 12 um | 12.0, 12.0, 11.976, 12.0 and 11.992 um between the blocks and beside the column, 6.0 um west, 11.84 um north, 10.08 um south; die 818.400 x 243.590 um (243.320 um in run kangaroo_srf-route-8, whose partitions are one row shorter); the PLL column is the one region that is not a channel | kangaroo_srf-route-4 (floorplan check on its final database), kangaroo_srf-route-8 (its abstract) |
-| clock insertion from the PLL pin | at most 595 ps | flat design 632.7 ps mean, 757.5 ps latest routed (`u_active_centre.q[13]`); partitions' registers 594.5 to 663.2 ps; **missed** (route-8: 681.1 and 792.7 ps) | make clock-tree on kangaroo_srf-route-10 |
-| clock skew | at most 100 ps | 163.0 ps over the flat design's 48,908 registers routed at SS (route-8: 160.4 ps): **missed** | make clock-tree on kangaroo_srf-route-10 |
+| clock insertion from the PLL pin | at most 595 ps | flat design 613.3 ps mean, 760.7 ps latest routed (`scan_lockup_2_core`); partitions' registers 561.9 to 662.6 ps; **missed** (route-10: 632.7 and 757.5 ps) | make clock-tree on kangaroo_srf-route-11 |
+| clock skew | at most 100 ps | 205.9 ps over the flat design's 48,908 registers routed at SS (route-10: 163.0 ps): **missed** | make clock-tree on kangaroo_srf-route-11 |
 | static IR drop | 3% (0.5% a partition, 2.5% top), 2% VDDPLL | both partitions within their share in sign-off; top VDD 1.28%, VSS 1.28%, VDDPLL 0.00% in sign-off | sign-off ir on srf_part-route-6, cs_switch-route-6, kangaroo_srf-route-8 |
 | scan | chains of at most 1,500 flops, shift simulation through every chain | 8 chains of 1,204 to 1,208 flops in `srf_part`, 623 to 630 in `cs_switch`, both shift clean (route-1 runs); top 40 chains of 751 to 1,328 flops through the partitions, 56 lockup latches, shift clean with the PLL configuration held | make scan-shift; kangaroo_srf-route-4 |
-| phase of `core_clk_out` | within 5% of the period of the port registers' clock (review finding DR-12) | +61.4 ps at SS from the mean of the 3,632 port registers, against 44.4 ps: **missed** (route-8: +36.7 ps at SS and +12.4 ps at FF, met) | make clock-tree on kangaroo_srf-route-10 |
+| phase of `core_clk_out` | within 5% of the period of the port registers' clock (review finding DR-12) | -5.8 ps at SS and -25.9 ps at FF from the mean of the 3,632 port registers, against 44.4 ps (route-10: +61.4 ps at SS) | make clock-tree on kangaroo_srf-route-11 |
 | four-state simulation | no unknown control output after reset | 81 control outputs known over 500 cycles | make four-state, CI at cbafc41 |
-| PLL keep-out, output load, configuration timing | clear ring, at most 12 fF, 120/60 ps | make pll-keepout and make pll-load pass on the routed top (route-4); `u_pll/cfg` setup slack +7,265.1 ps at SS and hold slack +74.3 ps at FF beyond the view's 120 and 60 ps (make flat-timing, route-10) | kangaroo_srf-route-4, kangaroo_srf-route-10 |
-| cells | about 23,000 / 20,000 / 11,000 | 59,398 / 30,149 routed (route-2 runs); top 38,363 routed | route-2 runs, kangaroo_srf-route-8 |
+| PLL keep-out, output load, configuration timing | clear ring, at most 12 fF, 120/60 ps | make pll-keepout and make pll-load pass on the routed top (route-4); `u_pll/cfg` setup slack +7,494.9 ps at SS and hold slack +37.9 ps at FF beyond the view's 120 and 60 ps (make flat-timing, route-11) | kangaroo_srf-route-4, kangaroo_srf-route-11 |
+| cells | about 23,000 / 20,000 / 11,000 | 59,398 / 30,149 routed (route-2 runs); top 46,832 routed | route-2 runs, kangaroo_srf-route-11 |
 
 ## What is closed and what is open
 
@@ -125,11 +122,16 @@ Closed:
 - The top's crossings with the reset release pipeline and the PLL write flag: 13 of 13 in
   sign-off on run `kangaroo_srf-route-8` with the entries of commit 211b16b.
 - Both partitions on the current flow: SIGNOFF PASS in runs `cs_switch-route-8` and
-  `srf_part-route-8` (record: Measured hold cells and the switch's reset budget).
+  `srf_part-route-8` (record: Measured hold cells and the switch's reset budget), rebuilt the
+  same from a fresh clone with an empty build folder and recorded in runs `srf_part-route-9` and
+  `cs_switch-route-9`.
+- The top's nets across the partitions: its first global route takes ten extra rounds, so no net
+  runs straight across a partition any more, and route-11's detailed router left 24 markers
+  (route-10: 65, most on one such net).
+- The phase of `core_clk_out`: its buffer has a tap of its own on the trunk and a drop beside the
+  port, -5.8 ps at SS and -25.9 ps at FF from the port registers' mean in route-11.
 - The hand-off views of every level, the top's among them: `make views` (record: Hand-off views
   and partition budgets of the routed hierarchy).
-- The clock trunk's double-width rule, which had never been made (record: The clock trunk's rule,
-  and the nets across the partitions' edges).
 - CI: lock, configurations, bench, mutants and coverage at every level, both partitions through
   placement, early sign-off of every level, the floorplan check and its cases, the four-state
   simulation, the bench with its internal probes and the other checks' cases.
@@ -145,14 +147,17 @@ with their figures):
   must stay unregistered (C-3), were at -59 ps at global route. Recovery misses by 9.5 ps and
   removal by 8.2 ps on the release pipeline's longest stages. The top's hold ECO still passes
   through.
-- Clock insertion (633 ps mean and 758 ps latest routed) and skew (163 ps), run
-  `kangaroo_srf-route-10` with the trunk at double width. The partitions' registers sit at 595 to
-  663 ps, each partition's tree adding about 225 ps below its pin. The latest registers are the
-  top's small groups at the west edge, which extraction reads up to 95 ps later than the balance,
-  and `core_clk_out`, balanced on the same estimate, now leaves 61 ps after the port registers
-  (limit 44 ps, met in route-8 at +36.7 ps at SS and +12.4 ps at FF). The plan's fallback, the
-  partitions' clock pins at the centre of their logic, has not been tried. A trunk on M8 is ruled
-  out, since the limits hold the top's routing to M7.
+- Clock insertion (613 ps mean and 761 ps latest routed) and skew (206 ps), run
+  `kangaroo_srf-route-11`. Three trunks have missed the 595 ps: single width (route-8), 0.064 um
+  (route-10) and 0.16 um (route-11). Extracted, each 128.5 um segment of the trunk takes about
+  60 ps at any of these widths, half of it wire, so `u_srf0`'s pin is reached at 457 ps, and with
+  about 100 ps of PLL path before the trunk and 190 ps of tree inside the partition its registers
+  sit at 646 ps mean. The balance priced the wide trunk at a fifth of the resistance, so the west
+  partitions come out late and the skew grew. The 0.064 um width of route-10 would also have
+  failed the kit's DRC (M6.W.3, M7.W.3), which route-11's 0.16 um does not. The plan's fallback,
+  the partitions' clock pins at the centre of their logic, which would take about 40 ps of wire
+  out of each partition's tree, has not been tried. A trunk on M8 is ruled out, since the limits
+  hold the top's routing to M7.
 - The partitions' port budgets in flat timing (route-8): missed on 10 of 14 port groups, worst the
   switch's lane outputs, where a partition's `BUFx2` port buffer drove about 80 fF of unrepeated
   top wire into the other partition's first hold cell (about 1 ns of slew). The partitions' views
@@ -167,13 +172,12 @@ with their figures):
 - The memory load rate beside the aligned workload fell from 0.981 to 0.717 beats a cycle with the
   load lanes' seven-place flag (C-13). The specification gives no bound, and the four throughput
   figures are unchanged.
-- `srf_part`'s switch inputs `sw0_wb_data[*]` keep only +1 to +2 ps
-  of hold at FF with about 39 ps of setup at SS, where no hold cell fits with 15 ps of setup to
-  spare, so flat timing, which reads a partition's input hold 4 to 6 ps worse, will likely miss
-  there. Neither partition's new figures are recorded in `runs/signoff.csv`.
-- The top's detailed router took 35.4 GB in its last rounds in run `kangaroo_srf-route-10` and was
-  killed with a partition run beside it; the run was finished with 10 rounds in place of the
-  flow's 14. No other run may share the machine with that stage.
+- `srf_part`'s switch inputs `sw0_wb_data[*]` keep only +1 to +2 ps of hold at FF in its own
+  sign-off, where no hold cell fits with 15 ps of setup to spare. In the flat design of run
+  `kangaroo_srf-route-11` every partition input keeps 8.3 ps of hold.
+- The top's detailed router peaked at 22.3 GB in run `kangaroo_srf-route-11` with nothing else
+  running (35.4 GB in route-10, where it was killed with a partition run beside it), so no other
+  large run should share the machine with that stage.
 - One mutant of sign-off's run at the top survives (29 of 30, 20 of 20 in control, on the
   bench of commit 0b6d3b3). The bench now catches the other two: a STOP that meets
   the end of its own stream must leave another engine's stream running (`srf_stream_control.sv:280`,
@@ -242,9 +246,10 @@ failed level does not stop the others, and the exit status still shows the failu
 
 Partition stages run at `THREADS` (4) and the top's stages at `TOP_THREADS` (8), whatever the
 target that starts them. A run repeats exactly only at the same thread count, so both are best
-left at their defaults. The top's detailed router reached 35.4 GB in run `kangaroo_srf-route-10`,
-so no other large run should share the machine with it. `build/` (make variable `BUILD`) is a
-scratch folder that can be a link to a cache.
+left at their defaults. The top's detailed router reached 35.4 GB in run `kangaroo_srf-route-10`
+with a partition run beside it and 22.3 GB alone in route-11, so no other large run should share
+the machine with it. `build/` (make variable `BUILD`) is a scratch folder that can be a link to a
+cache.
 
 `make views` writes the hand-off views of every level into `build/LEVEL/views/`, none of them
 committed:
@@ -263,7 +268,7 @@ partition sees at its pins against the budgets in that partition's SDC. The budg
 flow's own, not targets of the specification, so `make signoff` does not run it.
 
 Figures in this file come from the runs named in the table and the commits given there; the
-README itself is of the commit that carries it. The top's sign-off figures are of run
-`kangaroo_srf-route-8` (flow of commit 7f762b1 on the RTL of commit a93be67), its clock figures of
-run `kangaroo_srf-route-10` (commit 0310176), and the partitions' sign-off of runs
-`srf_part-route-8` and `cs_switch-route-8` (commit 2d62714), all on the same RTL.
+README itself is of the commit that carries it. The top's figures are of run
+`kangaroo_srf-route-11` (commit 2d9dd1d) where it is named, and of run `kangaroo_srf-route-8`
+(commit 7f762b1, its last full sign-off) elsewhere. The partitions' sign-off is of runs
+`srf_part-route-9` and `cs_switch-route-9` (commit 35fcc85), all on the same RTL.
