@@ -64,17 +64,15 @@ The core clock starts inside the block, so the chip sees it only as ``core_clk_o
 carries the gated core clock from the core tree, and the clusters, the sequencer and the memory
 engine clock their side of the synchronous ports from it. The hand-off SDC defines it as a
 generated clock on the port. Its edge leaves the port at the mean clock arrival of the port
-registers, which is where the budgets count from, within 5% of the period (44.4 ps). Run
-``kangaroo_srf-route-8`` meets that, and run ``kangaroo_srf-route-10``, with the clock trunk at
-double width, misses it at SS (see Open and estimated items).
+registers, which is where the budgets count from, within 5% of the period (44.4 ps). Its buffer
+has a tap of its own on the core tree. Run ``kangaroo_srf-route-11`` meets that at both corners.
 
 ======= ============================================ ======================
 corner  ``core_clk_out`` from the port registers'    run
         mean arrival
 ======= ============================================ ======================
-SS      +36.7 ps                                     kangaroo_srf-route-8
-FF      +12.4 ps                                     kangaroo_srf-route-8
-SS      +61.4 ps (missed)                            kangaroo_srf-route-10
+SS      -5.8 ps                                      kangaroo_srf-route-11
+FF      -25.9 ps                                     kangaroo_srf-route-11
 ======= ============================================ ======================
 
 An input may arrive at its pin up to the budget after the core clock edge at the port registers,
@@ -365,35 +363,29 @@ Open and estimated items
 ------------------------
 
 The block is not signed off. Each miss stands in the sign-off pending list with its figure. The
-figures below are of run ``kangaroo_srf-route-8``, the last top with a full sign-off run, except
-where run ``kangaroo_srf-route-10`` is named. Both partitions have since given SIGNOFF PASS on the
-current flow (runs ``srf_part-route-8`` and ``cs_switch-route-8``), and the top has not been
-rebuilt on them.
+figures below are of run ``kangaroo_srf-route-11``, the latest top, on the partitions that give
+SIGNOFF PASS (runs ``srf_part-route-9`` and ``cs_switch-route-9``).
 
 =================================== ===================================== ================================
 item                                figure                                reason
 =================================== ===================================== ================================
-clock insertion from the PLL pin    757.5 ps latest, against 595 ps       the top's own west-edge groups
-                                    (route-10, route-8 792.7 ps)          read up to 95 ps later extracted
-                                                                          than the tree's balance
-clock skew over every register      163.0 ps, against 100 ps              the same
-                                    (route-10, route-8 160.4 ps)
-phase of ``core_clk_out``           +61.4 ps at SS, against 44.4 ps       balanced on the same estimate
-                                    (route-10, route-8 +36.7 ps)
-setup at SS, top                    -198.3 ps on 925 endpoints            mostly the clock skew
-hold at FF, top                     -57.9 ps on 87 endpoints              the top's ECO still passes the
+clock insertion from the PLL pin    760.7 ps latest, 613.3 ps mean,       about 60 ps for each 128.5 um
+                                    against 595 ps                        of trunk extracted at any width
+clock skew over every register      205.9 ps, against 100 ps              the balance priced the wide
+                                                                          trunk lower than extraction
+port-register skew                  71.0 ps at SS, 95.7 ps at FF,         the same
+                                    against 44.4 ps
+setup at SS, top                    -259.7 ps on 1,281 endpoints          the memory port's store path
+hold at FF, top                     -70.8 ps on 99 endpoints              the top's ECO still passes the
                                                                           database through
-flat setup at SS                    -344.8 ps on 832 endpoints            the unrepeated switch nets
-                                    (route-10, route-8 -420.3 ps)         across the channel
-routing, DRC and LVS of the top     9 shorts, 19 DRC markers, 1 LVS short top wires on the partitions'
-                                                                          supply pins
-slew at SS                          40 pins, worst 0.95 ns                the ``test_mode`` net and long
-                                                                          fanout-tree nets
-partition budgets                   missed on 10 of 14 groups, worst      long top nets to the outer
-                                    902.6 ps against 575 ps               copies and the store path
-slew into the partitions            about 1 ns on the switch nets of      port buffers drive about 80 fF
-                                    ``u_srf0``, ``u_srf3``, ``u_switch``  unrepeated, and the partition
-                                                                          models hide it from the top
+flat setup at SS                    -243.8 ps on 1,679 endpoints          the switch's write-back data
+                                                                          and the store path
+routing, DRC and LVS of the top     8 shorts, 6 DRC bends, 2 LVS shorts   top wires on the partitions'
+                                                                          supply pins at their edges
+slew and load at SS                 76 pins, worst 0.63 ns; 5 pins,       long repeater nets, no ECO
+                                    worst 13.1 fF
+partition budgets                   missed on 10 of 14 groups, worst      run kangaroo_srf-route-8, not
+                                    902.6 ps against 575 ps               measured since
 =================================== ===================================== ================================
 
 The following rest on estimates:

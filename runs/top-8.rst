@@ -241,3 +241,35 @@ The top's ECO passed the database through, as in every top run. The plan's fallb
 clock (the partitions' pins at the centre of their logic) needs the partitions rebuilt and was not
 tried. The new picture in the README (``runs/kangaroo_srf_layout.png``) is this run's routed top,
 drawn by ``make top-image``.
+
+Sign-off
+--------
+
+``signoff run signoff/kangaroo_srf.toml -j 8`` on the routed top, 63 minutes:
+
+.. code-block:: text
+
+   SIGNOFF FAIL kangaroo_srf (not signed off): 22 passed; failed: record;
+     open: routing, drc, lvs, slack, clocks, electrical, levels
+   routing      8 shorts; 19 M6 and 2 M5 short markers, M5, M6 and M7 spacing
+   lvs          2 shorts: VDD to net24409, net27337, net27798;
+                VSS to clock_tap_u_srf2_net, clock_tap_u_srf3_net, net27810
+   drc          6 of M6.AUX.3 at u_srf2's east edge (572.42 um)
+   slack        setup -259.7 ps SS (u_srf0/mem0_st_valid to st_push_q[0]), -19.6 ps FF;
+                hold -70.8 ps FF on 99 endpoints (u_srf3/lane1_cr_valid to g_tap[3]);
+                recovery and removal pass
+   clocks       port-register skew 71.0 ps SS, 86.1 ps TT, 95.7 ps FF (limit 44.4)
+   electrical   slew 76 pins at SS (worst 0.63 ns), load 5 pins (worst 13.1 fF)
+   ir           VDD 1.36%, VSS 1.34%, VDDPLL 0.00%
+   record       13 of 19: the recorded figures are route-4's (cell area 5,225.4 against
+                6,791.8 um², power, wire length, endpoints)
+
+The run was made in the run's own worktree with the pending list of commit 2d9dd1d, whose rows
+still named route-8; the list now gives route-11's figures. The record check fails because the
+top's recorded figures are still those of run ``kangaroo_srf-route-4``. This run was not made
+with ``--record``, since the top does not pass, and a row in the pending list says so.
+
+The shorts and the DRC bends are where the partitions' M6 supply pins reach their east edges and
+their north edges: the detailed router put top wires on them. The global route no longer crosses
+a partition, so these are the last of that class, and the two taps of ``u_srf2`` and ``u_srf3``
+are new with the 0.16 um rule.

@@ -15,14 +15,18 @@ The design is **not signed off**. Both partitions give **SIGNOFF PASS** on the c
 rebuilt by `make` in a fresh clone with an empty build folder (runs `srf_part-route-9`, 28
 checks, setup +14.5 ps, hold +1.2 ps, and `cs_switch-route-9`, 27 checks, setup +2.8 ps, hold
 +4.5 ps, commit 35fcc85). Their netlists and reports are byte for byte those of runs
-`srf_part-route-8` and `cs_switch-route-8`, so the flow repeats at its fixed thread counts. The top does not pass. Its latest run,
-`kangaroo_srf-route-11` (commit 2d9dd1d, on those partitions), is routed with 24 markers and no
+`srf_part-route-8` and `cs_switch-route-8`, so the flow repeats at its fixed thread counts. The
+top does not pass. Its latest run, `kangaroo_srf-route-11` (commit 2d9dd1d, on those
+partitions), is routed with 24 markers and no
 net across a partition, and `core_clk_out` now leaves with the port registers (-5.8 ps from
 their mean at SS, -25.9 ps at FF). In the flow's extraction it misses setup by 260 ps and hold
 by 71 ps, and the clock tree misses its insertion (760.7 ps latest against 595 ps) and skew
 (205.9 ps against 100 ps). Three trunks have been tried. In this kit's extraction the wide one
 is no faster than the narrow one, so `u_srf0`'s pin is reached at 457 ps and its registers at
-646 ps mean, which no balance below the pins can bring to 595 ps.
+646 ps mean, which no balance below the pins can bring to 595 ps. In sign-off the top passes 22
+checks and misses routing, DRC and LVS (the router's wires on the partitions' supply pins at
+their east edges, 2 LVS shorts), slack, clocks, electrical and the record, and it does not yet
+count its partitions' own runs.
 
 The RTL was changed after its freeze (commit dce09b2) for the top's structural misses, each
 change reviewed once against the requirements and the plan (`doc/design_review.rst`, C-1 to
@@ -52,8 +56,8 @@ typical-only or hand-written, so every timing figure that involves them is an es
 
 | target | specification | measured | run |
 |---|---|---|---|
-| setup, SS | met at every level (0.8889 ns) | in sign-off `srf_part` +14.5 ps and `cs_switch` +2.8 ps on the current flow; top -198.3 ps routed (925 endpoints, mostly the clock tree's skew); route-10 -185 ps in the flow's extraction; flat -344.8 ps inside `u_srf0` in route-10 (-420.3 ps in route-8), on the unrepeated switch nets across the channel | srf_part-route-8 and cs_switch-route-8 (2d62714), kangaroo_srf-route-8 (7f762b1), kangaroo_srf-route-10 (0310176) |
-| hold, FF | met at every level | in sign-off `srf_part` +1.2 ps and `cs_switch` +4.5 ps; top -57.9 ps routed on 87 endpoints (its ECO still passes through), -57 ps in route-10's extraction; flat -68.9 ps at the top and +7.0 to +8.3 ps inside the partitions in route-10 | as above |
+| setup, SS | met at every level (0.8889 ns) | in sign-off `srf_part` +14.5 ps and `cs_switch` +2.8 ps; top -259.7 ps routed on 1,281 endpoints (the memory port's `st_push` and the store slices behind `mem_st_ready`); flat -243.8 ps inside `u_srf3` (route-10: -344.8 ps inside `u_srf0`), on the switch's write-back data | srf_part-route-9 and cs_switch-route-9 (35fcc85), kangaroo_srf-route-11 (2d9dd1d) |
+| hold, FF | met at every level | in sign-off `srf_part` +1.2 ps and `cs_switch` +4.5 ps; top -70.8 ps routed on 99 endpoints (its ECO still passes through); flat -89.0 ps at the top and +8.3 ps inside every partition | as above |
 | conditional write, 1,024 records | 128 cycles | 128 | bench workload, dce09b2 and 5f2b69f |
 | conditional read, 1,024 records | 128 cycles | 128 | bench workload, dce09b2 and 5f2b69f |
 | three reads and a write per cluster, 1,024 records each | 1,024 cycles | 1,024 | bench workload, dce09b2 and 5f2b69f |
@@ -65,7 +69,7 @@ typical-only or hand-written, so every timing figure that involves them is an es
 | top channels | at most 12 um | 12.0, 12.0, 11.976, 12.0 and 11.992 um between the blocks and beside the column, 6.0 um west, 11.84 um north, 10.08 um south; die 818.400 x 243.590 um (243.320 um in run kangaroo_srf-route-8, whose partitions are one row shorter); the PLL column is the one region that is not a channel | kangaroo_srf-route-4 (floorplan check on its final database), kangaroo_srf-route-8 (its abstract) |
 | clock insertion from the PLL pin | at most 595 ps | flat design 613.3 ps mean, 760.7 ps latest routed (`scan_lockup_2_core`); partitions' registers 561.9 to 662.6 ps; **missed** (route-10: 632.7 and 757.5 ps) | make clock-tree on kangaroo_srf-route-11 |
 | clock skew | at most 100 ps | 205.9 ps over the flat design's 48,908 registers routed at SS (route-10: 163.0 ps): **missed** | make clock-tree on kangaroo_srf-route-11 |
-| static IR drop | 3% (0.5% a partition, 2.5% top), 2% VDDPLL | both partitions within their share in sign-off; top VDD 1.28%, VSS 1.28%, VDDPLL 0.00% in sign-off | sign-off ir on srf_part-route-6, cs_switch-route-6, kangaroo_srf-route-8 |
+| static IR drop | 3% (0.5% a partition, 2.5% top), 2% VDDPLL | both partitions within their share in sign-off; top VDD 1.36%, VSS 1.34%, VDDPLL 0.00% in sign-off (route-8: 1.28% each) | sign-off ir on srf_part-route-6, cs_switch-route-6, kangaroo_srf-route-11 and -8 |
 | scan | chains of at most 1,500 flops, shift simulation through every chain | 8 chains of 1,204 to 1,208 flops in `srf_part`, 623 to 630 in `cs_switch`, both shift clean (route-1 runs); top 40 chains of 751 to 1,328 flops through the partitions, 56 lockup latches, shift clean with the PLL configuration held | make scan-shift; kangaroo_srf-route-4 |
 | phase of `core_clk_out` | within 5% of the period of the port registers' clock (review finding DR-12) | -5.8 ps at SS and -25.9 ps at FF from the mean of the 3,632 port registers, against 44.4 ps (route-10: +61.4 ps at SS) | make clock-tree on kangaroo_srf-route-11 |
 | four-state simulation | no unknown control output after reset | 81 control outputs known over 500 cycles | make four-state, CI at cbafc41 |
@@ -97,8 +101,9 @@ Closed:
   removed the hold cells that had cost the register target 650 ps of setup and the shift-mode
   port skew miss. The top's drop: the PLL's VSS straps carry bumps and the column's clock taps no
   longer stack beside the PLL ring (record: The top's test clock, slew, drop and hold).
-- A full sign-off run of every level, the top's three times (runs `kangaroo_srf-route-3`,
-  `kangaroo_srf-route-4` and `kangaroo_srf-route-8`), with every miss in `signoff/pending`.
+- A full sign-off run of every level, the top's four times (runs `kangaroo_srf-route-3`,
+  `kangaroo_srf-route-4`, `kangaroo_srf-route-8` and `kangaroo_srf-route-11`), with every miss in
+  `signoff/pending`.
 - The project's own checks, each with cases that it must fail: scan shift simulation, four-state
   simulation, flat timing, clock insertion and skew, SLVT share, PLL keep-out and load, the drop
   on VDDPLL, and the floorplan and scan check. `make signoff` runs them with the sign-off command.
@@ -139,14 +144,12 @@ Closed:
 Open (the misses of sign-off and of the project's own checks are listed in `signoff/pending`
 with their figures):
 
-- The top's timing on the routed database (run `kangaroo_srf-route-8`): setup -198 ps at SS and
-  hold -58 ps at FF in sign-off, flat -420 ps inside `u_srf1` (route-10: -345 ps inside `u_srf0`).
-  The clock tree was balanced on the layers' own wire figures, and extracted it reads 50 to 150 ps
-  later and unevenly, worst on the long nets from trunk taps down to their groups (13.4 ohm/um and
-  0.21 fF/um extracted, two thirds of it coupling). The store slices behind `mem_st_ready`, which
-  must stay unregistered (C-3), were at -59 ps at global route. Recovery misses by 9.5 ps and
-  removal by 8.2 ps on the release pipeline's longest stages. The top's hold ECO still passes
-  through.
+- The top's timing on the routed database (run `kangaroo_srf-route-11`): setup -260 ps at SS on
+  1,281 endpoints, worst from `u_srf0`'s `mem0_st_valid` to the memory port's `st_push` and on the
+  store slices behind `mem_st_ready`, which must stay unregistered (C-3); hold -71 ps at FF on 99
+  endpoints; flat -244 ps inside `u_srf3` on the switch's write-back data. Recovery and removal
+  pass. The top's hold ECO still passes through, since a full reroute of the top costs another
+  one and a half to two hours of detailed route.
 - Clock insertion (613 ps mean and 761 ps latest routed) and skew (206 ps), run
   `kangaroo_srf-route-11`. Three trunks have missed the 595 ps: single width (route-8), 0.064 um
   (route-10) and 0.16 um (route-11). Extracted, each 128.5 um segment of the trunk takes about
@@ -158,17 +161,15 @@ with their figures):
   the partitions' clock pins at the centre of their logic, which would take about 40 ps of wire
   out of each partition's tree, has not been tried. A trunk on M8 is ruled out, since the limits
   hold the top's routing to M7.
-- The partitions' port budgets in flat timing (route-8): missed on 10 of 14 port groups, worst the
-  switch's lane outputs, where a partition's `BUFx2` port buffer drove about 80 fF of unrepeated
-  top wire into the other partition's first hold cell (about 1 ns of slew). The partitions' views
-  now carry their load and slew budgets (10 fF, 28 ps), so the top's repair buffers those nets;
-  that was judged at the top's repair stage only, and no top has been routed on it.
-- The rest of the top's sign-off (run `kangaroo_srf-route-8`): 9 routing shorts and 192 M6 short
-  markers with the partitions' supply pins, where three guides crossed SRAM rows and at
-  `u_srf1`'s east edge; slew on 40 pins, the `test_mode` port buffer's 942 um net (0.95 ns) and
-  long repeater nets of the `scan_en` tree; clock-pin slew 136 ps at TT on seven registers behind
-  one buffer (cut by span since run `kangaroo_srf-route-9`); port-register skew 52.8 ps at TT and
-  66.5 ps at FF against 44.4 ps; 121 markers left by the detailed router.
+- The partitions' port budgets in flat timing (route-8): missed on 10 of 14 port groups. Since
+  commit 733c617 the partitions' views carry their load and slew budgets (10 fF, 28 ps), and the
+  top's repair buffers those nets at a cost of 1,150 um² of cells (route-11). `make port-budgets`
+  has not been run on route-11.
+- The rest of the top's sign-off (run `kangaroo_srf-route-11`): 8 routing shorts and 24 markers
+  where top wires meet the partitions' supply pins at their east edges and where the 0.16 um
+  clock taps meet their VSS pins at the north edges, 6 DRC bends (M6.AUX.3) and 2 LVS shorts there;
+  slew on 76 pins (worst 0.63 ns) and 5 over their load; port-register skew 71.0 ps at SS and
+  95.7 ps at FF against 44.4 ps; the recorded figures are still route-4's.
 - The memory load rate beside the aligned workload fell from 0.981 to 0.717 beats a cycle with the
   load lanes' seven-place flag (C-13). The specification gives no bound, and the four throughput
   figures are unchanged.
