@@ -98,6 +98,8 @@ Records
 - ``kangaroo_srf-place-2``, ``kangaroo_srf-cts-1``, ``kangaroo_srf-route-1`` and
   ``kangaroo_srf-route-2``: the top's seeded placement, scan joins, own clock tree and first
   route (record: The top from placement to its tree).
+- ``kangaroo_srf-route-2`` (flat): the first flat timing of the routed hierarchy, with the
+  partitions of runs ``*-route-1`` (record: Flat timing of the first routed hierarchy).
 - ``*-route-2`` to ``*-route-5`` of the partitions: drop under the clock buffers, hold margins and
   the ``scan_en`` tree (record: Partition drop, hold and the scan_en tree).
 - ``kangaroo_srf-place-3``, ``kangaroo_srf-cts-2`` and ``kangaroo_srf-route-3``: the global
