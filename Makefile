@@ -108,7 +108,7 @@ endef
 # $(1) level, $(2) stage, $(3) script, $(4) other inputs
 define stage_rules
 $(BUILD)/$(1)/stamps/$(2): $(BUILD)/$(1)/$$($(2)_FROM) $(4) FORCE
-	@flow/stamp.sh $$@ "$$(STAGE_SETTINGS)" $(BUILD)/$(1)/$$($(2)_FROM) flow/setup.tcl $(3) \
+	@flow/stamp.sh $$@ "$$(STAGE_SETTINGS)" $(BUILD)/$(1)/$$($(2)_FROM) flow/setup.tcl flow/off_blocks.tcl $(3) \
 		constraints/$(1)_$(MODE).sdc $(4)
 
 $(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/stamps/$(2)
@@ -132,7 +132,7 @@ $(BUILD)/$(1)/reports/$(2).rpt: $(BUILD)/$(1)/stamps/$(2)
 	@cat $$@
 
 $(BUILD)/$(1)/stamps/$(2): $(BUILD)/$(1)/$(3) FORCE
-	@flow/stamp.sh $$@ "$$(STAGE_SETTINGS)" $(BUILD)/$(1)/$(3) flow/setup.tcl $(4) \
+	@flow/stamp.sh $$@ "$$(STAGE_SETTINGS)" $(BUILD)/$(1)/$(3) flow/setup.tcl flow/off_blocks.tcl $(4) \
 		constraints/$(1)_$(MODE).sdc
 
 $(1)-$(2): $(BUILD)/$(1)/reports/$(2).rpt

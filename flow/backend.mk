@@ -44,7 +44,7 @@ stage_script = $(firstword $(wildcard flow/$(1)/$(2).tcl) flow/$(2).tcl)
 # $(1) level, $(2) stage
 define backend_stage_rules
 $(BUILD)/$(1)/stamps/$(2): $(BUILD)/$(1)/$$($(2)_FROM) $$($(1)_$(2)_INPUTS) FORCE
-	@flow/stamp.sh $$@ "$$(ASAP7_USE_VT)|$$($(2)_MODE)" $(BUILD)/$(1)/$$($(2)_FROM) flow/setup.tcl \
+	@flow/stamp.sh $$@ "$$(ASAP7_USE_VT)|$$($(2)_MODE)" $(BUILD)/$(1)/$$($(2)_FROM) flow/setup.tcl flow/off_blocks.tcl \
 		flow/backend.tcl $(call stage_script,$(1),$(2)) constraints/$(1)_$$($(2)_MODE).sdc \
 		$$($(1)_$(2)_INPUTS)
 

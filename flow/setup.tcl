@@ -161,10 +161,13 @@ proc ports_in_bus {bus} {
 }
 
 # At the top, repair puts buffers along long nets, some of them over a partition up to 110 um
-# from the nearest channel, where the legalizer's default search does not reach (DPL-0036).
+# from the nearest channel, where the legalizer's default search does not reach (DPL-0036). Each
+# such cell first moves beside its nets (flow/off_blocks.tcl).
 if {$level eq "kangaroo_srf"} {
+  source flow/off_blocks.tcl
   rename detailed_placement stock_detailed_placement
   proc detailed_placement {args} {
+    place_off_blocks
     stock_detailed_placement -max_displacement {100 120} {*}$args
   }
 }

@@ -313,8 +313,13 @@ for {set lane 0} {$lane < 8} {incr lane} {
 report_value store_registers_fixed [llength $store_fixed]
 
 # Global placement
+# Its timing-driven rounds repair the design at overflows of 0.63 and 0.19, and kept, those
+# buffers went on moving with the spreading: 1,148 of them ended over a partition, and one of the
+# switch's write-back bits to u_srf3 took a chain through the south channel under u_srf1 (run
+# kangaroo_srf-route-11). The rounds' repairs are therefore not kept, and the repair stage
+# buffers the finished placement.
 global_placement -skip_initial_place -density $place_density -timing_driven -routability_driven \
-  -pad_left 1 -pad_right 1
+  -keep_resize_below_overflow 0 -pad_left 1 -pad_right 1
 foreach inst $store_fixed {
   $inst setPlacementStatus PLACED
 }
