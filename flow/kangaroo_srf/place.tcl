@@ -484,7 +484,7 @@ foreach inst [$block getInsts] {
 }
 report_value copies_moved $copies_moved
 
-# Release stages
+# Release and status stages
 # The reset release's inner stages feed only other stages and their D is tied high, so nothing
 # places them by their pins. Each stands where its branch parts (the plan's section Reset
 # release): x in um, in the south or north channel, on the west edge or beside the column.
@@ -503,12 +503,21 @@ set stage_places [dict create \
   u_reset_mem_west     [list [expr {round(300 * $dbu)}] $north_y] \
   u_reset_mem_east     [list [expr {round(620 * $dbu)}] $north_y] \
   u_reset_mem_control  [list [expr {round(372 * $dbu)}] $north_y]]
+# The sequencer's active flags cross the die in four stages from the column to the stage beside
+# their pin. Left to the placer, the first two stood in the column and the next two on the west
+# edge, 670 um apart (setup -130 ps, run kangaroo_srf-route-12), so they stand along the south
+# channel, 145 to 180 um apart.
+dict set stage_places u_active_east   [list [expr {round(620 * $dbu)}] $south_y]
+dict set stage_places u_active_mid    [list [expr {round(440 * $dbu)}] $south_y]
+dict set stage_places u_active_centre [list [expr {round(260 * $dbu)}] $south_y]
+dict set stage_places u_active_west   [list [expr {round(80 * $dbu)}] $south_y]
 for {set part 0} {$part < 4} {incr part} {
   set box [[$block findInst u_srf$part] getBBox]
   dict set stage_places g_reset_mem\[$part\].u_reset_mem_slice \
     [list [expr {([$box xMin] + [$box xMax]) / 2}] $north_y]
 }
-set stages_placed 0
+set stages_placed [dict create]
+set stage_registers 0
 foreach inst [$block getInsts] {
   set inst_name [string map {\\ {}} [$inst getName]]
   dict for {stage place} $stage_places {
@@ -519,14 +528,15 @@ foreach inst [$block getInsts] {
       if {$follow ne ""} {
         $follow setLocation $x $y
       }
-      incr stages_placed
+      dict incr stages_placed $stage
+      incr stage_registers
     }
   }
 }
-if {$stages_placed != [dict size $stage_places]} {
-  error "placed $stages_placed release stages of [dict size $stage_places]"
+if {[dict size $stages_placed] != [dict size $stage_places]} {
+  error "placed [dict size $stages_placed] stages of [dict size $stage_places]"
 }
-report_value stages_placed $stages_placed
+report_value stages_placed "[dict size $stages_placed] ($stage_registers registers)"
 
 estimate_parasitics -placement
 report_timing_summary
