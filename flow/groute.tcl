@@ -50,14 +50,17 @@ global_route -end_incremental {*}$::route_options
 # stays off, since it took out the hold cells of the tree stage for a few ps of setup.
 estimate_parasitics -global_routing
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
-# The top's fast-corner hold read up to 40 ps worse extracted than here (+10 ps here, -30 ps on 107
-# endpoints routed, run kangaroo_srf-route-3), so it repairs hold to 20 ps. A margin of 40 ps put
-# 6,034 endpoints under repair at a buffer each, which had not ended after 1,100.
-# Its setup repair is bounded in passes: with 1,056 failing endpoints it took 130 rounds to move the
+# The top's setup repair is bounded in passes: with 1,056 failing endpoints it took 130 rounds to move the
 # worst path from -524 to -493 ps (run kangaroo_srf-route-3).
+# The top repairs here only the hold that fails, and its ECO stage mends hold to 25 ps on the routed
+# database, since its fast-corner hold reads worse extracted than here (+10 ps here, -30 ps on 107
+# endpoints routed, run kangaroo_srf-route-3). Repairing to 20 ps here, it fixed the real misses
+# (-14.7 ps) in 20 passes, then went on for 2,720 more without moving its worst endpoint
+# (+8.3 ps), and the incremental route after it stopped with a crash in the global router's end of
+# incremental routing (run kangaroo_srf-route-14, 2 h 30 min into the stage).
 if {$level eq "kangaroo_srf"} {
   repair_timing_open -setup -setup_margin 5 -repair_tns 100 -max_passes 400 -skip_buffer_removal -verbose
-  repair_timing_open -hold -hold_margin 20 -skip_buffer_removal -verbose
+  repair_timing_open -hold -hold_margin 0 -skip_buffer_removal -verbose
 } else {
   repair_timing_open -setup_margin 5 -hold_margin 10 -repair_tns 100 -skip_buffer_removal -verbose
 }
