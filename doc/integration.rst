@@ -366,7 +366,9 @@ The block is not signed off. Each miss stands in the sign-off pending list with 
 figures below are of run ``kangaroo_srf-route-11``, the best routed top, on the partitions that
 give SIGNOFF PASS (runs ``srf_part-route-9`` and ``cs_switch-route-9``), and where marked of run
 ``kangaroo_srf-route-12``, route-11 through the top's first ECO, whose routing is worse: it left
-four clock nets open, so flat timing and the clock-tree check cannot run on it.
+four clock nets open, so flat timing and the clock-tree check cannot run on it. Runs
+``kangaroo_srf-route-14`` to ``kangaroo_srf-route-16`` place the top anew, with no overflow at
+their first global route; they are judged at global route only and change no figure below.
 
 =================================== ===================================== ================================
 item                                figure                                reason

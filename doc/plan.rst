@@ -446,11 +446,42 @@ the synthesized netlist, where ``p`` is the partition and the bit index follows 
    * - ``u_active_east.q`` to ``u_active_pin.q``
      - 16 each
      - the stream controller, in that order (east, mid, centre, west, pin)
-     - ``seq_active`` on the west edge
+     - ``seq_active`` on the west edge; the first four stand along the south channel at x 620,
+       440, 260 and 80 um, the last beside its pin
    * - ``u_stall_mid.q``, ``u_stall_pin.q``
      - 1 each
      - ``u_switch/stall``
      - ``seq_stall`` on the west edge
+
+Cells over the partitions
+-------------------------
+
+Global placement spreads the top's cells by density, and at its end some still lie over a
+partition. Repair then puts buffers at the Steiner points of long nets, and many of those points
+lie over a partition too. The legalizer moved each such cell to the nearest free site, whatever its
+nets. Run ``kangaroo_srf-route-11`` had 1,501 cells over a partition after global placement and
+5,342 after repair, 1,148 and 1,135 of them buffers that global placement's timing-driven rounds
+had kept. One of the switch's write-back bits to ``u_srf3`` then ran from the switch's east edge
+through the channel west of it and the south channel under ``u_srf1`` before it turned east, and
+missed setup by 264.7 ps in route-12.
+
+From commit 385f6ae:
+
+- global placement keeps none of its timing-driven rounds' buffers, which it had kept at overflows
+  of 0.63 and 0.19 and went on spreading with the rest; the repair stage buffers the finished
+  placement;
+- before each legalization of the top, every cell over a block moves to the free point that costs
+  its nets least (``flow/off_blocks.tcl``). The candidates are the points 1 um outside each edge
+  of the block, level with the cell, with the mean of the points that it connects to and with
+  their median. A connection's length is its Manhattan length, and where its x span enters a
+  block and neither end reaches the channel above or below it, the way there and back is added,
+  since M7, the top's one layer over the partitions, is vertical. The cost is the sum of squared
+  lengths, so that a chain of buffers across a block spreads along its way: with plain lengths
+  every point of the way costs the same, and a first try gathered the chains at one end.
+
+With route-11's netlist and floorplan, detailed placement gave 683,225 um of wire against
+854,843 um, and the first global route 852,530 um and no overflow against 1,086,328 um and 1,008
+overflows (runs ``kangaroo_srf-route-14`` and ``kangaroo_srf-route-13``).
 
 Reset release
 -------------

@@ -5,8 +5,8 @@ Each row is one run of the flow on the full-size design at 0.8889 ns, timed at t
 with 5% OCV and 27 ps setup uncertainty. Up to detailed placement the clocks are ideal and hold is
 listed as the flow reports it before any repair. From the clock tree on the clocks are propagated,
 hold is the fast corner's, and the final stage is timed on extracted parasitics. Area is
-standard-cell area without the SRAMs. A record of each run that decided something follows the
-table.
+standard-cell area without the SRAMs. A "first route" row is the top's first global route, before
+the stage's repairs. A record of each run that decided something follows the table.
 
 ======================== ========== ============ ========= =========== ========= ========== ===== ========== ===========
 run                      level      stage        WNS (ns)  TNS (ns)    hold (ns) overflow   DRC   area (um²) commit
@@ -81,6 +81,12 @@ kangaroo_srf-route-11    top        final        -0.260    -60.2       -0.071   
 kangaroo_srf-route-12    top        ECO, final   -0.265    -27.8       -0.083    n/a        6     6,995      3bd1e51
 kangaroo_srf-cts-13      top        clock tree   -0.120    -10.2       -0.023    n/a        n/a   6,247      4eff076
 kangaroo_srf-route-13    top        global route -0.127    -26.8       +0.011    1,018      n/a   6,858      4eff076
+kangaroo_srf-place-14    top        detail place -0.137    -20.7       -0.028    n/a        n/a   5,258      385f6ae
+kangaroo_srf-cts-14      top        clock tree   -0.121    -35.1       -0.016    n/a        n/a   5,918      385f6ae
+kangaroo_srf-route-14    top        first route  -0.164    -34.7       -0.011    0          n/a   n/a        385f6ae
+kangaroo_srf-place-15    top        detail place -0.120    -20.3       -0.028    n/a        n/a   5,278      94fa5f4
+kangaroo_srf-cts-15      top        clock tree   -0.190    -23.4       -0.013    n/a        n/a   5,978      94fa5f4
+kangaroo_srf-route-15    top        first route  -0.160    -27.4       -0.021    0          n/a   n/a        94fa5f4
 ======================== ========== ============ ========= =========== ========= ========== ===== ========== ===========
 
 Records
@@ -156,3 +162,8 @@ Records
   ``kangaroo_srf-cts-13`` and ``kangaroo_srf-route-13``: the tree balanced on the trunk's extracted
   figures, judged at global route (record: The top's first ECO, and the trunk priced as
   extracted).
+- ``kangaroo_srf-place-14`` to ``kangaroo_srf-route-16``: global placement without its
+  timing-driven buffers, the cells over the partitions moved beside their nets, the sequencer's
+  active-flag stages along the south channel, and the first global route with no overflow; the
+  global route's hold repair to 20 ps, which ended in a crash of the global router (record: The
+  top's cells beside their nets).

@@ -39,6 +39,17 @@ its partitions' own runs (levels) and records its figures, and misses parasitics
 slack, clocks and electrical, each listed in `signoff/pending`. The tree's balance now prices the trunk at its extracted resistance (commit 4eff076); that tree (run
 `kangaroo_srf-route-13`) has been judged at global route only.
 
+The latest runs, `kangaroo_srf-route-14` to `kangaroo_srf-route-16`, place the top anew and are
+judged at global route (record: The top's cells beside their nets). Global placement no longer
+keeps its timing-driven buffers, and every cell left over a partition moves beside its nets
+before legalization (commits 385f6ae and 94fa5f4), where the legalizer had moved each to the
+nearest free site and route-12's worst path had run through the south channel under `u_srf1`.
+The first global route of the top now has no overflow (route-11: 596, route-13: 1,008) and 21%
+less wire, in 10 minutes against an hour. At the end of the setup repair at global route, route-14
+reads -112.7 ps on 415 endpoints against route-13's -127.0 ps on 789 with the same tree; its
+worst path is `mem_st_ready` to the westernmost store slice. None of these runs has been routed
+in detail.
+
 The RTL was changed after its freeze (commit dce09b2) for the top's structural misses, each
 change reviewed once against the requirements and the plan (`doc/design_review.rst`, C-1 to
 C-20):
@@ -152,6 +163,11 @@ Closed:
   port, -5.8 ps at SS and -25.9 ps at FF from the port registers' mean in route-11.
 - The hand-off views of every level, the top's among them: `make views` (record: Hand-off views
   and partition budgets of the routed hierarchy).
+- The top's cells beside their nets: global placement keeps none of its timing-driven buffers,
+  every cell over a partition moves beside its nets before each legalization, and the
+  sequencer's active-flag stages stand along the south channel. The first global route has no
+  overflow (run `kangaroo_srf-route-14`), and the top's global route repairs only the hold that
+  fails, after 2,720 passes of margin repair had ended in a crash of the global router.
 - CI: lock, configurations, bench, mutants and coverage at every level, both partitions through
   placement, early sign-off of every level, the floorplan check and its cases, the four-state
   simulation, the bench with its internal probes and the other checks' cases.
@@ -229,9 +245,17 @@ with their figures):
   loses its urgency and waits behind index reads and the write engine's lines, and nothing bounds
   that wait.
 - `make signoff` from a clean checkout has not been run end to end, and the top has no routed
-  database that passes. The top's global route takes about 3 hours, most of it in setup repair
-  passes that do not move its worst path (-104 ps on the switch's write-back data into `u_srf0`
-  from pass 88 to pass 500 in route-11), and with its ECO the whole run would exceed 7 hours.
+  database that passes. The top's global route took about 3 hours up to route-13, most of it in
+  setup repair passes that do not move its worst path (-104 ps on the switch's write-back data
+  into `u_srf0` from pass 88 to pass 500 in route-11), and with its ECO the whole run would exceed
+  7 hours. With the new placement its first route takes 10 minutes, but the electrical repair
+  after it about 50 and the setup repair about an hour (route-14).
+- At global route the worst path is now `mem_st_ready` to the store slices' output registers
+  (route-14: -112.7 ps at `g_out_slice[0]`, whose registers stand 317 to 376 um west of the port,
+  a little beyond the plan's 365 um). The electrical repair at global route costs the new
+  placement more than the old, since the repair stage buffers long nets on the placement
+  estimate, straight across the partitions, before their cells move beside them (538 load misses
+  at the first global route against 49 in route-13).
 - Review findings C-1 to C-20 are open until their tests and runs are in (`doc/design_review.rst`).
   The C-20 random synchronizer delay is not built, since sign-off's design check refuses
   simulation-only code outside assertions.
