@@ -50,8 +50,8 @@ global_route -end_incremental {*}$::route_options
 # stays off, since it took out the hold cells of the tree stage for a few ps of setup.
 estimate_parasitics -global_routing
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
-# The top's setup repair is bounded in passes: with 1,056 failing endpoints it took 130 rounds to move the
-# worst path from -524 to -493 ps (run kangaroo_srf-route-3).
+# The top's setup repair is bounded in passes: with 1,056 failing endpoints it took 130 rounds to
+# move the worst path from -524 to -493 ps (run kangaroo_srf-route-3).
 # The top repairs here only the hold that fails, and its ECO stage mends hold to 25 ps on the routed
 # database, since its fast-corner hold reads worse extracted than here (+10 ps here, -30 ps on 107
 # endpoints routed, run kangaroo_srf-route-3). Repairing to 20 ps here, it fixed the real misses
