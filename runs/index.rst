@@ -87,6 +87,8 @@ kangaroo_srf-route-14    top        first route  -0.164    -34.7       -0.011   
 kangaroo_srf-place-15    top        detail place -0.120    -20.3       -0.028    n/a        n/a   5,278      94fa5f4
 kangaroo_srf-cts-15      top        clock tree   -0.190    -23.4       -0.013    n/a        n/a   5,978      94fa5f4
 kangaroo_srf-route-15    top        first route  -0.160    -27.4       -0.021    0          n/a   n/a        94fa5f4
+kangaroo_srf-route-15    top        global route -0.148    -22.3       +0.007    0          n/a   6,663      94fa5f4
+kangaroo_srf-route-16    top        global route -0.147    -22.0       +0.001    0          n/a   6,411      b3bfcf0
 ======================== ========== ============ ========= =========== ========= ========== ===== ========== ===========
 
 Records

@@ -160,21 +160,82 @@ mends hold to its 25 ps on the routed database.
 Route-15 is route-14 with the active-flag stages placed (commit 94fa5f4), the placement stages
 at 3 threads and the tree and global route at 4, with the global-route stage as it was. Its setup
 repair ended worse than route-14's, again on ``g_out_slice[0]``, although its first route read
-better (414 failing endpoints against 749); its hold repair was under way when this record was
-written.
+better (414 failing endpoints against 749). Its hold repair inserted 2,496 hold cells, and its
+incremental route did not crash: the stage ended after 2 h 34 min.
+
+.. list-table:: Route-15 at the end of its global route
+   :header-rows: 1
+
+   * - figure
+     - route-11
+     - route-13
+     - route-15
+   * - overflow
+     - 681
+     - 1,018
+     - 0
+   * - setup WNS, TNS, failing endpoints (SS)
+     - -111 ps, -16.1 ns, 460
+     - -127 ps, -26.8 ns, 716
+     - -148 ps, -22.3 ns, 542
+   * - hold (FF)
+     - +14 ps
+     - +11 ps
+     - +7 ps
+   * - registers: mean, earliest, latest; skew (SS)
+     - 575.0, 548.2, 637.3 ps; 89.2 ps
+     - 650.6, 541.8, 747.9 ps; 206.2 ps
+     - 637.8, 518.7, 732.7 ps; 214.0 ps
+   * - partition pins (SS)
+     - 340.0 to 384.1 ps
+     - 389.6 to 447.2 ps
+     - 377.0 to 445.5 ps
+   * - cells, cell area
+     - 46,832, 6,791.8 um²
+     - 47,318, 6,858.0 um²
+     - 47,280, 6,663.0 um²
+
+The estimate reads the skew of the 4eff076 tree at about 210 ps in both placements; route-11's
+89.2 ps came out at 205.9 ps extracted, so the estimate does not judge it.
 
 Route-16 is route-15's database after the shift stage through the global-route stage of commit
 b3bfcf0, at 8 threads.
 
 Its first global route is route-15's to the micrometre (851,753 um, no overflow, -160 ps,
--27.4 ns, 414 endpoints), so the route does not depend on the thread count. Its repairs were under
-way when this record was written.
+-27.4 ns, 414 endpoints), and its electrical and setup repairs end where route-15's do (-147.1 ps,
+-21.9 ns, 537 endpoints in the repair's log), so neither depends on the thread count. Its hold
+repair found 24 endpoints that fail and inserted 24 hold cells (route-15: 2,496 to its 20 ps
+margin), and the stage took 1 h 28 min against route-15's 2 h 34 min.
+
+.. list-table:: Route-16 against route-15 at the end of the global route
+   :header-rows: 1
+
+   * - figure
+     - route-15 (hold repaired to 20 ps)
+     - route-16 (only failing hold repaired)
+   * - overflow, wire length
+     - 0, 929,796 um
+     - 0, 900,740 um
+   * - setup WNS, TNS, failing endpoints (SS)
+     - -148 ps, -22.3 ns, 542
+     - -147 ps, -22.0 ns, 502
+   * - hold (FF, SS)
+     - +7 ps, +35 ps
+     - +1 ps, +19 ps
+   * - cells, cell area
+     - 47,280, 6,663.0 um²
+     - 44,808, 6,410.7 um²
+   * - time of the stage
+     - 2 h 34 min (4 threads)
+     - 1 h 28 min (8 threads)
 
 What was not done
 -----------------
 
 - No run of this record was routed in detail, so none has extracted clock figures: the tree of
-  commit 4eff076 is still judged at global route only.
+  commit 4eff076 is still judged at global route only. Route-15's detailed route (the stage as
+  committed, 8 threads, then the final stage straight from it) was started for those figures and
+  had not ended when this record was written.
 - The store slices' paths behind ``mem_st_ready`` (review finding C-3) are the worst at global
   route in every run of this record: the port sits at x 384 um and the westernmost slice's
   registers at x 8 to 67 um, 317 to 376 um from it, a little beyond the plan's 365 um. On

@@ -47,8 +47,12 @@ nearest free site and route-12's worst path had run through the south channel un
 The first global route of the top now has no overflow (route-11: 596, route-13: 1,008) and 21%
 less wire, in 10 minutes against an hour. At the end of the setup repair at global route, route-14
 reads -112.7 ps on 415 endpoints against route-13's -127.0 ps on 789 with the same tree; its
-worst path is `mem_st_ready` to the westernmost store slice. None of these runs has been routed
-in detail.
+worst path is `mem_st_ready` to the westernmost store slice. Route-15, with the sequencer's
+active-flag stages placed along the south channel, ends its global route at -148 ps on 542
+endpoints with no overflow, and route-16, its global route repeated with hold repaired only where
+it fails (commit b3bfcf0), at -147 ps on 502 with 24 hold cells against 2,496, in 1 h 28 min
+against 2 h 34 min. None of these runs has been routed in detail; route-15's detailed
+route was started for the extracted clock figures.
 
 The RTL was changed after its freeze (commit dce09b2) for the top's structural misses, each
 change reviewed once against the requirements and the plan (`doc/design_review.rst`, C-1 to
@@ -65,13 +69,15 @@ The bench, coverage and mutants pass at every level on this RTL.
 
 Release 1.0 has not been made. Its run is `make -k signoff` in a fresh clone with an empty build
 folder, which builds every level and its views and runs sign-off and the project's own checks.
-Measured in pieces on this machine, it takes more than 7 hours: the partitions 64 and 105
+Measured in pieces on this machine, it took more than 10 hours: the partitions 64 and 105
 minutes to their verdicts (runs `cs_switch-route-9`, `srf_part-route-9`), then the top about 5.5
 hours to its views (run `kangaroo_srf-route-11`: synthesis to the tree 20 minutes, global route
 3 hours, detailed route 1 h 45 min, final and views 20 minutes) plus its ECO, which routes the
 top again (3 hours in run `kangaroo_srf-route-12`, 1 h 45 min for a full route), and 78 minutes
-for its sign-off (route-12). That run has not yet been made in one piece, and it does not fit a
-working session until the top's global route and ECO are shorter.
+for its sign-off (route-12). With the placement of commit 385f6ae and the global route of commit
+b3bfcf0, the top's global route takes 1 h 28 min at 8 threads (run `kangaroo_srf-route-16`), which
+takes about 1.5 hours off the whole, about 8.5 hours with a full route in the ECO. That
+run has not yet been made in one piece, and it does not fit a working session.
 
 ## Targets and results
 
@@ -248,8 +254,8 @@ with their figures):
   database that passes. The top's global route took about 3 hours up to route-13, most of it in
   setup repair passes that do not move its worst path (-104 ps on the switch's write-back data
   into `u_srf0` from pass 88 to pass 500 in route-11), and with its ECO the whole run would exceed
-  7 hours. With the new placement its first route takes 10 minutes, but the electrical repair
-  after it about 50 and the setup repair about an hour (route-14).
+  7 hours. With the new placement its first route takes 10 minutes, and the whole stage 1 h 28 min
+  at 8 threads (route-16), most of it in the electrical repair and the setup repair.
 - At global route the worst path is now `mem_st_ready` to the store slices' output registers
   (route-14: -112.7 ps at `g_out_slice[0]`, whose registers stand 317 to 376 um west of the port,
   a little beyond the plan's 365 um). The electrical repair at global route costs the new
