@@ -253,8 +253,8 @@ with their figures):
 - `make signoff` from a clean checkout has not been run end to end, and the top has no routed
   database that passes. The top's global route took about 3 hours up to route-13, most of it in
   setup repair passes that do not move its worst path (-104 ps on the switch's write-back data
-  into `u_srf0` from pass 88 to pass 500 in route-11), and with its ECO the whole run would exceed
-  7 hours. With the new placement its first route takes 10 minutes, and the whole stage 1 h 28 min
+  into `u_srf0` from pass 88 to pass 500 in route-11), and with its ECO the whole run took more
+  than 10 hours in pieces. With the new placement its first route takes 10 minutes, and the whole stage 1 h 28 min
   at 8 threads (route-16), most of it in the electrical repair and the setup repair.
 - At global route the worst path is now `mem_st_ready` to the store slices' output registers
   (route-14: -112.7 ps at `g_out_slice[0]`, whose registers stand 317 to 376 um west of the port,
@@ -333,5 +333,7 @@ flow's own, not targets of the specification, so `make signoff` does not run it.
 Figures in this file come from the runs named in the table and the commits given there; the
 README itself is of the commit that carries it. The top's figures are of run
 `kangaroo_srf-route-11` (commit 2d9dd1d) where it is named, and of run `kangaroo_srf-route-8`
-(commit 7f762b1, its last full sign-off) elsewhere. The partitions' sign-off is of runs
+(commit 7f762b1, its last full sign-off) elsewhere. The top's placement and global-route figures
+of runs `kangaroo_srf-route-14` to `kangaroo_srf-route-16` are of commits 385f6ae, 94fa5f4 and
+b3bfcf0. The partitions' sign-off is of runs
 `srf_part-route-9` and `cs_switch-route-9` (commit 35fcc85), all on the same RTL.
