@@ -30,7 +30,13 @@ proc load_clocked_stage {{constraints 1}} {
   if {$::level ne "kangaroo_srf"} {
     reserve_top_m6
   }
-  set_wire_rc -clock -layers $::clock_layers
+  # The top prices its clock nets as its tree stage does, so that the SDC's budgets count from
+  # the arrivals that the tree was balanced to.
+  if {$::level eq "kangaroo_srf"} {
+    set_wire_rc -clock -resistance $::trunk_resistance -capacitance $::trunk_capacitance
+  } else {
+    set_wire_rc -clock -layers $::clock_layers
+  }
   set_level_routing_layers [lindex $::clock_layers 0]-[lindex $::clock_layers end]
   if {$constraints} {
     estimate_parasitics -placement
@@ -96,6 +102,90 @@ proc report_clock_slew {{prefix ""}} {
     }
   }
   report_value ${prefix}clock_pin_slew_ps [format %.1f [expr {$worst * 1e12}]]
+}
+
+# Parasitics on the global route, with the trunk priced as extracted
+# The global router's estimate divides a layer's resistance by the ratio of a rule's width to the
+# layer's, so it priced the top's 0.16 um trunk at 2.4 ohm/um and 0.176 fF/um, where the kit's
+# extraction reads 15 ohm/um and 0.155 fF/um. On that estimate the taps at the trunk's west end
+# read up to 150 ps earlier than at the tree stage, the register arrivals spread from 518.7 to
+# 732.7 ps, and the stage repaired setup and hold against that tree (run kangaroo_srf-route-16).
+# Route-11's taps read 18 ps earlier to 136 ps later extracted than on its global route, the
+# later the further west. The estimate is therefore made twice, once with M6 and M7 priced so
+# that a trunk wire reads the extracted figures and once as usual, and the trunk's nets of the
+# first replace theirs in the second. The whole estimate is read back, since reading a SPEF
+# drops every net that it does not hold.
+proc estimate_routed_parasitics {} {
+  global level
+  set block [ord::get_db_block]
+  set rule [$block findNonDefaultRule clock_trunk]
+  if {$level ne "kangaroo_srf" || $rule eq "NULL"} {
+    estimate_parasitics -global_routing
+    return
+  }
+  set nets {}
+  foreach net [$block getNets] {
+    if {[$net getNonDefaultRule] eq $rule} {
+      lappend nets [$net getName]
+    }
+  }
+  if {![llength $nets]} {
+    error "no net takes the clock_trunk rule"
+  }
+  foreach name {M6 M7} {
+    set layer [[ord::get_db_tech] findLayer $name]
+    set layer_rule [$rule getLayerRule $layer]
+    if {$layer_rule eq "NULL"} {
+      error "clock_trunk rule has no width on $name"
+    }
+    set ratio [expr {double([$layer_rule getWidth]) / [$layer getWidth]}]
+    set_layer_rc -layer $name -resistance [expr {$::trunk_resistance * $ratio}] \
+      -capacitance $::trunk_capacitance
+  }
+  set trunk [file join $::env(BUILD) $level trunk_estimate]
+  set usual [file join $::env(BUILD) $level usual_estimate]
+  file delete {*}[glob -nocomplain ${trunk}_*.spef ${usual}_*.spef]
+  estimate_parasitics -global_routing -spef_file $trunk.spef
+  set_parasitics
+  estimate_parasitics -global_routing -spef_file $usual.spef
+  foreach corner $::corners {
+    set texts {}
+    foreach base [list $trunk $usual] {
+      set file ${base}_$corner.spef
+      if {![file exists $file]} {
+        error "the estimate wrote no $file"
+      }
+      set in [open $file]
+      lappend texts [read $in]
+      close $in
+    }
+    lassign $texts trunk_text usual_text
+    set pieces {}
+    foreach name $nets {
+      set spans {}
+      foreach text $texts {
+        set from [string first "\n*D_NET $name " $text]
+        set to [string first "\n*END" $text $from]
+        if {$from < 0 || $to < 0} {
+          error "an estimate of $corner has no parasitics for $name"
+        }
+        lappend spans [list $from [expr {$to + 5}]]
+      }
+      lassign [lindex $spans 0] from to
+      lappend pieces [concat [lindex $spans 1] [list [string range $trunk_text $from [expr {$to - 1}]]]]
+    }
+    set out [open ${usual}_${corner}_trunk.spef w]
+    set at 0
+    foreach piece [lsort -integer -index 0 $pieces] {
+      lassign $piece from to text
+      puts -nonewline $out [string range $usual_text $at [expr {$from - 1}]]
+      puts -nonewline $out $text
+      set at $to
+    }
+    puts -nonewline $out [string range $usual_text $at end]
+    close $out
+    read_spef -corner $corner ${usual}_${corner}_trunk.spef
+  }
 }
 
 # Timing repair with the fanout trees open

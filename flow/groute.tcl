@@ -33,7 +33,7 @@ if {$level eq "kangaroo_srf"} {
 }
 
 global_route_report groute_first {*}$first_options
-estimate_parasitics -global_routing
+estimate_routed_parasitics
 report_corner_timing first_
 
 # Electrical repair on the routed estimate
@@ -48,7 +48,7 @@ global_route -end_incremental {*}$::route_options
 # Every change is routed incrementally, and that route is kept for the detailed router: a fresh
 # route moved the clock branches enough to take 6 ps from the fast corner's hold. Buffer removal
 # stays off, since it took out the hold cells of the tree stage for a few ps of setup.
-estimate_parasitics -global_routing
+estimate_routed_parasitics
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 # The top's setup repair is bounded in passes: with 1,056 failing endpoints it took 130 rounds to
 # move the worst path from -524 to -493 ps (run kangaroo_srf-route-3).
@@ -67,7 +67,7 @@ if {$level eq "kangaroo_srf"} {
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental {*}$::route_options
-estimate_parasitics -global_routing
+estimate_routed_parasitics
 
 # Hold to the ECO's margins (flow/backend.tcl), so that the ECO has little left to do. At the top an
 # incremental route after the input hold cells stopped in the crowded south channel (GRT-0232), so
@@ -76,12 +76,12 @@ if {$level ne "kangaroo_srf"} {
   mend_hold $hold_margin {global_route -start_incremental} {
     detailed_placement
     global_route -end_incremental {*}$::route_options
-    estimate_parasitics -global_routing
+    estimate_routed_parasitics
   }
   mend_hold $input_hold_margin {global_route -start_incremental} {
     detailed_placement
     global_route -end_incremental {*}$::route_options
-    estimate_parasitics -global_routing
+    estimate_routed_parasitics
   } [all_inputs]
 }
 check_placement -verbose
@@ -138,7 +138,7 @@ if {$level eq "kangaroo_srf"} {
   report_value row_crossing_nets "[llength $crossing] [lrange $crossing 0 9]"
 }
 
-estimate_parasitics -global_routing
+estimate_routed_parasitics
 report_corner_timing
 report_clock_tree
 report_clock_slew

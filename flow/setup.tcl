@@ -94,6 +94,10 @@ proc read_constraints {} {
   read_sdc constraints/${level}_$::env(MODE).sdc
 }
 
+# The top's clock trunk as extracted, in kohm/um and fF/um (flow/kangaroo_srf/cts.tcl)
+set trunk_resistance 1.5e-2
+set trunk_capacitance 1.55e-1
+
 # Parasitic estimates
 # The platform's clock wire is an average of 51 ohm/um. The trees are built on M5 in a partition
 # and on M6 at the top, so the estimate takes that layer.

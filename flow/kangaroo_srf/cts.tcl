@@ -12,7 +12,7 @@ load_stage
 # to 0.159 fF/um (trunk_0, 3 and 4 against their routed length). Route-11's balance took 3.0
 # ohm/um and 0.23 fF/um, a wire 3.4 times faster than extracted, and its partitions' registers
 # spread from u_srf3's 577.0 ps mean to u_srf0's 645.9 ps at the trunk's far end.
-set_wire_rc -clock -resistance 1.5e-2 -capacitance 1.55e-1
+set_wire_rc -clock -resistance $trunk_resistance -capacitance $trunk_capacitance
 
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]

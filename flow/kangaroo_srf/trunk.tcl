@@ -6,7 +6,7 @@ load_stage
 set_placement_layers
 
 # The trunk's extracted figures, as in the tree stage (flow/kangaroo_srf/cts.tcl)
-set_wire_rc -clock -resistance 1.5e-2 -capacitance 1.55e-1
+set_wire_rc -clock -resistance $trunk_resistance -capacitance $trunk_capacitance
 
 # Clock path cells
 # The PLL buffer stands just outside the ring below the PLL's clk_out pin, and the test mux and
