@@ -20,6 +20,13 @@ groute_MODE := func
 droute_MODE := func
 eco_MODE := func
 final_MODE := func
+# The top balances its taps on a first global route between the shift stage and its global route
+# (flow/kangaroo_srf/balance.tcl).
+balance_FROM := hold_shift.odb
+balance_MODE := func
+kangaroo_srf_groute_FROM := balance.odb
+# A level's own input of a stage, if it has one, else the stage's
+stage_from = $(or $($(1)_$(2)_FROM),$($(2)_FROM))
 
 PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
 GDS_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
@@ -31,7 +38,10 @@ kangaroo_srf_MACRO_LEFS = $(foreach part,$(PARTITIONS),$(BUILD)/$(part)/views/$(
 kangaroo_srf_MACRO_GDS = $(foreach part,$(PARTITIONS),$(BUILD)/$(part)/final.gds)
 
 # The top's tree balances to the partitions' own insertion, read from their final reports.
-kangaroo_srf_cts_INPUTS = $(foreach part,$(PARTITIONS),$(BUILD)/$(part)/reports/final.rpt)
+kangaroo_srf_cts_INPUTS = $(foreach part,$(PARTITIONS),$(BUILD)/$(part)/reports/final.rpt) \
+	flow/kangaroo_srf/taps.tcl
+# Its balance stage reads the same insertion.
+kangaroo_srf_balance_INPUTS = $(kangaroo_srf_cts_INPUTS)
 # The top's shift stage balances the register port's test clock first.
 kangaroo_srf_hold_shift_INPUTS = flow/kangaroo_srf/test_clock.tcl
 
@@ -43,15 +53,15 @@ stage_script = $(firstword $(wildcard flow/$(1)/$(2).tcl) flow/$(2).tcl)
 
 # $(1) level, $(2) stage
 define backend_stage_rules
-$(BUILD)/$(1)/stamps/$(2): $(BUILD)/$(1)/$$($(2)_FROM) $$($(1)_$(2)_INPUTS) FORCE
-	@flow/stamp.sh $$@ "$$(ASAP7_USE_VT)|$$($(2)_MODE)" $(BUILD)/$(1)/$$($(2)_FROM) flow/setup.tcl flow/off_blocks.tcl \
+$(BUILD)/$(1)/stamps/$(2): $(BUILD)/$(1)/$(call stage_from,$(1),$(2)) $$($(1)_$(2)_INPUTS) FORCE
+	@flow/stamp.sh $$@ "$$(ASAP7_USE_VT)|$$($(2)_MODE)" $(BUILD)/$(1)/$(call stage_from,$(1),$(2)) flow/setup.tcl flow/off_blocks.tcl \
 		flow/backend.tcl $(call stage_script,$(1),$(2)) constraints/$(1)_$$($(2)_MODE).sdc \
 		$$($(1)_$(2)_INPUTS)
 
 $(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/stamps/$(2)
 	@mkdir -p $(BUILD)/$(1)/logs $(BUILD)/$(1)/reports
 	@echo "$(1) $(2)"
-	$$(STAGE_ENV) MODE=$$($(2)_MODE) LEVEL=$(1) STAGE=$(2) INPUT=$(BUILD)/$(1)/$$($(2)_FROM) OUTPUT=$$@ \
+	$$(STAGE_ENV) MODE=$$($(2)_MODE) LEVEL=$(1) STAGE=$(2) INPUT=$(BUILD)/$(1)/$(call stage_from,$(1),$(2)) OUTPUT=$$@ \
 		$(PIN) $(OPENROAD) -no_init -no_splash -exit -threads $$(THREADS) $(call stage_script,$(1),$(2)) \
 		> $(BUILD)/$(1)/logs/$(2).log 2>&1 || { rm -f $$@; tail -40 $(BUILD)/$(1)/logs/$(2).log; exit 1; }
 	@cat $(BUILD)/$(1)/reports/$(2).rpt
@@ -153,6 +163,7 @@ $(1)-backend: $(1)-gds $(1)-views $(1)-final-shift
 endef
 
 $(foreach level,$(LEVELS),$(foreach stage,$(BACKEND_STAGES),$(eval $(call backend_stage_rules,$(level),$(stage)))))
+$(eval $(call backend_stage_rules,kangaroo_srf,balance))
 $(foreach level,$(LEVELS),$(eval $(call backend_rules,$(level))))
 $(foreach level,$(LEVELS),$(eval $(call view_rules,$(level))))
 $(foreach level,$(LEVELS),$(foreach corner,$(VIEW_CORNERS),$(eval $(call view_lib_rule,$(level),$(corner)))))

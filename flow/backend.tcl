@@ -16,6 +16,31 @@ if {$level eq "kangaroo_srf"} {
 # Options of every global route in a stage, set by the stages that need them
 set route_options {}
 
+# The top's global routes (flow/groute.tcl, flow/kangaroo_srf/balance.tcl)
+# The clock subtrees' wide rules go at the top, where the router began its extra rounds again each
+# time that it took one of them off during the repairs' incremental routes; only the trunk keeps
+# its 0.16 um width. The top's incremental routes take two extra rounds, three minutes each on a
+# loaded machine: without the option one goes back to 50 rounds, and one of them after the
+# electrical repair had not ended after 15 minutes. Its critical nets take the low-resistance
+# layers, which moved the worst slow-corner path from -564 to -499 ps and the fast corner's from
+# -338 to -64 ps on the same tree.
+# The first route takes ten extra rounds. After two, 18 nets between buffers in neighbouring
+# vertical channels still ran straight across a partition, 291 gcells of overflow for each SRF
+# partition crossed (6,408 in all), and such a net ends as shorts on the partition's pins: one of
+# them held 49 of route-10's 65 markers. After ten none crosses a partition, and 596 overflows are
+# left, all in the north channel (run kangaroo_srf-route-11).
+proc set_top_route_options {} {
+  foreach net [[ord::get_db_block] getNets] {
+    set rule [$net getNonDefaultRule]
+    if {$rule ne "NULL" && [$rule getName] ne "clock_trunk"} {
+      $net setNonDefaultRule NULL
+    }
+  }
+  set ::route_options {-congestion_iterations 2 -allow_congestion -resistance_aware \
+                       -critical_nets_percentage 10}
+  set ::first_route_options [lreplace $::route_options 1 1 10]
+}
+
 # Every stage after the tree reads the SDC with the tree built, so the port budgets count from
 # the registers' mean clock arrival. The SDC comes after the parasitics, as in sign-off, since the
 # budgets count from the register nearest the mean when it is read. Read with no parasitics, it

@@ -5,31 +5,10 @@ load_clocked_stage
 
 pin_access
 
-# The clock subtrees' wide rules go at the top, where the router began its extra rounds again each
-# time that it took one of them off during the repairs' incremental routes; only the trunk keeps
-# its 0.16 um width. The top's incremental routes take two extra rounds, three minutes each on a
-# loaded machine: without the option one goes back to 50 rounds, and one of them after the
-# electrical repair had not ended after 15 minutes. Its critical nets take the low-resistance
-# layers, which moved the worst slow-corner path from -564 to -499 ps and the fast corner's from
-# -338 to -64 ps on the same tree.
-set ::route_options {}
 set first_options {}
 if {$level eq "kangaroo_srf"} {
-  foreach net [[ord::get_db_block] getNets] {
-    set rule [$net getNonDefaultRule]
-    if {$rule ne "NULL" && [$rule getName] ne "clock_trunk"} {
-      $net setNonDefaultRule NULL
-    }
-  }
-  set ::route_options {-congestion_iterations 2 -allow_congestion -resistance_aware \
-                       -critical_nets_percentage 10}
-
-  # The first route takes ten extra rounds. After two, 18 nets between buffers in neighbouring
-  # vertical channels still ran straight across a partition, 291 gcells of overflow for each SRF
-  # partition crossed (6,408 in all), and such a net ends as shorts on the partition's pins: one
-  # of them held 49 of route-10's 65 markers. After ten none crosses a partition, and 596 overflows are left, all
-  # in the north channel (run kangaroo_srf-route-11).
-  set first_options [lreplace $::route_options 1 1 10]
+  set_top_route_options
+  set first_options $::first_route_options
 }
 
 global_route_report groute_first {*}$first_options

@@ -3,6 +3,7 @@
 # register of the flat design to the latest one
 
 source flow/backend.tcl
+source flow/kangaroo_srf/taps.tcl
 load_stage
 
 # Clock wires as extracted
@@ -355,22 +356,8 @@ estimate_parasitics -placement
 
 # Balance
 # A partition's registers follow its clock pin by the mean insertion of its own tree, taken from
-# its final report. Every tap is then delayed until its registers meet the latest, by chains of
+# its final report (flow/kangaroo_srf/taps.tcl). Every tap is then delayed until its registers meet the latest, by chains of
 # BUFx4f in front of the tap buffer.
-proc partition_insertion {master} {
-  set report $::env(BUILD)/$master/reports/final.rpt
-  if {![file exists $report]} {
-    error "no final report of $master for its clock insertion"
-  }
-  set in [open $report]
-  set text [read $in]
-  close $in
-  if {![regexp {insertion_clk_core_slow_ps\s+mean\s+([\d.]+)} $text -> mean]} {
-    error "no slow-corner insertion in $report"
-  }
-  return [expr {$mean * 1e-12}]
-}
-
 proc tap_arrivals {} {
   set latencies [::clock_arrival::latencies [::clock_arrival::macros]]
   set core [expr {[dict exists $latencies clk_core] ? [dict get $latencies clk_core] : {}}]
@@ -402,31 +389,6 @@ proc tap_arrivals {} {
     }
   }
   return $arrivals
-}
-
-# The tap buffer above a clock pin, found by walking the tree up
-proc clock_root_tap {iterm} {
-  set net [$iterm getNet]
-  while {$net ne "NULL"} {
-    set driver ""
-    foreach candidate [$net getITerms] {
-      if {[$candidate isOutputSignal]} {
-        set driver [$candidate getInst]
-      }
-    }
-    if {$driver eq ""} {
-      return ""
-    }
-    if {[string match clock_tap_* [$driver getName]]} {
-      return [$driver getName]
-    }
-    set input [$driver findITerm A]
-    if {$input eq "NULL"} {
-      return ""
-    }
-    set net [$input getNet]
-  }
-  return ""
 }
 
 # The delay buffers are SLVT like the trunk and the trees below the taps, so that a chain scales
