@@ -29,7 +29,7 @@ proc split_clusters {points max_loads {max_span Inf}} {
             [split_clusters [lrange $sorted $half end] $max_loads $max_span]]
 }
 
-proc build_fanout_tree {net buffer_master max_loads max_span} {
+proc build_fanout_tree {net buffer_master max_loads max_span {root_limit Inf}} {
   set block [ord::get_db_block]
   set points {}
   foreach iterm [$net getITerms] {
@@ -101,11 +101,15 @@ proc build_fanout_tree {net buffer_master max_loads max_span} {
   # An input port under case analysis (scan_en) gets no port buffer from repair, so the outside
   # driver would see the tree's top level spread over the block (660 ps of slew in cs_switch). A
   # strong buffer at the centre of the top level drives it instead: placed at the port, on the
-  # block's edge, it left 370 ps on the farthest of four top buffers in cs_switch.
-  if {$port_driven} {
+  # block's edge, it left 370 ps on the farthest of four top buffers in cs_switch. A cell's tree
+  # whose top level has more than root_limit buffers gets one too: at the top, eight registers
+  # each drove the 16 buffers of their tree directly, 0.40 ns of slew at SS against 0.32 on every
+  # buffer's input, since the tree's nets are left alone by repair (run kangaroo_srf-route-16).
+  set rooted [expr {!$port_driven && [llength $points] > $root_limit}]
+  if {$port_driven || $rooted} {
     set xs [lmap point $points {lindex $point 1}]
     set ys [lmap point $points {lindex $point 2}]
-    set name "fanout_[$net getId]_port"
+    set name "fanout_[$net getId]_[expr {$port_driven ? "port" : "root"}]"
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx16f_ASAP7_75t_$::primary_vt] $name]
     $buffer setLocation [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}] \
       [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
@@ -122,14 +126,14 @@ proc build_fanout_tree {net buffer_master max_loads max_span} {
     incr buffers
   }
   $net setDoNotTouch 1
-  if {$port_driven} {
+  if {$port_driven || $rooted} {
     set widest [expr {max($widest, [cluster_span $points])}]
   }
   return [list $level $buffers $widest]
 }
 
 # Every non-clock net with more than twice max_loads loads gets a tree. Spans are in um.
-proc build_fanout_trees {buffer_name max_loads {max_span 150}} {
+proc build_fanout_trees {buffer_name max_loads {max_span 150} {root_limit Inf}} {
   set block [ord::get_db_block]
   set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
   set buffer_master [[ord::get_db] findMaster $buffer_name]
@@ -146,19 +150,25 @@ proc build_fanout_trees {buffer_name max_loads {max_span 150}} {
     if {[$net getSigType] in {POWER GROUND} || [$net getName] in $clock_nets} {
       continue
     }
+    # A tie cell's net is a constant: repair gives each load a tie cell of its own, where a
+    # tree with repeaters left one TIEHIx1 driving 17 of them across the top at 0.65 ns of slew
+    # (run kangaroo_srf-route-16).
     set loads 0
+    set tie 0
     foreach iterm [$net getITerms] {
       if {[$iterm isInputSignal]} {
         incr loads
+      } elseif {[$iterm isOutputSignal] && [string match TIE* [[[$iterm getInst] getMaster] getName]]} {
+        set tie 1
       }
     }
-    if {$loads > 2 * $max_loads} {
+    if {$loads > 2 * $max_loads && !$tie} {
       lappend trees $net $loads
     }
   }
   foreach {net loads} $trees {
-    lassign [build_fanout_tree $net $buffer_master $max_loads [expr {round($max_span * $dbu)}]] \
-      levels buffers widest
+    lassign [build_fanout_tree $net $buffer_master $max_loads [expr {round($max_span * $dbu)}] \
+      $root_limit] levels buffers widest
     report_value "tree_[$net getName]" [format "%d loads, %d levels, %d buffers, widest net %.1f um" \
       $loads $levels $buffers [expr {double($widest) / $dbu}]]
   }

@@ -247,8 +247,9 @@ foreach inst [$block getInsts] {
 }
 report_value scan_joins_checked $joins
 
-# High-fanout trees, scan_en among them
-build_fanout_trees BUFx4f_ASAP7_75t_$primary_vt 24
+# High-fanout trees, scan_en among them; a tree's top level of more than four buffers gets a
+# strong buffer of its own in front of it (flow/fanout.tcl).
+build_fanout_trees BUFx4f_ASAP7_75t_$primary_vt 24 150 4
 
 # test_mode
 # It is held by case analysis in both modes, so no repair buffers it, and one port buffer drove
