@@ -368,7 +368,10 @@ give SIGNOFF PASS (runs ``srf_part-route-9`` and ``cs_switch-route-9``), and whe
 ``kangaroo_srf-route-12``, route-11 through the top's first ECO, whose routing is worse: it left
 four clock nets open, so flat timing and the clock-tree check cannot run on it. Runs
 ``kangaroo_srf-route-14`` to ``kangaroo_srf-route-16`` place the top anew, with no overflow at
-their first global route; they are judged at global route only and change no figure below.
+their first global route. Route-16, routed without an ECO, reads better timing and clocks
+(setup -209.8 ps at SS, hold -41.6 ps at FF, skew 153.7 ps, the port registers within 44.4 ps
+at SS and 61.5 ps at FF) and worse routing (127 router markers after 15 rounds, 29 LVS shorts at
+the partitions' edges); the figures below stay route-11's.
 
 =================================== ===================================== ================================
 item                                figure                                reason

@@ -992,6 +992,13 @@ lock gate, get a tap of their own. Every tap is then delayed by a chain of ``BUF
 registers reach the latest one, a partition's registers counting its clock pin plus the mean
 insertion of its own tree from the partition's final report.
 
+The tree stage balances on the placement estimate, whose Steiner trees are not the routed nets. A
+stage of its own between the shift stage and the global route therefore makes a first global
+route and balances the taps again on it (commit e23b450): each delay chain loses or gains whole
+buffers until its registers meet the earliest arrival that every tap can reach. The global
+route's estimate divides a layer's resistance by a rule's width, which the kit's extraction does
+not, so the trunk's nets are estimated there at the trunk's extracted figures (commit c1ddef6).
+
 In the first full run of the top (commit dce09b2) the trunk reached the partitions' clock pins
 at 447 to 509 ps at the slow corner before extraction, and the taps were balanced to 666 ps. The
 mean insertion of the top's registers was 673 ps, with 114 ps between the earliest and the latest

@@ -89,6 +89,12 @@ kangaroo_srf-cts-15      top        clock tree   -0.190    -23.4       -0.013   
 kangaroo_srf-route-15    top        first route  -0.160    -27.4       -0.021    0          n/a   n/a        94fa5f4
 kangaroo_srf-route-15    top        global route -0.148    -22.3       +0.007    0          n/a   6,663      94fa5f4
 kangaroo_srf-route-16    top        global route -0.147    -22.0       +0.001    0          n/a   6,411      b3bfcf0
+kangaroo_srf-route-16    top        final        -0.210    -47.9       -0.040    n/a        127   6,411      b3bfcf0
+kangaroo_srf-route-17    top        first route  -0.121    -30.4       +0.001    0          n/a   n/a        c1ddef6
+kangaroo_srf-route-17    top        setup repair -0.119    -22.9       n/a       n/a        n/a   n/a        c1ddef6
+kangaroo_srf-route-18    top        balance      -0.155    -32.0       -0.009    0          n/a   5,980      e23b450
+kangaroo_srf-place-19    top        repair       -0.139    -9.9        n/a       n/a        n/a   n/a        e23b450
+kangaroo_srf-place-20    top        detail place -0.120    -20.3       -0.028    n/a        n/a   5,262      b44f70b
 ======================== ========== ============ ========= =========== ========= ========== ===== ========== ===========
 
 Records
@@ -169,3 +175,10 @@ Records
   active-flag stages along the south channel, and the first global route with no overflow; the
   global route's hold repair to 20 ps, which ended in a crash of the global router (record: The
   top's cells beside their nets).
+- ``kangaroo_srf-route-16`` (final) to ``kangaroo_srf-route-18``: route-16 routed and extracted,
+  the global route's estimate of the 0.16 um trunk six times too fast, and the taps balanced again
+  on a first global route (record: The trunk priced as extracted on the global route, and the
+  taps balanced there). A "setup repair" row is the global route stage's own figure at the end of
+  its setup repair; a "balance" row is the balance stage's, on its first route. Also
+  ``kangaroo_srf-place-19``, a tree for ``mem_st_ready`` that made its path worse at detailed
+  placement and was not committed, and ``kangaroo_srf-place-20``, the fanout trees' slew.
