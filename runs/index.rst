@@ -93,6 +93,7 @@ kangaroo_srf-route-16    top        final        -0.210    -47.9       -0.040   
 kangaroo_srf-route-17    top        first route  -0.121    -30.4       +0.001    0          n/a   n/a        c1ddef6
 kangaroo_srf-route-17    top        setup repair -0.119    -22.9       n/a       n/a        n/a   n/a        c1ddef6
 kangaroo_srf-route-18    top        balance      -0.155    -32.0       -0.009    0          n/a   5,980      e23b450
+kangaroo_srf-route-18    top        global route -0.125    -23.4       -0.021    0          n/a   6,390      e23b450
 kangaroo_srf-place-19    top        repair       -0.139    -9.9        n/a       n/a        n/a   n/a        e23b450
 kangaroo_srf-place-20    top        detail place -0.120    -20.3       -0.028    n/a        n/a   5,262      b44f70b
 ======================== ========== ============ ========= =========== ========= ========== ===== ========== ===========

@@ -236,3 +236,36 @@ the stitch, repair and detailed placement stages with that flow: on the placemen
 the slew and load violations went from 801 to 657, none of them on those trees any more (the
 rest are the partitions' input pins, whose views allow 28 ps, which the global route's repair
 mends), and setup stayed at -120 ps (663 failing endpoints against 664). It has not been routed.
+
+Port budgets on route-16
+------------------------
+
+``make port-budgets`` on route-16's routed hierarchy (func, SS) gives 16 findings. Every SRF
+copy's memory and lane ports miss their 450 ps: outputs at 633.6 to 714.4 ps (``mem1_st_valid``),
+inputs at 558.5 to 582.3 ps (``lane*_wr_valid``, ``mem0_st_ready``, ``mem0_ld_data``). The
+switch's lane ports read 661.6 ps in and 639.9 ps out against 575 ps, and the outer copies'
+switch ports 583.5 to 731.8 ps (``u_srf0``'s ``sw1_cw_data[30]`` the worst); ``u_srf1`` and
+``u_srf2``'s switch ports pass at 280.6 to 313.4 ps. ``u_srf2`` and ``u_srf3``'s lane and memory
+outputs miss their hold budget (-60.0 and -60.2 ps against -40 ps).
+
+Route-18's global route
+-----------------------
+
+Route-18's global route stage (4 threads, 1 h 6 min) read the balance stage's netlist and
+routed afresh with the trunk priced as extracted. Its electrical repair inserted 2,367 buffers,
+its setup repair ended at -126.3 ps on 288 endpoints with 469 cells resized, and its hold repair
+put in 10 cells and left -20.8 ps on the memory load lanes' inputs (``mem_ld_data`` into
+``g_load_lane[1]``), which the ECO mends on the routed database. The stage ends at:
+
+.. code-block:: text
+
+   overflow      0 (usage 15.45%), no guide across a partition's SRAM row
+   setup SS      -125 ps, -23.4 ns, 275 endpoints (g_out_slice[0].out_q behind mem_st_ready)
+   hold FF       -21 ps on 41 endpoints
+   registers     678.6 ps mean, 654.7 to 740.3 ps, 85.6 ps at SS (145.9 ps at FF)
+   partitions    pins at 446.2 to 484.2 ps
+   cells         44,595, 6,389.7 um2
+
+Route-16 ended its global route at -147 ps on 502 endpoints on the estimate with the mispriced
+trunk, which its extraction read as -210 ps on 979. Route-18 was routed in detail for the
+extracted figures of the balanced tree, with its setup still 125 ps short.

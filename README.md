@@ -9,7 +9,7 @@ expands conditional streams across the eight banks. The block is hardened in thr
 copies of the SRF partition `srf_part` and one switch partition `cs_switch`, with 32
 `fakeram_256x128` SRAMs and a PLL black box `srf_pll` whose views are in `views/`.
 
-![Routed top of run kangaroo_srf-route-11: the four SRF partitions (blue) and the switch (green) in a row with their SRAM rows (grey) along their north edges, the top's cells (orange) in the channels and the logic column, with the memory port's store lanes in the north channel, and the PLL (red) with its keep-out ring in the northeast corner](runs/kangaroo_srf_layout.png)
+![Routed top of run kangaroo_srf-route-16 (make top-image): the four SRF partitions (blue) and the switch (green) in a row with their SRAM rows (grey) along their north edges, the top's cells (orange) in the channels and the logic column, with the memory port's store lanes in the north channel, and the PLL (red) with its keep-out ring in the northeast corner](runs/kangaroo_srf_layout.png)
 
 The design is **not signed off**. Both partitions give **SIGNOFF PASS** on the current flow,
 rebuilt by `make` in a fresh clone with an empty build folder (runs `srf_part-route-9`, 28
@@ -17,42 +17,37 @@ checks, setup +14.5 ps, hold +1.2 ps, and `cs_switch-route-9`, 27 checks, setup 
 +4.5 ps, commit 35fcc85). Their netlists and reports are byte for byte those of runs
 `srf_part-route-8` and `cs_switch-route-8`, so the flow repeats at its fixed thread counts.
 
-The top does not pass. Its best routed run, `kangaroo_srf-route-11` (commit 2d9dd1d, on those
-partitions), is routed with 24 markers and no net across a partition, and `core_clk_out` now
-leaves with the port registers (-5.8 ps from their mean at SS, -25.9 ps at FF). In the flow's
-extraction it misses setup by 260 ps and hold by 71 ps, and the clock tree misses its insertion
-(760.7 ps latest against 595 ps) and skew (205.9 ps against 100 ps). Three trunks have been
-tried. In this kit's extraction the wide one is no faster than the narrow one, so `u_srf0`'s pin
-is reached at 457 ps and its registers at 646 ps mean, which no balance below the pins can bring
-to 595 ps. In sign-off the top passes 22 checks and misses routing, DRC and LVS (the router's
-wires on the partitions' supply pins at their east edges, 2 LVS shorts), slack, clocks,
-electrical and the record.
+The top does not pass. Its latest routed run, `kangaroo_srf-route-16` (commit b3bfcf0, on those
+partitions, routed without an ECO), misses setup by 210 ps at SS on 979 endpoints, 878 of them in
+the memory port's store lanes and slices, and hold by 42 ps at FF in sign-off. Its clock
+tree (commit 4eff076) reaches the partitions' pins at 435 to 464 ps and the registers at 658 ps
+mean with 153.7 ps of skew; the latest registers are scan lockup latches (787.4 ps), without
+which the flat design's registers span 94.7 ps. In sign-off (`signoff run --only` on its
+parasitics, routing, LVS, slack, clocks and electrical rows) parasitics passes; the port
+registers' skew passes at SS and misses at TT (46.8 ps) and FF (61.5 ps) against 44.4 ps; its
+detailed router, stopped after its 15 rounds, left 127 markers, top wires on the partitions'
+shapes and straps just inside their edges, which LVS reads as 29 shorts. The earlier route-11
+(commit 2d9dd1d) missed setup by 260 ps with 205.9 ps of skew and 24 markers, and its ECO
+(route-12) reached 6 markers after 64 rounds; from commit 3ba36ac the ECO routes every net again.
 
-Its latest run, `kangaroo_srf-route-12`, is route-11's routed database through the top's first
-ECO (commit 3bd1e51): 3,002 cells resized and 2,328 hold cells, which took the failing setup
-endpoints from 1,288 to 367 but left the worst path (-265 ps) and made the worst hold worse
-(-83 ps at FF, on cluster inputs into `g_tap[3]`, whose registers are clocked 180 ps after the
-port budgets' reference). That ECO kept the unchanged nets' wires, and beside the kept 0.16 um
-clock wires the router left four clock nets open and 980 spacing faults, so the ECO routes every
-net again from commit 3ba36ac on. In sign-off route-12 passes DRC on the deck's windows, counts
-its partitions' own runs (levels) and records its figures, and misses parasitics, routing, LVS,
-slack, clocks and electrical, each listed in `signoff/pending`. The tree's balance now prices the trunk at its extracted resistance (commit 4eff076); that tree (run
-`kangaroo_srf-route-13`) has been judged at global route only.
+Route-16's extraction showed that the global route's estimate priced the 0.16 um trunk six times
+too fast (2.4 against 15 ohm/um), since it divides a layer's resistance by a rule's width where
+the kit's extraction does not, so the global route repaired setup and hold against a tree whose
+west end came up to 150 ps early (record: The trunk priced as extracted on the global route, and the
+taps balanced there). From commit c1ddef6 the global route prices the trunk as extracted, which
+follows route-16's extracted taps three times more closely (12.6 ps of spread against 38.7), and
+from commit e23b450 a stage of its own balances the taps again on a first global route, by whole
+delay buffers: on route-16's tree it took the spread of the top's registers from 145.3 to 86.0 ps
+and their mean from 705.3 to 678.7 ps on its estimate (run `kangaroo_srf-route-18`). Its global route ends at -125 ps on 275 endpoints at SS, with no overflow and hold -21 ps at FF
+on the memory load lanes' inputs (route-16 on its own estimate: -147 ps on 502), in 1 h 6 min at 4
+threads.
 
-The latest runs, `kangaroo_srf-route-14` to `kangaroo_srf-route-16`, place the top anew and are
-judged at global route (record: The top's cells beside their nets). Global placement no longer
-keeps its timing-driven buffers, and every cell left over a partition moves beside its nets
-before legalization (commits 385f6ae and 94fa5f4), where the legalizer had moved each to the
-nearest free site and route-12's worst path had run through the south channel under `u_srf1`.
-The first global route of the top now has no overflow (route-11: 596, route-13: 1,008) and 21%
-less wire, in 10 minutes against an hour. At the end of the setup repair at global route, route-14
-reads -112.7 ps on 415 endpoints against route-13's -127.0 ps on 789 with the same tree; its
-worst path is `mem_st_ready` to the westernmost store slice. Route-15, with the sequencer's
-active-flag stages placed along the south channel, ends its global route at -148 ps on 542
-endpoints with no overflow, and route-16, its global route repeated with hold repaired only where
-it fails (commit b3bfcf0), at -147 ps on 502 with 24 hold cells against 2,496, in 1 h 28 min
-against 2 h 34 min. None of these runs has been routed in detail; route-15's detailed
-route was started for the extracted clock figures.
+The runs before, `kangaroo_srf-route-14` to `kangaroo_srf-route-16`, placed the top anew (record:
+The top's cells beside their nets). Global placement no longer keeps its timing-driven buffers,
+and every cell left over a partition moves beside its nets before legalization (commits 385f6ae
+and 94fa5f4). The first global route of the top has no overflow since (route-11: 596) and 21%
+less wire, in 10 minutes against an hour, and the global route repairs hold only where it fails
+(commit b3bfcf0).
 
 The RTL was changed after its freeze (commit dce09b2) for the top's structural misses, each
 change reviewed once against the requirements and the plan (`doc/design_review.rst`, C-1 to
@@ -76,7 +71,8 @@ hours to its views (run `kangaroo_srf-route-11`: synthesis to the tree 20 minute
 top again (3 hours in run `kangaroo_srf-route-12`, 1 h 45 min for a full route), and 78 minutes
 for its sign-off (route-12). With the placement of commit 385f6ae and the global route of commit
 b3bfcf0, the top's global route takes 1 h 28 min at 8 threads (run `kangaroo_srf-route-16`), which
-takes about 1.5 hours off the whole, about 8.5 hours with a full route in the ECO. That
+takes about 1.5 hours off the whole, about 8.5 hours with a full route in the ECO; the balance
+stage of commit e23b450 adds 13 minutes at 4 threads (run `kangaroo_srf-route-18`). That
 run has not yet been made in one piece, and it does not fit a working session.
 
 ## Targets and results
@@ -87,8 +83,8 @@ typical-only or hand-written, so every timing figure that involves them is an es
 
 | target | specification | measured | run |
 |---|---|---|---|
-| setup, SS | met at every level (0.8889 ns) | in sign-off `srf_part` +14.5 ps and `cs_switch` +2.8 ps; top -259.7 ps routed on 1,281 endpoints (route-11: the memory port's `st_push` and the store slices behind `mem_st_ready`), -264.7 ps on 364 after its ECO (route-12: the switch's write-back data into `u_srf3`); flat -243.8 ps inside `u_srf3` (route-11; route-10: -344.8 ps inside `u_srf0`) | srf_part-route-9 and cs_switch-route-9 (35fcc85), kangaroo_srf-route-11 (2d9dd1d), kangaroo_srf-route-12 (3bd1e51) |
-| hold, FF | met at every level | in sign-off `srf_part` +1.2 ps and `cs_switch` +4.5 ps; top -70.8 ps routed on 99 endpoints (route-11, no ECO), -82.2 ps on 24 after its ECO (route-12: cluster inputs into `g_tap[3]`, whose registers are clocked late); flat -89.0 ps at the top and +8.3 ps inside every partition (route-11; flat timing cannot run on route-12, whose ECO left four clock nets open) | as above |
+| setup, SS | met at every level (0.8889 ns) | in sign-off `srf_part` +14.5 ps and `cs_switch` +2.8 ps; top -209.8 ps routed on 979 endpoints, 878 of them in the memory port's store lanes and slices (route-16, no ECO), -259.7 ps on 1,281 (route-11), -264.7 ps on 364 after its ECO (route-12); flat -209.8 ps on the memory port (route-16; route-11: -243.8 ps inside `u_srf3`) | srf_part-route-9 and cs_switch-route-9 (35fcc85), kangaroo_srf-route-16 (b3bfcf0), -11 (2d9dd1d), -12 (3bd1e51) |
+| hold, FF | met at every level | in sign-off `srf_part` +1.2 ps and `cs_switch` +4.5 ps; top -41.6 ps routed on 77 endpoints (route-16, no ECO: `mem_ld_data` into the load lanes), -70.8 ps on 99 (route-11), -82.2 ps on 24 after its ECO (route-12); flat -33.0 ps at FF and -103.2 ps in shift at SS (route-16) | as above |
 | conditional write, 1,024 records | 128 cycles | 128 | bench workload, dce09b2 and 5f2b69f |
 | conditional read, 1,024 records | 128 cycles | 128 | bench workload, dce09b2 and 5f2b69f |
 | three reads and a write per cluster, 1,024 records each | 1,024 cycles | 1,024 | bench workload, dce09b2 and 5f2b69f |
@@ -98,11 +94,11 @@ typical-only or hand-written, so every timing figure that involves them is an es
 | SLVT share | at most 25% of cells | 6.8% `srf_part`, 17.9% `cs_switch`, 9.4% top, routed; top 13.8% in run kangaroo_srf-route-8 (flow report) | make slvt on srf_part-route-4, cs_switch-route-5, kangaroo_srf-route-4 |
 | utilization at RTL freeze | `srf_part` 52%, `cs_switch` 50% | 52.5% and 52.0% at placement, which the floorplan check holds; 53.3% and 55.8% routed (`cs_switch` was 60.3% before its shift stage stopped giving every input 40 ps of hold) | srf_part-route-8, cs_switch-route-8 (flow reports) |
 | top channels | at most 12 um | 12.0, 12.0, 11.976, 12.0 and 11.992 um between the blocks and beside the column, 6.0 um west, 11.84 um north, 10.08 um south; die 818.400 x 243.590 um (243.320 um in run kangaroo_srf-route-8, whose partitions are one row shorter); the PLL column is the one region that is not a channel | kangaroo_srf-route-4 (floorplan check on its final database), kangaroo_srf-route-8 (its abstract) |
-| clock insertion from the PLL pin | at most 595 ps | flat design 613.3 ps mean, 760.7 ps latest routed (`scan_lockup_2_core`); partitions' registers 561.9 to 662.6 ps; **missed** (route-10: 632.7 and 757.5 ps) | make clock-tree on kangaroo_srf-route-11 |
-| clock skew | at most 100 ps | 205.9 ps over the flat design's 48,908 registers routed at SS (route-10: 163.0 ps): **missed** | make clock-tree on kangaroo_srf-route-11 |
+| clock insertion from the PLL pin | at most 595 ps | flat design 658.3 ps mean, 787.4 ps latest routed (`scan_lockup_4_core`, a scan lockup latch); partitions' registers 638.0 to 679.5 ps; **missed** (route-11: 613.3 and 760.7 ps) | make clock-tree on kangaroo_srf-route-16 |
+| clock skew | at most 100 ps | 153.7 ps over the flat design's 48,908 registers routed at SS, 94.7 ps without the 48 scan lockup latches (route-11: 205.9 ps): **missed** | make clock-tree on kangaroo_srf-route-16 |
 | static IR drop | 3% (0.5% a partition, 2.5% top), 2% VDDPLL | both partitions within their share in sign-off; top VDD 1.36%, VSS 1.34%, VDDPLL 0.00% in sign-off (route-8: 1.28% each) | sign-off ir on srf_part-route-6, cs_switch-route-6, kangaroo_srf-route-11 and -8 |
 | scan | chains of at most 1,500 flops, shift simulation through every chain | 8 chains of 1,204 to 1,208 flops in `srf_part`, 623 to 630 in `cs_switch`, both shift clean (route-1 runs); top 40 chains of 751 to 1,328 flops through the partitions, 56 lockup latches, shift clean with the PLL configuration held | make scan-shift; kangaroo_srf-route-4 |
-| phase of `core_clk_out` | within 5% of the period of the port registers' clock (review finding DR-12) | -5.8 ps at SS and -25.9 ps at FF from the mean of the 3,632 port registers, against 44.4 ps (route-10: +61.4 ps at SS) | make clock-tree on kangaroo_srf-route-11 |
+| phase of `core_clk_out` | within 5% of the period of the port registers' clock (review finding DR-12) | -18.2 ps at SS and -42.2 ps at FF from the mean of the 3,632 port registers, against 44.4 ps (route-11: -5.8 ps at SS and -25.9 ps at FF; route-10: +61.4 ps at SS) | make clock-tree on kangaroo_srf-route-16 and -11 |
 | four-state simulation | no unknown control output after reset | 81 control outputs known over 500 cycles | make four-state, CI at cbafc41 |
 | PLL keep-out, output load, configuration timing | clear ring, at most 12 fF, 120/60 ps | make pll-keepout and make pll-load pass on the routed top (route-4); `u_pll/cfg` setup slack +7,494.9 ps at SS and hold slack +37.9 ps at FF beyond the view's 120 and 60 ps (make flat-timing, route-11) | kangaroo_srf-route-4, kangaroo_srf-route-11 |
 | cells | about 23,000 / 20,000 / 11,000 | 59,398 / 30,149 routed (route-2 runs); top 46,832 routed, 49,160 after its ECO | route-2 runs, kangaroo_srf-route-11 and -12 |
@@ -174,6 +170,15 @@ Closed:
   sequencer's active-flag stages stand along the south channel. The first global route has no
   overflow (run `kangaroo_srf-route-14`), and the top's global route repairs only the hold that
   fails, after 2,720 passes of margin repair had ended in a crash of the global router.
+- The global route's estimate of the clock trunk: it divided the 0.16 um wire's resistance by its
+  width, where the kit's extraction does not, and from commit c1ddef6 it prices the trunk as
+  extracted, which follows route-16's extracted taps three times more closely.
+- The taps balanced on the route: from commit e23b450 a stage between the shift stage and the
+  global route balances the top's taps again on a first global route, by whole delay buffers
+  (run `kangaroo_srf-route-18`, judged at global route).
+- Slew on the top's fanout trees: a tree with more than four top buffers gets a strong buffer in
+  front of them and a tie cell's net gets no tree (commit b44f70b), which takes 144 of
+  route-16's 177 slew misses away at detailed placement (run `kangaroo_srf-place-20`).
 - CI: lock, configurations, bench, mutants and coverage at every level, both partitions through
   placement, early sign-off of every level, the floorplan check and its cases, the four-state
   simulation, the bench with its internal probes and the other checks' cases.
@@ -181,47 +186,41 @@ Closed:
 Open (the misses of sign-off and of the project's own checks are listed in `signoff/pending`
 with their figures):
 
-- The top's timing on the routed database (run `kangaroo_srf-route-11`): setup -260 ps at SS on
-  1,281 endpoints, worst from `u_srf0`'s `mem0_st_valid` to the memory port's `st_push` and on the
-  store slices behind `mem_st_ready`, which must stay unregistered (C-3); hold -71 ps at FF on 99
-  endpoints; flat -244 ps inside `u_srf3` on the switch's write-back data. Recovery and removal
-  pass. The top's first ECO (run `kangaroo_srf-route-12`) took the failing setup endpoints to 364
-  but not the worst (-264.7 ps, the switch's write-back data into `u_srf3`), and left hold at
-  -82.2 ps on 24 endpoints: cluster inputs into `g_tap[3]`, whose registers are clocked about
-  180 ps after the port budgets' reference at FF, where no hold cell fits the path's setup. The
-  cause is the tree's spread over the port registers (below), which an ECO cannot mend.
-- Route-12's ECO kept the wires of unchanged nets, and the router left four clock nets open and
-  980 spacing faults beside the kept 0.16 um clock wires (sign-off's parasitics, routing and LVS
-  checks), in 3 hours of routing. The ECO routes every net again from commit 3ba36ac on, as in the
-  partitions; that flow has not yet been run on the top.
-- Clock insertion (613 ps mean and 761 ps latest routed) and skew (206 ps), run
-  `kangaroo_srf-route-11`. Three trunks have missed the 595 ps: single width (route-8), 0.064 um
-  (route-10) and 0.16 um (route-11). Extracted, each 128.5 um segment of the trunk takes about
-  60 ps at any of these widths, half of it wire, so `u_srf0`'s pin is reached at 457 ps, and with
-  about 100 ps of PLL path before the trunk and 190 ps of tree inside the partition its registers
-  sit at 646 ps mean. The balance priced the wide trunk at a fifth of the resistance, so the west
-  partitions come out late and the skew grew. The 0.064 um width of route-10 would also have
-  failed the kit's DRC (M6.W.3, M7.W.3), which route-11's 0.16 um does not. The plan's fallback,
-  the partitions' clock pins at the centre of their logic, which would take about 40 ps of wire
-  out of each partition's tree, has not been tried. A trunk on M8 is ruled out, since the limits
-  hold the top's routing to M7.
-- The partitions' port budgets in flat timing (route-8): missed on 10 of 14 port groups. Since
-  commit 733c617 the partitions' views carry their load and slew budgets (10 fF, 28 ps), and the
-  top's repair buffers those nets at a cost of 1,150 um² of cells (route-11). `make port-budgets`
-  has not been run on route-11.
-- The rest of the top's sign-off. Route-11: 8 routing shorts and 24 markers where top wires
-  meet the partitions' supply pins at their east edges (the top's M7 runs over a partition's
-  outermost tracks and drops to M6 inside its edge, in the crowded north channel, review finding
-  C-2) and where the 0.16 um clock taps meet their VSS pins at the north edges, 6 DRC bends
-  (M6.AUX.3) and 2 LVS shorts there. Route-12: slew on 85 pins (worst 0.658 ns) and 6 over their
-  load; port-register skew 126.5 ps at SS and 117.0 ps at FF against 44.4 ps (route-11: 71.0 and
-  95.7 ps). The partition taps keep the default rule from commit 4eff076 on.
-- The tree's balance takes the trunk's extracted figures from commit 4eff076 on (15 ohm/um and
-  0.155 fF/um, where route-11 took 3.0 ohm/um and 0.23 fF/um). Its tree (run
-  `kangaroo_srf-route-13`) balances to 688.2 ps, 86 ps later than route-11's, since the latest
-  register is now in the top's western port group; at global route the estimate reads 206.2 ps of
-  skew and setup 16 ps worse than route-11's. Global route's estimate is no judge of the tree
-  (route-11's 89.2 ps came out at 205.9 ps extracted), and route-13 has not been extracted.
+- The top's timing on the routed database (run `kangaroo_srf-route-16`, no ECO): setup -210 ps at
+  SS on 979 endpoints, 878 of them in the memory port's store lanes and slices. The worst,
+  `st_mask_q` into a slice's `copy_st_valid_q`, has 99 ps of skew between two of the port's taps;
+  `mem_st_ready` into the east slice takes 478 ps after the port's 445 ps budget through an
+  inverter whose six loads stand from x 70 to 696 um, which must stay unregistered (C-3). A tree
+  on the port's own net made it worse (run `kangaroo_srf-place-19`, not committed). Hold -42 ps
+  at FF on the memory load lanes' inputs and -103 ps in shift at SS into the register port;
+  removal -7.7 ps at FF. Route-16 was routed on a global route that had repaired against the
+  mispriced trunk; the flow of commits c1ddef6 and e23b450 has not yet been routed in detail.
+- The top's ECO has not been run on a routed database since it routes every net again (commit
+  3ba36ac); route-12's ECO, which kept the unchanged nets' wires, left four clock nets open.
+- Clock insertion (658 ps mean and 787 ps latest routed) and skew (153.7 ps), run
+  `kangaroo_srf-route-16`. The latest registers are the scan lockup latches, which read about
+  63 ps after the flip-flops on their own leaf nets; at the leaves the tree's falling edge comes
+  up to 72 ps later than its rising edge, measured from the PLL pin's own edges. Without the
+  lockup latches the registers span 94.7 ps. The port registers' skew passes at SS but not at TT
+  and FF, where a balance made at SS with delay chains, which are cells, against the trunk, which
+  is wire, does not hold. Three trunks have missed the 595 ps insertion: single width (route-8),
+  0.064 um (route-10) and 0.16 um (route-11 and later), since the kit's extraction gives the wide
+  trunk the resistance of the narrow one; `u_srf0`'s pin is reached after about 350 ps of trunk.
+  The plan's fallback, the partitions' clock pins at the centre of their logic, has not been
+  tried. A trunk on M8 is ruled out, since the limits hold the top's routing to M7.
+- The partitions' port budgets in flat timing: `make port-budgets` on route-16 gives 16 findings.
+  Every SRF copy's memory and lane ports miss their 450 ps (outputs 633.6 to 714.4 ps at
+  `mem1_st_valid`, inputs 558.5 to 582.3 ps), the switch's lane ports and the outer copies'
+  switch ports their 575 ps (`u_srf0`'s `sw1_cw_data` 731.8 ps), and `u_srf2` and `u_srf3`'s
+  outputs their hold budget (-60 ps against -40 ps); `u_srf1` and `u_srf2`'s switch ports pass
+  (route-8: 10 of 14 port groups missed). Since commit 733c617 the partitions' views carry their
+  load and slew budgets (10 fF, 28 ps).
+- The rest of the top's sign-off (route-16): its detailed router, stopped after its 15 rounds,
+  left 127 markers, top wires on the partitions' shapes and VDD/VSS straps just inside their
+  edges (x 172, 350 and 572 um) and at their north edges (review finding C-2), which LVS reads as
+  29 shorts; slew on 177 pins (144 of them on the fanout trees fixed in commit b44f70b) and 28
+  partition pins over their 10 fF load. Route-12's ECO router had reached 6 markers after 64
+  rounds.
 - The memory load rate beside the aligned workload fell from 0.981 to 0.717 beats a cycle with the
   load lanes' seven-place flag (C-13). The specification gives no bound, and the four throughput
   figures are unchanged.
@@ -331,9 +330,10 @@ partition sees at its pins against the budgets in that partition's SDC. The budg
 flow's own, not targets of the specification, so `make signoff` does not run it.
 
 Figures in this file come from the runs named in the table and the commits given there; the
-README itself is of the commit that carries it. The top's figures are of run
-`kangaroo_srf-route-11` (commit 2d9dd1d) where it is named, and of run `kangaroo_srf-route-8`
-(commit 7f762b1, its last full sign-off) elsewhere. The top's placement and global-route figures
-of runs `kangaroo_srf-route-14` to `kangaroo_srf-route-16` are of commits 385f6ae, 94fa5f4 and
-b3bfcf0. The partitions' sign-off is of runs
+README itself is of the commit that carries it. The top's routed figures are of run
+`kangaroo_srf-route-16` (commit b3bfcf0) or run `kangaroo_srf-route-11` (commit 2d9dd1d) where
+each is named, and of run `kangaroo_srf-route-8` (commit 7f762b1, its last full sign-off)
+elsewhere. The top's placement and global-route figures of runs `kangaroo_srf-route-14` to
+`kangaroo_srf-route-18` are of commits 385f6ae, 94fa5f4, b3bfcf0, c1ddef6 and e23b450, and run
+`kangaroo_srf-place-20`'s of commit b44f70b. The partitions' sign-off is of runs
 `srf_part-route-9` and `cs_switch-route-9` (commit 35fcc85), all on the same RTL.
