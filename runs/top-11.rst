@@ -1,5 +1,5 @@
 The trunk priced as extracted on the global route, and the taps balanced there
-=============================================================================
+==============================================================================
 
 Run ``kangaroo_srf-route-16``'s global-route database (commit b3bfcf0) was routed in detail and
 extracted, which gives the first extracted figures of the tree of commit 4eff076. Reading its
@@ -201,9 +201,10 @@ inside the global route stage, stopped so at the electrical repair that followed
      - 670.4 to 685.1 ps
 
 Over the top's 5,231 registers and latches the mean went from 705.3 to 678.7 ps and the spread
-from 145.3 to 86.0 ps at SS (156.7 to 146.5 ps at FF). The partitions' pins went from 465.3-498.2 to 446.7-483.7
-ps. Setup on that first route went from -121 ps to -155 ps: the store slices had been clocked
-later than the mean, which their input paths from ``mem_st_ready`` had used.
+from 145.3 to 86.0 ps at SS (156.7 to 146.5 ps at FF). The partitions' pins went from 465.3 to
+498.2 ps to 446.7 to 483.7 ps. Setup on that first route went from -121 ps to -155 ps, worst on
+the memory load lanes' input registers (``g_load_lane[0].data_q``); the cause was not read path
+by path.
 
 A tree for ``mem_st_ready``, tried and not committed
 -----------------------------------------------------
@@ -269,3 +270,19 @@ put in 10 cells and left -20.8 ps on the memory load lanes' inputs (``mem_ld_dat
 Route-16 ended its global route at -147 ps on 502 endpoints on the estimate with the mispriced
 trunk, which its extraction read as -210 ps on 979. Route-18 was routed in detail for the
 extracted figures of the balanced tree, with its setup still 125 ps short.
+
+What the clock costs the port paths
+-----------------------------------
+
+The input budgets count from a reference register's clock pin (the register nearest the mean
+arrival), and the 5% OCV derates that pin's clock late and the capturing register's clock early,
+with no credit for the trunk that both share (clock reconvergence pessimism 0.0 in the reports).
+In sign-off's report of route-16, ``mem_st_ready`` into ``g_out_slice[7].out_q[9]`` counts its
+445 ps from the reference at 714.8 ps and is captured at 614.7 ps: 100 ps between two clock
+arrivals that the tree gives within a few ps of each other. On route-18's global-route database
+the same two estimates read 685 ps for the westernmost slice's registers and their tap, and the
+stage's report times them at 636.9 ps against a reference at 721.3 ps. Every port path therefore
+pays about a tenth of the insertion, 70 to 100 ps at 650 to 720 ps, before its own logic; with
+the 27 ps uncertainty and about 25 ps of setup, a 445 ps input budget leaves 290 to 320 ps for the
+way from the pin to the register, where ``mem_st_ready``'s takes 478 ps routed. A lower insertion
+would give some of it back (about 10 ps at the specification's 595 ps).

@@ -255,9 +255,13 @@ with their figures):
   into `u_srf0` from pass 88 to pass 500 in route-11), and with its ECO the whole run took more
   than 10 hours in pieces. With the new placement its first route takes 10 minutes, and the whole stage 1 h 28 min
   at 8 threads (route-16), most of it in the electrical repair and the setup repair.
-- At global route the worst path is now `mem_st_ready` to the store slices' output registers
-  (route-14: -112.7 ps at `g_out_slice[0]`, whose registers stand 317 to 376 um west of the port,
-  a little beyond the plan's 365 um). The electrical repair at global route costs the new
+- At global route the worst path is `mem_st_ready` to the westernmost store slice's output
+  registers (route-18: -125 ps at `g_out_slice[0]`). Every port path pays about a tenth of the
+  clock insertion to the 5% OCV, since its budget counts from a reference register's clock,
+  derated late, and the capturing register's clock is derated early with no credit for the
+  shared trunk: 100 ps on that path in route-16's sign-off. A 445 ps input budget then leaves
+  290 to 320 ps for the way to the register (record: The trunk priced as extracted on the global
+  route, and the taps balanced there). The electrical repair at global route costs the new
   placement more than the old, since the repair stage buffers long nets on the placement
   estimate, straight across the partitions, before their cells move beside them (538 load misses
   at the first global route against 49 in route-13).
