@@ -94,8 +94,11 @@ kangaroo_srf-route-17    top        first route  -0.121    -30.4       +0.001   
 kangaroo_srf-route-17    top        setup repair -0.119    -22.9       n/a       n/a        n/a   n/a        c1ddef6
 kangaroo_srf-route-18    top        balance      -0.155    -32.0       -0.009    0          n/a   5,980      e23b450
 kangaroo_srf-route-18    top        global route -0.125    -23.4       -0.021    0          n/a   6,390      e23b450
+kangaroo_srf-route-18    top        final        -0.201    -32.8       -0.023    n/a        47    6,390      e23b450
 kangaroo_srf-place-19    top        repair       -0.139    -9.9        n/a       n/a        n/a   n/a        e23b450
 kangaroo_srf-place-20    top        detail place -0.120    -20.3       -0.028    n/a        n/a   5,262      b44f70b
+kangaroo_srf-route-20    top        balance      -0.270    -82.1       -0.009    0          n/a   n/a        b44f70b
+kangaroo_srf-route-20    top        global route -0.144    -68.8       -0.008    0          n/a   6,383      b44f70b
 ======================== ========== ============ ========= =========== ========= ========== ===== ========== ===========
 
 Records
@@ -182,4 +185,5 @@ Records
   taps balanced there). A "setup repair" row is the global route stage's own figure at the end of
   its setup repair; a "balance" row is the balance stage's, on its first route. Also
   ``kangaroo_srf-place-19``, a tree for ``mem_st_ready`` that made its path worse at detailed
-  placement and was not committed, and ``kangaroo_srf-place-20``, the fanout trees' slew.
+  placement and was not committed, ``kangaroo_srf-place-20``, the fanout trees' slew, and
+  ``kangaroo_srf-route-20``, place-20 through the global route.

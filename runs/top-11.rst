@@ -271,6 +271,85 @@ Route-16 ended its global route at -147 ps on 502 endpoints on the estimate with
 trunk, which its extraction read as -210 ps on 979. Route-18 was routed in detail for the
 extracted figures of the balanced tree, with its setup still 125 ps short.
 
+Route-18 routed and extracted
+-----------------------------
+
+The detailed route (8 threads) took 1 h 22 min and stopped after its 15 rounds with 47 markers:
+29 M5 and M6 shorts and 18 spacing and end-of-line faults, again top wires on the partitions'
+shapes and straps just inside their edges (x 172 and 350 um) and at their north edges. The final
+stage read the routed database with no ECO. ``make clock-tree``, ``make flat-timing`` and
+sign-off's parasitics, slack, clocks, electrical and routing rows followed (``signoff run
+--only``; LVS was not run, since the GDS was not written).
+
+.. list-table:: Route-16 and route-18 routed, no ECO
+   :header-rows: 1
+
+   * - figure
+     - route-16 (b3bfcf0)
+     - route-18 (e23b450)
+   * - setup at SS (sign-off)
+     - -209.8 ps, 979 endpoints
+     - -201.1 ps, 529 endpoints (459 in the memory port)
+   * - setup at TT and FF (sign-off)
+     - -76.4 ps, -19.2 ps
+     - -36.2 ps, met
+   * - hold at FF (sign-off)
+     - -41.6 ps, 77 endpoints
+     - -24.0 ps, 77 endpoints (``mem_ld_data`` into the load lanes)
+   * - hold in shift at SS (sign-off)
+     - -103.2 ps
+     - -114.9 ps (the register target's read data into the register port)
+   * - flat func, SS setup / FF hold
+     - -209.8 ps on 711 / -33.0 ps on 79
+     - -201.1 ps on 445 / -20.5 ps on 69, FF setup met
+   * - registers, mean (range)
+     - 658.3 ps (633.7 to 787.4)
+     - 633.1 ps (599.9 to 707.6)
+   * - skew over 48,908 registers
+     - 153.7 ps
+     - 107.7 ps
+   * - skew without the 48 lockup latches
+     - 94.7 ps
+     - 64.5 ps (599.9 to 664.4)
+   * - partitions' clock pins
+     - 435.1 to 463.7 ps
+     - 404.4 to 440.3 ps
+   * - port registers (sign-off, within 44.4 ps of the mean)
+     - misses at TT (46.8 ps) and FF (61.5 ps)
+     - passes at SS and TT, misses at FF (62.1 ps, 13 of 584)
+   * - ``core_clk_out`` from the port registers' mean
+     - -18.2 ps SS, -42.2 ps FF
+     - -20.7 ps SS, -42.1 ps FF
+   * - slew and load (sign-off, SS)
+     - 177 and 28 pins
+     - 166 and 31 pins
+   * - router markers
+     - 127
+     - 47
+
+The balance on the route takes the flip-flops' skew from 94.7 to 64.5 ps, inside the
+specification's 100 ps, and the insertion from 787.4 to 707.6 ps latest and 658.3 to 633.1 ps
+mean. The skew over every register misses only through the scan lockup latches (656.1 to 707.6
+ps, against the flip-flops' 664.4 ps latest), which read later by the tree's falling edge. The
+insertion still misses the 595 ps. Setup at TT and FF is now met or nearly, and at SS the
+memory port remains (``st_mask_q[2]`` into ``g_out_slice[0].copy_st_valid_q``, -201.1 ps).
+Sign-off's parasitics row failed in this run only because the run's work tree (commit e23b450)
+still listed route-12's row there, which commit be3f62d removes.
+
+Route-20: the full flow from route-16's placement
+-------------------------------------------------
+
+Run ``kangaroo_srf-route-20`` went on from place-20 (commit b44f70b) through a new tree, the
+shift stage, the balance stage and the global route (4 threads). The balance took 173 and 19
+buffers out and put one in (taps 671.1 to 685.5 ps). Its shift stage, whose hold repair sees only
+shift-mode setup, put a 127 ps HB4 hold cell on ``mem_st_ready``'s input, where route-16's shift
+stage had put none; a second try of that stage with the old clock-wire pricing of the later
+stages put one there too, so the pricing of commit c1ddef6 is not the cause. The global route
+then ended at -144 ps and -68.8 ns on 1,468 endpoints (route-18: -125 ps, -23.4 ns, 275), with
+the register spread at 85.0 ps on its estimate. Its electrical repair found 936 slew and 536 load
+misses (route-18: 945 and 539), since the trees' nets that commit b44f70b mends are left alone by
+that repair and show only in sign-off. Route-20 was not routed in detail.
+
 What the clock costs the port paths
 -----------------------------------
 

@@ -9,7 +9,7 @@ expands conditional streams across the eight banks. The block is hardened in thr
 copies of the SRF partition `srf_part` and one switch partition `cs_switch`, with 32
 `fakeram_256x128` SRAMs and a PLL black box `srf_pll` whose views are in `views/`.
 
-![Routed top of run kangaroo_srf-route-16 (make top-image): the four SRF partitions (blue) and the switch (green) in a row with their SRAM rows (grey) along their north edges, the top's cells (orange) in the channels and the logic column, with the memory port's store lanes in the north channel, and the PLL (red) with its keep-out ring in the northeast corner](runs/kangaroo_srf_layout.png)
+![Routed top of run kangaroo_srf-route-18 (make top-image): the four SRF partitions (blue) and the switch (green) in a row with their SRAM rows (grey) along their north edges, the top's cells (orange) in the channels and the logic column, with the memory port's store lanes in the north channel, and the PLL (red) with its keep-out ring in the northeast corner](runs/kangaroo_srf_layout.png)
 
 The design is **not signed off**. Both partitions give **SIGNOFF PASS** on the current flow,
 rebuilt by `make` in a fresh clone with an empty build folder (runs `srf_part-route-9`, 28
@@ -17,18 +17,19 @@ checks, setup +14.5 ps, hold +1.2 ps, and `cs_switch-route-9`, 27 checks, setup 
 +4.5 ps, commit 35fcc85). Their netlists and reports are byte for byte those of runs
 `srf_part-route-8` and `cs_switch-route-8`, so the flow repeats at its fixed thread counts.
 
-The top does not pass. Its latest routed run, `kangaroo_srf-route-16` (commit b3bfcf0, on those
-partitions, routed without an ECO), misses setup by 210 ps at SS on 979 endpoints, 878 of them in
-the memory port's store lanes and slices, and hold by 42 ps at FF in sign-off. Its clock
-tree (commit 4eff076) reaches the partitions' pins at 435 to 464 ps and the registers at 658 ps
-mean with 153.7 ps of skew; the latest registers are scan lockup latches (787.4 ps), without
-which the flat design's registers span 94.7 ps. In sign-off (`signoff run --only` on its
-parasitics, routing, LVS, slack, clocks and electrical rows) parasitics passes; the port
-registers' skew passes at SS and misses at TT (46.8 ps) and FF (61.5 ps) against 44.4 ps; its
-detailed router, stopped after its 15 rounds, left 127 markers, top wires on the partitions'
-shapes and straps just inside their edges, which LVS reads as 29 shorts. The earlier route-11
-(commit 2d9dd1d) missed setup by 260 ps with 205.9 ps of skew and 24 markers, and its ECO
-(route-12) reached 6 markers after 64 rounds; from commit 3ba36ac the ECO routes every net again.
+The top does not pass. Its latest routed run, `kangaroo_srf-route-18` (commit e23b450, on those
+partitions, routed without an ECO), misses setup by 201 ps at SS on 529 endpoints, 459 of them in
+the memory port, and by 36 ps at TT, meets setup at FF, and misses hold by 24 ps at FF in
+sign-off. Its taps, balanced again on a first global route, reach the partitions' pins at 404 to
+440 ps and the registers at 633 ps mean; the flip-flops span 64.5 ps, inside the 100 ps, and the
+skew over every register (107.7 ps) misses only through the scan lockup latches, which read later
+by the tree's falling edge. The insertion (707.6 ps latest) misses the 595 ps. The port
+registers' skew passes at SS and TT and misses at FF (62.1 ps against 44.4 ps). Its detailed
+router, stopped after its 15 rounds, left 47 markers, top wires on the partitions' shapes and
+straps just inside their edges. The run before, `kangaroo_srf-route-16` (commit b3bfcf0), read
+setup -210 ps on 979 endpoints, 153.7 ps of skew and 127 markers, which LVS read as 29 shorts;
+route-11 (commit 2d9dd1d) missed setup by 260 ps with 205.9 ps of skew, and its ECO (route-12)
+reached 6 markers after 64 rounds; from commit 3ba36ac the ECO routes every net again.
 
 Route-16's extraction showed that the global route's estimate priced the 0.16 um trunk six times
 too fast (2.4 against 15 ohm/um), since it divides a layer's resistance by a rule's width where
@@ -40,7 +41,7 @@ from commit e23b450 a stage of its own balances the taps again on a first global
 delay buffers: on route-16's tree it took the spread of the top's registers from 145.3 to 86.0 ps
 and their mean from 705.3 to 678.7 ps on its estimate (run `kangaroo_srf-route-18`). Its global route ends at -125 ps on 275 endpoints at SS, with no overflow and hold -21 ps at FF
 on the memory load lanes' inputs (route-16 on its own estimate: -147 ps on 502), in 1 h 6 min at 4
-threads.
+threads, and routed the run gives the figures above.
 
 The runs before, `kangaroo_srf-route-14` to `kangaroo_srf-route-16`, placed the top anew (record:
 The top's cells beside their nets). Global placement no longer keeps its timing-driven buffers,
@@ -83,8 +84,8 @@ typical-only or hand-written, so every timing figure that involves them is an es
 
 | target | specification | measured | run |
 |---|---|---|---|
-| setup, SS | met at every level (0.8889 ns) | in sign-off `srf_part` +14.5 ps and `cs_switch` +2.8 ps; top -209.8 ps routed on 979 endpoints, 878 of them in the memory port's store lanes and slices (route-16, no ECO), -259.7 ps on 1,281 (route-11), -264.7 ps on 364 after its ECO (route-12); flat -209.8 ps on the memory port (route-16; route-11: -243.8 ps inside `u_srf3`) | srf_part-route-9 and cs_switch-route-9 (35fcc85), kangaroo_srf-route-16 (b3bfcf0), -11 (2d9dd1d), -12 (3bd1e51) |
-| hold, FF | met at every level | in sign-off `srf_part` +1.2 ps and `cs_switch` +4.5 ps; top -41.6 ps routed on 77 endpoints (route-16, no ECO: `mem_ld_data` into the load lanes), -70.8 ps on 99 (route-11), -82.2 ps on 24 after its ECO (route-12); flat -33.0 ps at FF and -103.2 ps in shift at SS (route-16) | as above |
+| setup, SS | met at every level (0.8889 ns) | in sign-off `srf_part` +14.5 ps and `cs_switch` +2.8 ps; top -201.1 ps routed on 529 endpoints, 459 of them in the memory port (route-18, no ECO), -209.8 ps on 979 (route-16), -259.7 ps on 1,281 (route-11), -264.7 ps on 364 after its ECO (route-12); flat -201.1 ps on the memory port (route-18) | srf_part-route-9 and cs_switch-route-9 (35fcc85), kangaroo_srf-route-18 (e23b450), -16 (b3bfcf0), -11 (2d9dd1d), -12 (3bd1e51) |
+| hold, FF | met at every level | in sign-off `srf_part` +1.2 ps and `cs_switch` +4.5 ps; top -24.0 ps routed on 77 endpoints (route-18, no ECO: `mem_ld_data` into the load lanes), -41.6 ps (route-16), -70.8 ps on 99 (route-11), -82.2 ps on 24 after its ECO (route-12); flat -20.5 ps at FF and -114.9 ps in shift at SS (route-18) | as above |
 | conditional write, 1,024 records | 128 cycles | 128 | bench workload, dce09b2 and 5f2b69f |
 | conditional read, 1,024 records | 128 cycles | 128 | bench workload, dce09b2 and 5f2b69f |
 | three reads and a write per cluster, 1,024 records each | 1,024 cycles | 1,024 | bench workload, dce09b2 and 5f2b69f |
@@ -94,11 +95,11 @@ typical-only or hand-written, so every timing figure that involves them is an es
 | SLVT share | at most 25% of cells | 6.8% `srf_part`, 17.9% `cs_switch`, 9.4% top, routed; top 13.8% in run kangaroo_srf-route-8 (flow report) | make slvt on srf_part-route-4, cs_switch-route-5, kangaroo_srf-route-4 |
 | utilization at RTL freeze | `srf_part` 52%, `cs_switch` 50% | 52.5% and 52.0% at placement, which the floorplan check holds; 53.3% and 55.8% routed (`cs_switch` was 60.3% before its shift stage stopped giving every input 40 ps of hold) | srf_part-route-8, cs_switch-route-8 (flow reports) |
 | top channels | at most 12 um | 12.0, 12.0, 11.976, 12.0 and 11.992 um between the blocks and beside the column, 6.0 um west, 11.84 um north, 10.08 um south; die 818.400 x 243.590 um (243.320 um in run kangaroo_srf-route-8, whose partitions are one row shorter); the PLL column is the one region that is not a channel | kangaroo_srf-route-4 (floorplan check on its final database), kangaroo_srf-route-8 (its abstract) |
-| clock insertion from the PLL pin | at most 595 ps | flat design 658.3 ps mean, 787.4 ps latest routed (`scan_lockup_4_core`, a scan lockup latch); partitions' registers 638.0 to 679.5 ps; **missed** (route-11: 613.3 and 760.7 ps) | make clock-tree on kangaroo_srf-route-16 |
-| clock skew | at most 100 ps | 153.7 ps over the flat design's 48,908 registers routed at SS, 94.7 ps without the 48 scan lockup latches (route-11: 205.9 ps): **missed** | make clock-tree on kangaroo_srf-route-16 |
+| clock insertion from the PLL pin | at most 595 ps | flat design 633.1 ps mean, 707.6 ps latest routed (`scan_lockup_19_core`, a scan lockup latch; flip-flops 664.4 ps); partitions' registers 607.3 to 658.1 ps; **missed** (route-16: 658.3 and 787.4 ps) | make clock-tree on kangaroo_srf-route-18 |
+| clock skew | at most 100 ps | 107.7 ps over the flat design's 48,908 registers routed at SS, 64.5 ps without the 48 scan lockup latches (route-16: 153.7 and 94.7 ps, route-11: 205.9 ps): **missed** | make clock-tree on kangaroo_srf-route-18 |
 | static IR drop | 3% (0.5% a partition, 2.5% top), 2% VDDPLL | both partitions within their share in sign-off; top VDD 1.36%, VSS 1.34%, VDDPLL 0.00% in sign-off (route-8: 1.28% each) | sign-off ir on srf_part-route-6, cs_switch-route-6, kangaroo_srf-route-11 and -8 |
 | scan | chains of at most 1,500 flops, shift simulation through every chain | 8 chains of 1,204 to 1,208 flops in `srf_part`, 623 to 630 in `cs_switch`, both shift clean (route-1 runs); top 40 chains of 751 to 1,328 flops through the partitions, 56 lockup latches, shift clean with the PLL configuration held | make scan-shift; kangaroo_srf-route-4 |
-| phase of `core_clk_out` | within 5% of the period of the port registers' clock (review finding DR-12) | -18.2 ps at SS and -42.2 ps at FF from the mean of the 3,632 port registers, against 44.4 ps (route-11: -5.8 ps at SS and -25.9 ps at FF; route-10: +61.4 ps at SS) | make clock-tree on kangaroo_srf-route-16 and -11 |
+| phase of `core_clk_out` | within 5% of the period of the port registers' clock (review finding DR-12) | -20.7 ps at SS and -42.1 ps at FF from the mean of the 3,632 port registers, against 44.4 ps (route-16: -18.2 and -42.2 ps; route-11: -5.8 and -25.9 ps; route-10: +61.4 ps at SS) | make clock-tree on kangaroo_srf-route-18, -16 and -11 |
 | four-state simulation | no unknown control output after reset | 81 control outputs known over 500 cycles | make four-state, CI at cbafc41 |
 | PLL keep-out, output load, configuration timing | clear ring, at most 12 fF, 120/60 ps | make pll-keepout and make pll-load pass on the routed top (route-4); `u_pll/cfg` setup slack +7,494.9 ps at SS and hold slack +37.9 ps at FF beyond the view's 120 and 60 ps (make flat-timing, route-11) | kangaroo_srf-route-4, kangaroo_srf-route-11 |
 | cells | about 23,000 / 20,000 / 11,000 | 59,398 / 30,149 routed (route-2 runs); top 46,832 routed, 49,160 after its ECO | route-2 runs, kangaroo_srf-route-11 and -12 |
@@ -174,8 +175,9 @@ Closed:
   width, where the kit's extraction does not, and from commit c1ddef6 it prices the trunk as
   extracted, which follows route-16's extracted taps three times more closely.
 - The taps balanced on the route: from commit e23b450 a stage between the shift stage and the
-  global route balances the top's taps again on a first global route, by whole delay buffers
-  (run `kangaroo_srf-route-18`, judged at global route).
+  global route balances the top's taps again on a first global route, by whole delay buffers.
+  Routed (run `kangaroo_srf-route-18`), the flip-flops' skew fell from 94.7 to 64.5 ps and the
+  flat design's from 153.7 to 107.7 ps.
 - Slew on the top's fanout trees: a tree with more than four top buffers gets a strong buffer in
   front of them and a tie cell's net gets no tree (commit b44f70b), which takes 144 of
   route-16's 177 slew misses away at detailed placement (run `kangaroo_srf-place-20`).
@@ -186,24 +188,26 @@ Closed:
 Open (the misses of sign-off and of the project's own checks are listed in `signoff/pending`
 with their figures):
 
-- The top's timing on the routed database (run `kangaroo_srf-route-16`, no ECO): setup -210 ps at
-  SS on 979 endpoints, 878 of them in the memory port's store lanes and slices. The worst,
-  `st_mask_q` into a slice's `copy_st_valid_q`, has 99 ps of skew between two of the port's taps;
-  `mem_st_ready` into the east slice takes 478 ps after the port's 445 ps budget through an
-  inverter whose six loads stand from x 70 to 696 um, which must stay unregistered (C-3). A tree
-  on the port's own net made it worse (run `kangaroo_srf-place-19`, not committed). Hold -42 ps
-  at FF on the memory load lanes' inputs and -103 ps in shift at SS into the register port;
-  removal -7.7 ps at FF. Route-16 was routed on a global route that had repaired against the
-  mispriced trunk; the flow of commits c1ddef6 and e23b450 has not yet been routed in detail.
+- The top's timing on the routed database (run `kangaroo_srf-route-18`, no ECO): setup -201 ps
+  at SS on 529 endpoints, 459 of them in the memory port (`st_mask_q` into the slices'
+  `copy_st_valid_q`, and `mem_st_ready` into their output registers, which must stay
+  unregistered, C-3), -36 ps at TT, met at FF. In route-16 `mem_st_ready` into the east slice took
+  478 ps after the port's 445 ps budget, through an inverter whose six loads stand from x 70 to
+  696 um; a tree on the port's own net made it worse (run `kangaroo_srf-place-19`, not
+  committed). Hold -24 ps at FF on the memory load lanes' inputs and -115 ps in shift at SS into
+  the register port; removal -7.8 ps at FF.
+- The shift stage's hold repair sees only shift-mode setup: in run `kangaroo_srf-route-20` it put
+  a 127 ps hold cell on `mem_st_ready`'s input, and that run's global route read -144 ps on
+  1,468 endpoints.
 - The top's ECO has not been run on a routed database since it routes every net again (commit
   3ba36ac); route-12's ECO, which kept the unchanged nets' wires, left four clock nets open.
-- Clock insertion (658 ps mean and 787 ps latest routed) and skew (153.7 ps), run
-  `kangaroo_srf-route-16`. The latest registers are the scan lockup latches, which read about
-  63 ps after the flip-flops on their own leaf nets; at the leaves the tree's falling edge comes
-  up to 72 ps later than its rising edge, measured from the PLL pin's own edges. Without the
-  lockup latches the registers span 94.7 ps. The port registers' skew passes at SS but not at TT
-  and FF, where a balance made at SS with delay chains, which are cells, against the trunk, which
-  is wire, does not hold. Three trunks have missed the 595 ps insertion: single width (route-8),
+- Clock insertion (633 ps mean and 708 ps latest routed) and skew (107.7 ps), run
+  `kangaroo_srf-route-18`. The flip-flops span 64.5 ps; the latest registers are the 48 scan
+  lockup latches, which read later by the tree's falling edge: in route-16 one read 63 ps after
+  the flip-flops on its own leaf net, and the falling edge came 72 ps after the rising edge
+  there, measured from the PLL pin's own edges. The port registers' skew misses at FF (62.1 ps),
+  where a balance made at SS with delay chains, which are cells, against the trunk, which is
+  wire, does not hold. Three trunks have missed the 595 ps insertion: single width (route-8),
   0.064 um (route-10) and 0.16 um (route-11 and later), since the kit's extraction gives the wide
   trunk the resistance of the narrow one; `u_srf0`'s pin is reached after about 350 ps of trunk.
   The plan's fallback, the partitions' clock pins at the centre of their logic, has not been
@@ -215,12 +219,13 @@ with their figures):
   outputs their hold budget (-60 ps against -40 ps); `u_srf1` and `u_srf2`'s switch ports pass
   (route-8: 10 of 14 port groups missed). Since commit 733c617 the partitions' views carry their
   load and slew budgets (10 fF, 28 ps).
-- The rest of the top's sign-off (route-16): its detailed router, stopped after its 15 rounds,
-  left 127 markers, top wires on the partitions' shapes and VDD/VSS straps just inside their
-  edges (x 172, 350 and 572 um) and at their north edges (review finding C-2), which LVS reads as
-  29 shorts; slew on 177 pins (144 of them on the fanout trees fixed in commit b44f70b) and 28
-  partition pins over their 10 fF load. Route-12's ECO router had reached 6 markers after 64
-  rounds.
+- The rest of the top's sign-off. Route-18: its detailed router, stopped after its 15 rounds,
+  left 47 markers (route-16: 127), top wires on the partitions' shapes and VDD/VSS straps just
+  inside their edges (x 172 and 350 um) and at their north edges (review finding C-2); slew on
+  166 pins and 31 partition pins over their 10 fF load. Route-16's LVS read 29 shorts there;
+  route-18's LVS was not run. Route-12's ECO router had reached 6 markers after 64 rounds.
+  Commit b44f70b mends the fanout trees behind 144 of route-16's slew pins and has not been
+  routed.
 - The memory load rate beside the aligned workload fell from 0.981 to 0.717 beats a cycle with the
   load lanes' seven-place flag (C-13). The specification gives no bound, and the four throughput
   figures are unchanged.
@@ -334,10 +339,10 @@ partition sees at its pins against the budgets in that partition's SDC. The budg
 flow's own, not targets of the specification, so `make signoff` does not run it.
 
 Figures in this file come from the runs named in the table and the commits given there; the
-README itself is of the commit that carries it. The top's routed figures are of run
-`kangaroo_srf-route-16` (commit b3bfcf0) or run `kangaroo_srf-route-11` (commit 2d9dd1d) where
-each is named, and of run `kangaroo_srf-route-8` (commit 7f762b1, its last full sign-off)
+README itself is of the commit that carries it. The top's routed figures are of runs
+`kangaroo_srf-route-18` (commit e23b450), `kangaroo_srf-route-16` (commit b3bfcf0) or
+`kangaroo_srf-route-11` (commit 2d9dd1d) where each is named, and of run `kangaroo_srf-route-8` (commit 7f762b1, its last full sign-off)
 elsewhere. The top's placement and global-route figures of runs `kangaroo_srf-route-14` to
-`kangaroo_srf-route-18` are of commits 385f6ae, 94fa5f4, b3bfcf0, c1ddef6 and e23b450, and run
-`kangaroo_srf-place-20`'s of commit b44f70b. The partitions' sign-off is of runs
+`kangaroo_srf-route-18` are of commits 385f6ae, 94fa5f4, b3bfcf0, c1ddef6 and e23b450, and runs
+`kangaroo_srf-place-20` and `kangaroo_srf-route-20` are of commit b44f70b. The partitions' sign-off is of runs
 `srf_part-route-9` and `cs_switch-route-9` (commit 35fcc85), all on the same RTL.
