@@ -19,29 +19,30 @@ checks, setup +14.5 ps, hold +1.2 ps, and `cs_switch-route-9`, 27 checks, setup 
 
 The top does not pass. Its latest routed run, `kangaroo_srf-route-18` (commit e23b450, on those
 partitions, routed without an ECO), misses setup by 201 ps at SS on 529 endpoints, 459 of them in
-the memory port, and by 36 ps at TT, meets setup at FF, and misses hold by 24 ps at FF in
-sign-off. Its taps, balanced again on a first global route, reach the partitions' pins at 404 to
-440 ps and the registers at 633 ps mean; the flip-flops span 64.5 ps, inside the 100 ps, and the
-skew over every register (107.7 ps) misses only through the scan lockup latches, which read later
-by the tree's falling edge. The insertion (707.6 ps latest) misses the 595 ps. The port
-registers' skew passes at SS and TT and misses at FF (62.1 ps against 44.4 ps). Its detailed
-router, stopped after its 15 rounds, left 47 markers, top wires on the partitions' shapes and
-straps just inside their edges. The run before, `kangaroo_srf-route-16` (commit b3bfcf0), read
-setup -210 ps on 979 endpoints, 153.7 ps of skew and 127 markers, which LVS read as 29 shorts;
-route-11 (commit 2d9dd1d) missed setup by 260 ps with 205.9 ps of skew, and its ECO (route-12)
-reached 6 markers after 64 rounds; from commit 3ba36ac the ECO routes every net again.
+the memory port, and by 36 ps at TT, meets setup at FF, and misses hold by 24 ps at FF in sign-off.
+Its taps, balanced again on a first global route, reach the partitions' pins at 404 to 440 ps and
+the registers at 633 ps mean; the flip-flops span 64.5 ps, inside the 100 ps, and the skew over
+every register (107.7 ps) misses only through the scan lockup latches, which read later (in
+route-16, by the tree's falling edge). The insertion (707.6 ps latest) misses the 595 ps. The port
+registers' skew passes at SS and TT and misses at FF (62.1 ps against 44.4 ps). Its detailed router,
+stopped after its 15 rounds, left 47 markers, top wires on the partitions' shapes and straps just
+inside their edges. The run before, `kangaroo_srf-route-16` (commit b3bfcf0), read setup -210 ps on
+979 endpoints, 153.7 ps of skew and 127 markers, which LVS read as 29 shorts; route-11 (commit
+2d9dd1d) missed setup by 260 ps with 205.9 ps of skew, and its ECO (route-12) reached 6 markers
+after 64 rounds; from commit 3ba36ac the ECO routes every net again.
 
-Route-16's extraction showed that the global route's estimate priced the 0.16 um trunk six times
-too fast (2.4 against 15 ohm/um), since it divides a layer's resistance by a rule's width where
-the kit's extraction does not, so the global route repaired setup and hold against a tree whose
-west end came up to 150 ps early (record: The trunk priced as extracted on the global route, and the
-taps balanced there). From commit c1ddef6 the global route prices the trunk as extracted, which
-follows route-16's extracted taps three times more closely (12.6 ps of spread against 38.7), and
-from commit e23b450 a stage of its own balances the taps again on a first global route, by whole
-delay buffers: on route-16's tree it took the spread of the top's registers from 145.3 to 86.0 ps
-and their mean from 705.3 to 678.7 ps on its estimate (run `kangaroo_srf-route-18`). Its global route ends at -125 ps on 275 endpoints at SS, with no overflow and hold -21 ps at FF
-on the memory load lanes' inputs (route-16 on its own estimate: -147 ps on 502), in 1 h 6 min at 4
-threads, and routed the run gives the figures above.
+Route-16's extraction showed that the global route's estimate priced the 0.16 um trunk six times too
+fast (2.4 against 15 ohm/um), since it divides a layer's resistance by a rule's width where the
+kit's extraction does not, so the global route repaired setup and hold against a tree whose west end
+came up to 150 ps early (record: The trunk priced as extracted on the global route, and the taps
+balanced there). From commit c1ddef6 the global route prices the trunk as extracted, which follows
+route-16's extracted taps three times more closely (12.6 ps of spread against 38.7), and from commit
+e23b450 a stage of its own balances the taps again on a first global route, by whole delay buffers:
+on route-16's tree it took the spread of the top's registers from 145.3 to 86.0 ps and their mean
+from 705.3 to 678.7 ps on its estimate (run `kangaroo_srf-route-18`). Its global route ends at -125
+ps on 275 endpoints at SS, with no overflow and hold -21 ps at FF on the memory load lanes' inputs
+(route-16 on its own estimate: -147 ps on 502), in 1 h 6 min at 4 threads, and routed the run gives
+the figures above.
 
 The runs before, `kangaroo_srf-route-14` to `kangaroo_srf-route-16`, placed the top anew (record:
 The top's cells beside their nets). Global placement no longer keeps its timing-driven buffers,
