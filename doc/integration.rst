@@ -373,7 +373,7 @@ their first global route. Route-16, routed without an ECO, reads better timing a
 at SS and 61.5 ps at FF) and worse routing (127 router markers after 15 rounds, 29 LVS shorts at
 the partitions' edges). Route-18, with the taps balanced again on a first global route, reads
 setup -201.1 ps at SS, hold -24.0 ps at FF, skew 107.7 ps (64.5 ps over the flip-flops), the
-port registers within 44.4 ps at SS and TT, and 47 router markers; its LVS was not run. The
+port registers within 44.4 ps at SS and TT, 47 router markers and 2 LVS shorts. The
 figures below stay route-11's.
 
 =================================== ===================================== ================================

@@ -17,10 +17,11 @@ Route-16 routed and extracted
 -----------------------------
 
 The detailed route (8 threads) took 1 h 27 min and stopped after its 15 rounds with 127 markers:
-86 shorts, 21 spacing and 20 end-of-line and cut-spacing faults. 40 of them are M5 and M6 wires
-of the top on the shapes of ``u_srf0`` to ``u_srf3`` between y 160 and 215 um, 30 are M6 wires on
-the partitions' VDD and VSS straps there, and 22 are M7 on VDD at y 230 um, the partitions' north
-edge. The final stage read the routed database with no ECO.
+86 shorts, 21 spacing and 20 end-of-line and cut-spacing faults. 56 of them are M4 to M6 wires
+of the top on the shapes of ``u_srf0`` to ``u_srf3`` just inside their edges (x 172, 350 and 572
+um, y 155 to 228 um), 28 are M6 wires on the partitions' VDD and VSS straps there, and 41 are at
+the partitions' north edge (y 230 to 232 um): 22 M7 wires on VDD, 9 M6 wires on the partitions'
+shapes and 10 faults between two top nets. The final stage read the routed database with no ECO.
 
 .. list-table:: Route-16, the flow's figures at SS (setup, insertion) and FF (hold)
    :header-rows: 1
@@ -279,7 +280,7 @@ The detailed route (8 threads) took 1 h 22 min and stopped after its 15 rounds w
 shapes and straps just inside their edges (x 172 and 350 um) and at their north edges. The final
 stage read the routed database with no ECO. ``make clock-tree``, ``make flat-timing`` and
 sign-off's parasitics, slack, clocks, electrical and routing rows followed (``signoff run
---only``; LVS was not run, since the GDS was not written).
+--only``), and its LVS row on the GDS written after them.
 
 .. list-table:: Route-16 and route-18 routed, no ECO
    :header-rows: 1
@@ -326,6 +327,9 @@ sign-off's parasitics, slack, clocks, electrical and routing rows followed (``si
    * - router markers
      - 127
      - 47
+   * - LVS (sign-off)
+     - 29 shorts
+     - 2 shorts (VDD to two top nets; VSS to ``clock_tap_u_srf3_net`` and two top nets)
 
 The balance on the route takes the flip-flops' skew from 94.7 to 64.5 ps, inside the
 specification's 100 ps, and the insertion from 787.4 to 707.6 ps latest and 658.3 to 633.1 ps
