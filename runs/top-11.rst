@@ -91,8 +91,9 @@ latches (DLLx1): ``scan_lockup_4_core`` reads 787.4 ps where the flip-flops on i
 read 724.4 ps. The tree's falling edge comes later than its rising edge the further it goes:
 measured from the PLL pin's own edges at SS, 6.8 ps later at ``clock_trunk_0``, 31.8 ps at
 ``clock_trunk_4``, 66.8 ps at ``clock_tap_group4_16`` behind its 12 delay buffers and 71.8 ps at
-that latch's pin, which fits the latch being timed on its falling edge. That the clock report
-times the latches so was not read in its code. The 48 lockup latches on the core clock
+that latch's pin, which fits the latch being timed on its falling edge: the clock report times each register
+at the edge of its clock-to-output or enable arc (``active_edge`` in
+``scripts/clock_tree.tcl``), and a DLLx1's enable arc starts at the falling edge. The 48 lockup latches on the core clock
 read 688.9 to 787.4 ps; without them the flat design's registers span 633.7 to 728.4 ps (94.7
 ps).
 
