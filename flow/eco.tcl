@@ -153,9 +153,12 @@ if {$repair} {
   report_value eco_rerouted_nets $rerouted
 
   # Route, fill, and the checks of the routed stage
+  # The top's router stops after 15 rounds, as in its detailed route stage (flow/droute.tcl):
+  # route-12's ECO router took 64 rounds and 3 hours to go from 24 markers to 6.
   set drc_file $build_dir/reports/eco.drc
+  set rounds [expr {$top ? [list -droute_end_iter 14] : {}}]
   set_detailed_route_layers
-  detailed_route -output_drc $drc_file -drc_report_iter_step 10 -verbose 1
+  detailed_route -output_drc $drc_file -drc_report_iter_step 10 -verbose 1 {*}$rounds
   if {![design_is_routed]} {
     error "some nets are left unrouted after the ECO"
   }
