@@ -9,6 +9,24 @@ estimate_parasitics -placement
 if {$level eq "kangaroo_srf"} {
   source flow/kangaroo_srf/test_clock.tcl
 }
+
+# The top's functional data inputs
+# The cluster, sequencer and memory ports reach the same registers over the same tree in both
+# modes, with budgets from the same mean arrival, so their hold is left to the functional stages,
+# which weigh each hold cell against the functional setup. Repaired here against the shift mode's
+# 10 ns setup, a 127 ps hold cell went onto mem_st_ready, the memory port's most critical input
+# (run kangaroo_srf-route-20). The register port's inputs stay in this repair, since in shift they
+# run on test_clk over the register port's own tree. This exception is the stage's alone: sign-off
+# and the final shift report time these inputs' hold in shift. The partitions keep their inputs in
+# this repair, as their routed and signed-off runs were made with it.
+if {$level eq "kangaroo_srf"} {
+  set functional_inputs [get_ports -filter "direction == input" {cl* seq_* mem_*}]
+  if {[llength $functional_inputs] == 0} {
+    error "no functional data inputs matched at the top"
+  }
+  set_false_path -hold -from $functional_inputs
+  report_value functional_inputs_left_to_func [llength $functional_inputs]
+}
 report_corner_timing before_
 
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
