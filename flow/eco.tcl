@@ -51,14 +51,11 @@ read_constraints
 report_corner_timing before_
 
 # The top's margins
-# Flat timing, which sign-off's is, read the top's worst hold at FF 18 ps below the flow's reading
-# over the partitions' timing views (-89.0 against -71 ps, run kangaroo_srf-route-11), on the
-# registers of g_tap and the memory port's load lanes behind the partitions' outputs. The top
-# mends hold to 25 ps, inputs too.
-if {$top} {
-  set hold_margin 25
-  set input_hold_margin 25
-}
+# The top mends hold to the margins of every level (flow/backend.tcl): 10 ps, inputs 15. In run
+# kangaroo_srf-route-18 sign-off read the worst hold at FF 1.0 ps below the flow's final report
+# (-24.0 against -23.0 ps) and flat timing 2.5 ps above it (-20.5 ps). Route-11's flat timing had
+# read it 18 ps below the flow (-89.0 against -71 ps), for which the top mended hold to 25 ps;
+# with that margin this stage put 4,509 hold cells into route-18, a tenth of its cells.
 set slew_misses [sta::max_slew_violation_count]
 set cap_misses [sta::max_capacitance_violation_count]
 report_value before_slew_misses $slew_misses
