@@ -998,6 +998,10 @@ route and balances the taps again on it (commit e23b450): each delay chain loses
 buffers until its registers meet the earliest arrival that every tap can reach. The global
 route's estimate divides a layer's resistance by a rule's width, which the kit's extraction does
 not, so the trunk's nets are estimated there at the trunk's extracted figures (commit c1ddef6).
+The register port's test clock, which the shift stage balances to the rest on the placement
+estimate, is balanced again on that route by a stage of its own in scan shift, whose delay chain
+loses or gains whole buffers: after route-18's balance stage the register port was clocked 93 ps
+after the rest in shift on the route's estimate, and sign-off read shift hold -114.9 ps there.
 
 In the first full run of the top (commit dce09b2) the trunk reached the partitions' clock pins
 at 447 to 509 ps at the slow corner before extraction, and the taps were balanced to 666 ps. The

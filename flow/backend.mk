@@ -21,10 +21,13 @@ droute_MODE := func
 eco_MODE := func
 final_MODE := func
 # The top balances its taps on a first global route between the shift stage and its global route
-# (flow/kangaroo_srf/balance.tcl).
+# (flow/kangaroo_srf/balance.tcl), and then the register port's test clock on that route
+# (flow/kangaroo_srf/test_balance.tcl).
 balance_FROM := hold_shift.odb
 balance_MODE := func
-kangaroo_srf_groute_FROM := balance.odb
+test_balance_FROM := balance.odb
+test_balance_MODE := shift
+kangaroo_srf_groute_FROM := test_balance.odb
 # A level's own input of a stage, if it has one, else the stage's
 stage_from = $(or $($(1)_$(2)_FROM),$($(2)_FROM))
 
@@ -42,8 +45,10 @@ kangaroo_srf_cts_INPUTS = $(foreach part,$(PARTITIONS),$(BUILD)/$(part)/reports/
 	flow/kangaroo_srf/taps.tcl
 # Its balance stage reads the same insertion.
 kangaroo_srf_balance_INPUTS = $(kangaroo_srf_cts_INPUTS)
-# The top's shift stage balances the register port's test clock first.
+# The top's shift stage balances the register port's test clock first, and its test clock stage
+# again on the global route.
 kangaroo_srf_hold_shift_INPUTS = flow/kangaroo_srf/test_clock.tcl
+kangaroo_srf_test_balance_INPUTS = flow/kangaroo_srf/test_clock.tcl
 
 .PHONY: $(foreach level,$(LEVELS),$(level)-backend $(level)-gds $(level)-final-shift) \
 	$(foreach level,$(LEVELS),$(level)-views)
@@ -164,6 +169,7 @@ endef
 
 $(foreach level,$(LEVELS),$(foreach stage,$(BACKEND_STAGES),$(eval $(call backend_stage_rules,$(level),$(stage)))))
 $(eval $(call backend_stage_rules,kangaroo_srf,balance))
+$(eval $(call backend_stage_rules,kangaroo_srf,test_balance))
 $(foreach level,$(LEVELS),$(eval $(call backend_rules,$(level))))
 $(foreach level,$(LEVELS),$(eval $(call view_rules,$(level))))
 $(foreach level,$(LEVELS),$(foreach corner,$(VIEW_CORNERS),$(eval $(call view_lib_rule,$(level),$(corner)))))

@@ -8,6 +8,8 @@ load_clocked_stage
 estimate_parasitics -placement
 if {$level eq "kangaroo_srf"} {
   source flow/kangaroo_srf/test_clock.tcl
+  balance_test_clock $reg_mux $test_input {} {estimate_parasitics -placement}
+  estimate_parasitics -placement
 }
 
 # The top's functional data inputs
