@@ -2,13 +2,147 @@
 #
 # The taps built and balanced at the tree stage on the placement estimate are balanced again on a
 # first global route (flow/kangaroo_srf/taps.tcl): each delay chain loses or gains whole buffers
-# until its registers meet one target. The stage keeps the netlist and the placement; the global
-# route stage routes afresh. It is a stage of its own because the resizer refuses to start
+# until its registers meet one target, and the lockup latches move up their taps' subtrees (below).
+# The stage keeps the other cells and their placement; the global route stage routes afresh. It is a stage of its own because the resizer refuses to start
 # (EST-0104) once cells have been added or removed outside it after an estimate, and the global
 # route stage repairs with it after its first route.
 
 source flow/backend.tcl
 source flow/kangaroo_srf/taps.tcl
+
+# Lockup latches
+# A scan lockup latch (DLLx1) opens on the clock's falling edge, which gains on the rising edge in
+# every cell of the tree: 1.5 ps in each BUFx4f of a delay chain, so that behind a chain of 28 it
+# comes 56 ps after the rising edge, and the lockup latches read up to 43 ps after the latest
+# flip-flop (run kangaroo_srf-route-18). Each latch is moved up its tap's subtree to the net whose
+# falling edge meets its tap's flip-flops' rising edge best, never later than where it was. The
+# nets above a leaf are driven by the tap's and the tree's BUFx12f and BUFx16f, so the latch's one
+# pin adds little to them. Late arrivals at SS, without the clock's own edge. On route-20's
+# shift-stage database the 48 latches' falling edges went from 758.8 to 799.7 ps to 712.8 to
+# 751.7 ps, beside the flip-flops' rising edges at 706.3 to 744.2 ps, on the global route's
+# estimate.
+
+# The drivers from a clock pin's net up to its tap, nearest first
+proc tap_path {iterm} {
+  set drivers {}
+  set net [$iterm getNet]
+  while {$net ne "NULL"} {
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver [$candidate getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return {}
+    }
+    lappend drivers $driver
+    if {[string match clock_tap_* [$driver getName]]} {
+      return $drivers
+    }
+    set input [$driver findITerm A]
+    if {$input eq "NULL"} {
+      return {}
+    }
+    set net [$input getNet]
+  }
+  return {}
+}
+
+proc edge_latency {pin edge} {
+  set half [expr {[get_property [get_clocks clk_core] period] / 2.0}]
+  set arrival [get_property [get_pins $pin] arrival_max_$edge]
+  return [expr {$edge eq "fall" ? $arrival - $half : $arrival}]
+}
+
+# The flip-flops' mean rising-edge latency under each core tap, and the lockup latches with theirs
+proc tap_registers {} {
+  set flops [dict create]
+  set latches {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set clock_pin [$inst findITerm CLK]
+    if {$clock_pin eq "NULL"} {
+      continue
+    }
+    set tap [clock_root_tap $clock_pin]
+    if {$tap eq ""} {
+      continue
+    }
+    set master [[$inst getMaster] getName]
+    if {[string match DLL* $master]} {
+      lappend latches [list $inst $tap]
+    } elseif {[string match *DFF* $master] || [string match SDF* $master]} {
+      dict lappend flops $tap [edge_latency [$inst getName]/CLK rise]
+    }
+  }
+  set means [dict create]
+  dict for {tap values} $flops {
+    dict set means $tap [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+  }
+  return [list $means $latches]
+}
+
+proc report_lockup_edges {{prefix ""}} {
+  lassign [tap_registers] means latches
+  set falls [lmap entry $latches {edge_latency [[lindex $entry 0] getName]/CLK fall}]
+  set rises {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [[$inst getMaster] getName]
+    if {([string match *DFF* $master] || [string match SDF* $master]) && [$inst findITerm CLK] ne "NULL"
+        && [clock_root_tap [$inst findITerm CLK]] ne ""} {
+      lappend rises [edge_latency [$inst getName]/CLK rise]
+    }
+  }
+  if {![llength $falls] || ![llength $rises]} {
+    error "no lockup latch or flip-flop below the core taps"
+  }
+  report_value ${prefix}lockup_edges [format \
+    "latches' falling edge %.1f to %.1f ps (%d), flip-flops' rising edge %.1f to %.1f ps (%d), late at SS" \
+    [tcl::mathfunc::min {*}$falls] [tcl::mathfunc::max {*}$falls] [llength $falls] \
+    [tcl::mathfunc::min {*}$rises] [tcl::mathfunc::max {*}$rises] [llength $rises]]
+}
+
+# Moves the latches in the block's netlist only; the caller routes and re-estimates. Returns the
+# latches moved.
+proc raise_lockup_clocks {} {
+  lassign [tap_registers] means latches
+  set moved 0
+  foreach entry $latches {
+    lassign $entry inst tap
+    if {![dict exists $means $tap]} {
+      continue
+    }
+    set target [dict get $means $tap]
+    set clock_pin [$inst findITerm CLK]
+    set path [tap_path $clock_pin]
+    set now [edge_latency [$inst getName]/CLK fall]
+    # The latch's own wire, taken as the same on every net of the path
+    set wire [expr {$now - [edge_latency [[lindex $path 0] getName]/Y fall]}]
+    set best [lindex $path 0]
+    set best_error [expr {abs($now - $target)}]
+    foreach driver [lrange $path 1 end] {
+      set error [expr {abs([edge_latency [$driver getName]/Y fall] + $wire - $target)}]
+      if {$error < $best_error} {
+        set best $driver
+        set best_error $error
+      }
+    }
+    if {$best eq [lindex $path 0]} {
+      continue
+    }
+    set old [$clock_pin getNet]
+    set new [[$best findITerm Y] getNet]
+    $old setDoNotTouch 0
+    $new setDoNotTouch 0
+    $clock_pin disconnect
+    $clock_pin connect $new
+    $old setDoNotTouch 1
+    $new setDoNotTouch 1
+    incr moved
+  }
+  return $moved
+}
+
 load_clocked_stage
 
 pin_access
@@ -19,6 +153,15 @@ report_clock_tree first_
 report_corner_timing first_
 
 balance_routed_taps BUFx4f_ASAP7_75t_SL estimate_routed_parasitics
+
+# The lockup latches, each on the net of its tap's subtree whose falling edge meets the tap's
+# flip-flops (above)
+report_lockup_edges before_raise_
+global_route -start_incremental
+report_value raised_lockup_latches [raise_lockup_clocks]
+global_route -end_incremental {*}$::route_options
+estimate_routed_parasitics
+report_lockup_edges
 
 # The SDC again, so that the port budgets count from the balanced mean
 read_constraints
