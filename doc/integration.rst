@@ -373,8 +373,11 @@ their first global route. Route-16, routed without an ECO, reads better timing a
 at SS and 61.5 ps at FF) and worse routing (127 router markers after 15 rounds, 29 LVS shorts at
 the partitions' edges). Route-18, with the taps balanced again on a first global route, reads
 setup -201.1 ps at SS, hold -24.0 ps at FF, skew 107.7 ps (64.5 ps over the flip-flops), the
-port registers within 44.4 ps at SS and TT, 47 router markers and 2 LVS shorts. The
-figures below stay route-11's.
+port registers within 44.4 ps at SS and TT, 47 router markers and 2 LVS shorts. Route-21,
+route-18 through the top's ECO (commit bdcab19), meets hold and removal in the functional mode at
+every corner in sign-off and reads setup -199.2 ps at SS, shift hold -114.5 ps at SS into the
+register port, skew 115.7 ps, 29 slew pins, 62 router markers and 3 LVS shorts. The figures below
+stay route-11's.
 
 =================================== ===================================== ================================
 item                                figure                                reason

@@ -99,6 +99,13 @@ kangaroo_srf-place-19    top        repair       -0.139    -9.9        n/a      
 kangaroo_srf-place-20    top        detail place -0.120    -20.3       -0.028    n/a        n/a   5,262      b44f70b
 kangaroo_srf-route-20    top        balance      -0.270    -82.1       -0.009    0          n/a   n/a        b44f70b
 kangaroo_srf-route-20    top        global route -0.144    -68.8       -0.008    0          n/a   6,383      b44f70b
+kangaroo_srf-route-21    top        final        -0.199    -29.0       +0.003    n/a        62    6,414      bdcab19
+kangaroo_srf-cts-22      top        clock tree   -0.304    -54.7       -0.049    n/a        n/a   6,157      bdcab19
+kangaroo_srf-cts-22      top        balance      -0.316    -55.0       -0.058    0          n/a   n/a        bdcab19
+cs_switch-route-10       cs_switch  final        +0.003    0.000       +0.004    0          0     3,930      21699e0
+srf_part-route-10        srf_part   final        +0.015    0.000       +0.001    0          0     8,108      21699e0
+kangaroo_srf-route-23    top        clock tree   -0.190    -31.9       -0.013    n/a        n/a   5,955      21699e0
+kangaroo_srf-route-23    top        balance      -0.122    -29.9       -0.009    0          n/a   5,946      21699e0
 ======================== ========== ============ ========= =========== ========= ========== ===== ========== ===========
 
 Records
@@ -187,3 +194,9 @@ Records
   ``kangaroo_srf-place-19``, a tree for ``mem_st_ready`` that made its path worse at detailed
   placement and was not committed, ``kangaroo_srf-place-20``, the fanout trees' slew, and
   ``kangaroo_srf-route-20``, place-20 through the global route.
+- ``kangaroo_srf-route-21`` to ``kangaroo_srf-route-23``: route-18's routed database through the
+  ECO stage (route-21), delay chains of inverters for the lockup latches, judged at the balance
+  stage and not kept (cts-22), and the release run's levels (``cs_switch-route-10``,
+  ``srf_part-route-10``, ``kangaroo_srf-route-23``), ``make -k signoff`` in a fresh clone with an
+  empty build folder (record: The shift stage's inputs, the test clock and the lockup latches on
+  the global route, and the release run).

@@ -9,27 +9,39 @@ expands conditional streams across the eight banks. The block is hardened in thr
 copies of the SRF partition `srf_part` and one switch partition `cs_switch`, with 32
 `fakeram_256x128` SRAMs and a PLL black box `srf_pll` whose views are in `views/`.
 
-![Routed top of run kangaroo_srf-route-18 (make top-image): the four SRF partitions (blue) and the switch (green) in a row with their SRAM rows (grey) along their north edges, the top's cells (orange) in the channels and the logic column, with the memory port's store lanes in the north channel, and the PLL (red) with its keep-out ring in the northeast corner](runs/kangaroo_srf_layout.png)
+![Routed top of run kangaroo_srf-route-21 (make top-image): the four SRF partitions (blue) and the switch (green) in a row with their SRAM rows (grey) along their north edges, the top's cells (orange) in the channels and the logic column, with the memory port's store lanes in the north channel, and the PLL (red) with its keep-out ring in the northeast corner](runs/kangaroo_srf_layout.png)
 
-The design is **not signed off**. Both partitions give **SIGNOFF PASS** on the current flow,
-rebuilt by `make` in a fresh clone with an empty build folder (runs `srf_part-route-9`, 28
-checks, setup +14.5 ps, hold +1.2 ps, and `cs_switch-route-9`, 27 checks, setup +2.8 ps, hold
-+4.5 ps, commit 35fcc85). Their netlists and reports are byte for byte those of runs
-`srf_part-route-8` and `cs_switch-route-8`, so the flow repeats at its fixed thread counts.
+The design is **not signed off**. Both partitions give **SIGNOFF PASS** in the release run,
+`make -k signoff` in a fresh clone with an empty build folder (runs `srf_part-route-10`, 29
+checks, setup +14.5 ps, hold +1.2 ps, and `cs_switch-route-10`, 28 checks, setup +2.8 ps, hold
++4.5 ps, commit 21699e0). Their netlists and final reports are byte for byte those of runs
+`srf_part-route-9` and `cs_switch-route-9`, so the flow repeats at its fixed thread counts.
 
-The top does not pass. Its latest routed run, `kangaroo_srf-route-18` (commit e23b450, on those
-partitions, routed without an ECO), misses setup by 201 ps at SS on 529 endpoints, 459 of them in
-the memory port, and by 36 ps at TT, meets setup at FF, and misses hold by 24 ps at FF in sign-off.
-Its taps, balanced again on a first global route, reach the partitions' pins at 404 to 440 ps and
-the registers at 633 ps mean; the flip-flops span 64.5 ps, inside the 100 ps, and the skew over
-every register (107.7 ps) misses only through the scan lockup latches, which read later (in
-route-16, by the tree's falling edge). The insertion (707.6 ps latest) misses the 595 ps. The port
-registers' skew passes at SS and TT and misses at FF (62.1 ps against 44.4 ps). Its detailed router,
-stopped after its 15 rounds, left 47 markers, top wires on the partitions' shapes and straps just
-inside their edges, which LVS reads as 2 shorts. The run before, `kangaroo_srf-route-16` (commit
-b3bfcf0), read setup -210 ps on 979 endpoints, 153.7 ps of skew and 127 markers, which LVS read as
-29 shorts; route-11 (commit 2d9dd1d) missed setup by 260 ps with 205.9 ps of skew, and its ECO
-(route-12) reached 6 markers after 64 rounds; from commit 3ba36ac the ECO routes every net again.
+The top does not pass. Its latest routed run, `kangaroo_srf-route-21`, is route-18's routed
+database (commit e23b450) taken through the ECO stage of commit bdcab19. In sign-off it misses
+setup by 199 ps at SS on 283 endpoints, most of them in the memory port, and by 44 ps at TT, and
+meets setup at FF; hold and removal pass in the functional mode at every corner, and scan shift
+misses hold by 114.5 ps at SS into the register port, whose test clock the balance stage had left
+late. The registers are reached at 633.7 ps mean and 710.1 ps latest (a scan lockup latch) against
+595 ps, with 115.7 ps of skew against 100 ps, and the port registers spread 57.4 ps at FF against
+44.4 ps. 29 pins miss the slew limit (route-18: 166) and 33 partition pins the load limit. The
+ECO's router, stopped after its 15 rounds, left 62 markers, top wires on the partitions' shapes
+and straps just inside their edges, which LVS reads as 3 shorts. Route-18 without the ECO had
+read setup -201 ps on 529 endpoints, hold -24 ps at FF, 107.7 ps of skew and 47 markers.
+
+Four later commits take the top's remaining tree and repair misses at their causes (record: The
+shift stage's inputs, the test clock and the lockup latches on the global route, and the release
+run). The shift stage leaves the functional inputs' hold to the functional stages, where it had
+put a 127 ps hold cell on `mem_st_ready` (commit 5dbf82b). A stage of its own balances the
+register port's test clock again on the global route (commit 5af132c): on the release run's
+estimate it took shift hold at SS from -92 to -7 ps. The balance stage moves each lockup latch up
+its tap's subtree to the net whose falling edge meets the tap's flip-flops (commit 21699e0): the
+latches' falling edges went from 758.9-798.0 ps to 713.0-749.6 ps beside the flip-flops'
+704.7-743.1 ps, and the stage's register skew to 39.0 ps at SS (route-20's balance stage: 85.5
+ps). The ECO mends hold to every level's margins and its router stops after 15 rounds (commits
+bdcab19 and f7bbb37). None of them has been routed: the release run's top
+(`kangaroo_srf-route-23`) carries them, and its balance stage reads setup -122 ps on its global
+route against route-20's -270 ps.
 
 Route-16's extraction showed that the global route's estimate priced the 0.16 um trunk six times too
 fast (2.4 against 15 ohm/um), since it divides a layer's resistance by a rule's width where the
@@ -64,18 +76,17 @@ The bench, coverage and mutants pass at every level on this RTL.
 
 ## Release
 
-Release 1.0 has not been made. Its run is `make -k signoff` in a fresh clone with an empty build
-folder, which builds every level and its views and runs sign-off and the project's own checks.
-Measured in pieces on this machine, it took more than 10 hours: the partitions 64 and 105
-minutes to their verdicts (runs `cs_switch-route-9`, `srf_part-route-9`), then the top about 5.5
-hours to its views (run `kangaroo_srf-route-11`: synthesis to the tree 20 minutes, global route
-3 hours, detailed route 1 h 45 min, final and views 20 minutes) plus its ECO, which routes the
-top again (3 hours in run `kangaroo_srf-route-12`, 1 h 45 min for a full route), and 78 minutes
-for its sign-off (route-12). With the placement of commit 385f6ae and the global route of commit
-b3bfcf0, the top's global route takes 1 h 28 min at 8 threads (run `kangaroo_srf-route-16`), which
-takes about 1.5 hours off the whole, about 8.5 hours with a full route in the ECO; the balance
-stage of commit e23b450 adds 13 minutes at 4 threads (run `kangaroo_srf-route-18`). That
-run has not yet been made in one piece, and it does not fit a working session.
+Release 1.0 has not been made. Its run, `make -k -j2 signoff SIGNOFF_FLAGS="-j 3"` in a fresh
+clone with an empty build folder and an empty HOME, which builds every level and its views and
+runs sign-off and the project's own checks, began at 19:37 UTC on 2026-12-27 and is under way
+on commit 21699e0 (record: The shift stage's inputs, the test clock and the lockup latches on the
+global route, and the release run). Both partitions gave SIGNOFF PASS in it, 1 h 29 min and 2 h 5
+min after the start (20 minutes of them lost to a restart for commit 5af132c, whose new stage make
+could not see until it read its rules again). The top (`kangaroo_srf-route-23`) was in its
+global route when these figures were taken. Its stages to the views take about 5 hours at 8 threads
+(global route about 1 h 30 min, detailed route about 1 h 25 min, the ECO's full route about as
+long), and its sign-off about 1 h 20 min, so the run does not fit one working session: its build
+folder keeps every finished stage, and make takes it up from there.
 
 ## Targets and results
 
@@ -85,8 +96,8 @@ typical-only or hand-written, so every timing figure that involves them is an es
 
 | target | specification | measured | run |
 |---|---|---|---|
-| setup, SS | met at every level (0.8889 ns) | in sign-off `srf_part` +14.5 ps and `cs_switch` +2.8 ps; top -201.1 ps routed on 529 endpoints, 459 of them in the memory port (route-18, no ECO), -209.8 ps on 979 (route-16), -259.7 ps on 1,281 (route-11), -264.7 ps on 364 after its ECO (route-12); flat -201.1 ps on the memory port (route-18) | srf_part-route-9 and cs_switch-route-9 (35fcc85), kangaroo_srf-route-18 (e23b450), -16 (b3bfcf0), -11 (2d9dd1d), -12 (3bd1e51) |
-| hold, FF | met at every level | in sign-off `srf_part` +1.2 ps and `cs_switch` +4.5 ps; top -24.0 ps routed on 77 endpoints (route-18, no ECO: `mem_ld_data` into the load lanes), -41.6 ps (route-16), -70.8 ps on 99 (route-11), -82.2 ps on 24 after its ECO (route-12); flat -20.5 ps at FF and -114.9 ps in shift at SS (route-18) | as above |
+| setup, SS | met at every level (0.8889 ns) | in sign-off `srf_part` +14.5 ps and `cs_switch` +2.8 ps; top -199.2 ps routed on 283 endpoints, most of them in the memory port (route-21, route-18 through the ECO), -201.1 ps on 529 (route-18, no ECO), -209.8 ps on 979 (route-16), -259.7 ps on 1,281 (route-11); flat -199.2 ps on the memory port and -8.2 ps at FF (route-21) | srf_part-route-10 and cs_switch-route-10 (21699e0), kangaroo_srf-route-21 (bdcab19 on e23b450), -18 (e23b450), -16 (b3bfcf0), -11 (2d9dd1d) |
+| hold, FF | met at every level | in sign-off `srf_part` +1.2 ps and `cs_switch` +4.5 ps; top met in the functional mode at every corner, removal +12.4 ps at FF (route-21), -24.0 ps on 77 endpoints before the ECO (route-18), -41.6 ps (route-16); scan shift -114.5 ps at SS and -34.4 ps at FF into the register port (route-21); flat +2.2 ps at FF (route-21) | as above |
 | conditional write, 1,024 records | 128 cycles | 128 | bench workload, dce09b2 and 5f2b69f |
 | conditional read, 1,024 records | 128 cycles | 128 | bench workload, dce09b2 and 5f2b69f |
 | three reads and a write per cluster, 1,024 records each | 1,024 cycles | 1,024 | bench workload, dce09b2 and 5f2b69f |
@@ -96,14 +107,14 @@ typical-only or hand-written, so every timing figure that involves them is an es
 | SLVT share | at most 25% of cells | 6.8% `srf_part`, 17.9% `cs_switch`, 9.4% top, routed; top 13.8% in run kangaroo_srf-route-8 (flow report) | make slvt on srf_part-route-4, cs_switch-route-5, kangaroo_srf-route-4 |
 | utilization at RTL freeze | `srf_part` 52%, `cs_switch` 50% | 52.5% and 52.0% at placement, which the floorplan check holds; 53.3% and 55.8% routed (`cs_switch` was 60.3% before its shift stage stopped giving every input 40 ps of hold) | srf_part-route-8, cs_switch-route-8 (flow reports) |
 | top channels | at most 12 um | 12.0, 12.0, 11.976, 12.0 and 11.992 um between the blocks and beside the column, 6.0 um west, 11.84 um north, 10.08 um south; die 818.400 x 243.590 um (243.320 um in run kangaroo_srf-route-8, whose partitions are one row shorter); the PLL column is the one region that is not a channel | kangaroo_srf-route-4 (floorplan check on its final database), kangaroo_srf-route-8 (its abstract) |
-| clock insertion from the PLL pin | at most 595 ps | flat design 633.1 ps mean, 707.6 ps latest routed (`scan_lockup_19_core`, a scan lockup latch; flip-flops 664.4 ps); partitions' registers 607.3 to 658.1 ps; **missed** (route-16: 658.3 and 787.4 ps) | make clock-tree on kangaroo_srf-route-18 |
-| clock skew | at most 100 ps | 107.7 ps over the flat design's 48,908 registers routed at SS, 64.5 ps without the 48 scan lockup latches (route-16: 153.7 and 94.7 ps, route-11: 205.9 ps): **missed** | make clock-tree on kangaroo_srf-route-18 |
+| clock insertion from the PLL pin | at most 595 ps | flat design 633.7 ps mean, 710.1 ps latest routed (`scan_lockup_38_core`, a scan lockup latch); partitions' registers 607.5 to 659.5 ps; **missed** (route-18: 633.1 and 707.6 ps; route-16: 658.3 and 787.4 ps) | make clock-tree on kangaroo_srf-route-21 |
+| clock skew | at most 100 ps | 115.7 ps over the flat design's 48,908 registers routed at SS, the latest being the 48 scan lockup latches at their falling edge (route-18: 107.7 ps, route-16: 153.7 ps, route-11: 205.9 ps): **missed**; commit 21699e0 puts the latches' falling edges among the flip-flops' rising edges on the global route (run kangaroo_srf-route-23), not yet routed | make clock-tree on kangaroo_srf-route-21 |
 | static IR drop | 3% (0.5% a partition, 2.5% top), 2% VDDPLL | both partitions within their share in sign-off; top VDD 1.36%, VSS 1.34%, VDDPLL 0.00% in sign-off (route-8: 1.28% each) | sign-off ir on srf_part-route-6, cs_switch-route-6, kangaroo_srf-route-11 and -8 |
 | scan | chains of at most 1,500 flops, shift simulation through every chain | 8 chains of 1,204 to 1,208 flops in `srf_part`, 623 to 630 in `cs_switch`, both shift clean (route-1 runs); top 40 chains of 751 to 1,328 flops through the partitions, 56 lockup latches, shift clean with the PLL configuration held | make scan-shift; kangaroo_srf-route-4 |
-| phase of `core_clk_out` | within 5% of the period of the port registers' clock (review finding DR-12) | -20.7 ps at SS and -42.1 ps at FF from the mean of the 3,632 port registers, against 44.4 ps (route-16: -18.2 and -42.2 ps; route-11: -5.8 and -25.9 ps; route-10: +61.4 ps at SS) | make clock-tree on kangaroo_srf-route-18, -16 and -11 |
+| phase of `core_clk_out` | within 5% of the period of the port registers' clock (review finding DR-12) | -22.5 ps at SS and -43.5 ps at FF from the mean of the 3,632 port registers, against 44.4 ps (route-18: -20.7 and -42.1 ps; route-16: -18.2 and -42.2 ps; route-10: +61.4 ps at SS) | make clock-tree on kangaroo_srf-route-21, -18 and -16 |
 | four-state simulation | no unknown control output after reset | 81 control outputs known over 500 cycles | make four-state, CI at cbafc41 |
-| PLL keep-out, output load, configuration timing | clear ring, at most 12 fF, 120/60 ps | make pll-keepout and make pll-load pass on the routed top (route-4); `u_pll/cfg` setup slack +7,494.9 ps at SS and hold slack +37.9 ps at FF beyond the view's 120 and 60 ps (make flat-timing, route-11) | kangaroo_srf-route-4, kangaroo_srf-route-11 |
-| cells | about 23,000 / 20,000 / 11,000 | 59,398 / 30,149 routed (route-2 runs); top 46,832 routed, 49,160 after its ECO | route-2 runs, kangaroo_srf-route-11 and -12 |
+| PLL keep-out, output load, configuration timing | clear ring, at most 12 fF, 120/60 ps | make pll-keepout and make pll-load pass on the routed top (route-4); `u_pll/cfg` setup slack +7,269.1 ps at SS and hold slack +263.0 ps at SS and +80.5 ps at FF beyond the view's 120 and 60 ps (make flat-timing, route-21) | kangaroo_srf-route-4, kangaroo_srf-route-21 |
+| cells | about 23,000 / 20,000 / 11,000 | 59,398 / 30,149 routed (route-2 runs); top 44,849 routed after its ECO (route-21; 44,595 before it, route-18) | route-2 runs, kangaroo_srf-route-21 and -18 |
 
 ## What is closed and what is open
 
@@ -182,6 +193,20 @@ Closed:
 - Slew on the top's fanout trees: a tree with more than four top buffers gets a strong buffer in
   front of them and a tie cell's net gets no tree (commit b44f70b), which takes 144 of
   route-16's 177 slew misses away at detailed placement (run `kangaroo_srf-place-20`).
+- The shift stage's functional inputs: their hold is left to the functional stages, which weigh
+  each hold cell against the functional setup (commit 5dbf82b), where the shift stage had put a
+  127 ps hold cell on `mem_st_ready` (run `kangaroo_srf-route-20`).
+- The register port's test clock on the global route: a stage of its own in scan shift balances
+  it again after the balance stage (commit 5af132c), which on the release run's estimate took
+  shift hold at SS from -92 to -7 ps (run `kangaroo_srf-route-23`, not yet routed).
+- The lockup latches' falling edge: the balance stage moves each latch up its tap's subtree to
+  the net whose falling edge meets the tap's flip-flops (commit 21699e0), which put the latches'
+  falling edges among the flip-flops' rising edges on the release run's global route. Delay
+  chains of inverters, tried for the same end, widened the fast corner's skew by 21 ps and were
+  not kept (run `kangaroo_srf-cts-22`).
+- The top's ECO on a routed database: it mends hold to every level's margins and its router
+  stops after 15 rounds (commits bdcab19 and f7bbb37). On route-18 it took hold and removal to
+  passing at every corner and the slew misses from 166 to 29 (run `kangaroo_srf-route-21`).
 - CI: lock, configurations, bench, mutants and coverage at every level, both partitions through
   placement, early sign-off of every level, the floorplan check and its cases, the four-state
   simulation, the bench with its internal probes and the other checks' cases.
@@ -189,30 +214,27 @@ Closed:
 Open (the misses of sign-off and of the project's own checks are listed in `signoff/pending`
 with their figures):
 
-- The top's timing on the routed database (run `kangaroo_srf-route-18`, no ECO): setup -201 ps
-  at SS on 529 endpoints, 459 of them in the memory port (`st_mask_q` into the slices'
-  `copy_st_valid_q`, and `mem_st_ready` into their output registers, which must stay
-  unregistered, C-3), -36 ps at TT, met at FF. In route-16 `mem_st_ready` into the east slice took
+- The top's timing on the routed database (run `kangaroo_srf-route-21`, route-18 through the
+  ECO): setup -199 ps at SS on 283 endpoints, most of them in the memory port (`st_mask_q` into
+  the slices' `copy_st_valid_q`, whose capture clock comes 105 ps before the launch's with OCV,
+  and `mem_st_ready` into their output registers, which must stay unregistered, C-3), -44 ps at
+  TT, met at FF (flat timing -8.2 ps at FF). In route-16 `mem_st_ready` into the east slice took
   478 ps after the port's 445 ps budget, through an inverter whose six loads stand from x 70 to
   696 um; a tree on the port's own net made it worse (run `kangaroo_srf-place-19`, not
-  committed). Hold -24 ps at FF on the memory load lanes' inputs and -115 ps in shift at SS into
-  the register port; removal -7.8 ps at FF.
-- The shift stage's hold repair sees only shift-mode setup: in run `kangaroo_srf-route-20` it put
-  a 127 ps hold cell on `mem_st_ready`'s input, and that run's global route read -144 ps on
-  1,468 endpoints.
-- The top's ECO has not been run on a routed database since it routes every net again (commit
-  3ba36ac); route-12's ECO, which kept the unchanged nets' wires, left four clock nets open.
-- Clock insertion (633 ps mean and 708 ps latest routed) and skew (107.7 ps), run
-  `kangaroo_srf-route-18`. The flip-flops span 64.5 ps; the latest registers are the 48 scan
-  lockup latches, which read later by the tree's falling edge: in route-16 one read 63 ps after
-  the flip-flops on its own leaf net, and the falling edge came 72 ps after the rising edge
-  there, measured from the PLL pin's own edges. The port registers' skew misses at FF (62.1 ps),
-  where a balance made at SS with delay chains, which are cells, against the trunk, which is
-  wire, does not hold. Three trunks have missed the 595 ps insertion: single width (route-8),
-  0.064 um (route-10) and 0.16 um (route-11 and later), since the kit's extraction gives the wide
-  trunk the resistance of the narrow one; `u_srf0`'s pin is reached after about 350 ps of trunk.
-  The plan's fallback, the partitions' clock pins at the centre of their logic, has not been
-  tried. A trunk on M8 is ruled out, since the limits hold the top's routing to M7.
+  committed). Scan shift misses hold by 114.5 ps at SS into the register port, which commit
+  5af132c mends on the global route (not yet routed).
+- Clock insertion (633.7 ps mean and 710.1 ps latest routed) and skew (115.7 ps), run
+  `kangaroo_srf-route-21`. The latest registers are the 48 scan lockup latches at their falling
+  edge, which gains 1.5 ps on the rising edge in each `BUFx4f` of their taps' delay chains;
+  commit 21699e0 moves them to earlier nets of their subtrees and has not been routed. The ECO's
+  reroute took the earliest register from 599.9 to 594.4 ps. The port registers' skew misses at
+  FF (57.4 ps), where a balance made at SS with delay chains, which are cells, against the trunk,
+  which is wire, does not hold, and no chain length meets both corners. Three trunks have missed
+  the 595 ps insertion: single width (route-8), 0.064 um (route-10) and 0.16 um (route-11 and
+  later), since the kit's extraction gives the wide trunk the resistance of the narrow one;
+  `u_srf0`'s pin is reached after about 350 ps of trunk. The plan's fallback, the partitions'
+  clock pins at the centre of their logic, has not been tried. A trunk on M8 is ruled out, since
+  the limits hold the top's routing to M7.
 - The partitions' port budgets in flat timing: `make port-budgets` on route-16 gives 16 findings.
   Every SRF copy's memory and lane ports miss their 450 ps (outputs 633.6 to 714.4 ps at
   `mem1_st_valid`, inputs 558.5 to 582.3 ps), the switch's lane ports and the outer copies'
@@ -220,13 +242,13 @@ with their figures):
   outputs their hold budget (-60 ps against -40 ps); `u_srf1` and `u_srf2`'s switch ports pass
   (route-8: 10 of 14 port groups missed). Since commit 733c617 the partitions' views carry their
   load and slew budgets (10 fF, 28 ps).
-- The rest of the top's sign-off. Route-18: its detailed router, stopped after its 15 rounds,
-  left 47 markers (route-16: 127), top wires on the partitions' shapes and VDD/VSS straps just
-  inside their edges (x 172 and 350 um) and at their north edges (review finding C-2); slew on
-  166 pins and 31 partition pins over their 10 fF load. LVS reads 2 shorts there (route-16:
-  29). Route-12's ECO router had reached 6 markers after 64 rounds.
-  Commit b44f70b mends the fanout trees behind 144 of route-16's slew pins and has not been
-  routed.
+- The rest of the top's sign-off. Route-21: the ECO's router, stopped after its 15 rounds, left
+  62 markers (route-18: 47, route-16: 127), top wires on the partitions' shapes and VDD/VSS straps
+  just inside their edges (x 172 and 350 um) and at their north edges (review finding C-2), which
+  LVS reads as 3 shorts (route-18: 2, route-16: 29); slew on 29 pins, most on the tie net's
+  repeaters, and 33 partition pins over their 10 fF load. Route-12's ECO router had reached 6
+  markers after 64 rounds. Commit b44f70b mends the fanout trees behind 144 of route-16's slew
+  pins and has not been routed.
 - The memory load rate beside the aligned workload fell from 0.981 to 0.717 beats a cycle with the
   load lanes' seven-place flag (C-13). The specification gives no bound, and the four throughput
   figures are unchanged.
@@ -255,12 +277,12 @@ with their figures):
   `memory` run. No record is lost there (the lane probe finds no overrun), but a full lane's line
   loses its urgency and waits behind index reads and the write engine's lines, and nothing bounds
   that wait.
-- `make signoff` from a clean checkout has not been run end to end, and the top has no routed
-  database that passes. The top's global route took about 3 hours up to route-13, most of it in
-  setup repair passes that do not move its worst path (-104 ps on the switch's write-back data
-  into `u_srf0` from pass 88 to pass 500 in route-11), and with its ECO the whole run took more
-  than 10 hours in pieces. With the new placement its first route takes 10 minutes, and the whole stage 1 h 28 min
-  at 8 threads (route-16), most of it in the electrical repair and the setup repair.
+- `make signoff` from a clean checkout has not been run end to end in one sitting: the release
+  run is under way (see Release), and the top has no routed database that passes. Its global
+  route took about 3 hours up to route-13, most of it in setup repair passes that did not move
+  its worst path; with the placement of commit 385f6ae its first route takes 10 minutes, and the
+  whole stage 1 h 28 min at 8 threads (route-16), most of it in the electrical repair and the
+  setup repair.
 - At global route the worst path is `mem_st_ready` to the westernmost store slice's output
   registers (route-18: -125 ps at `g_out_slice[0]`). Every port path pays about a tenth of the
   clock insertion to the 5% OCV, since its budget counts from a reference register's clock,
