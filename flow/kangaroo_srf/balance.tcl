@@ -130,18 +130,57 @@ proc raise_lockup_clocks {} {
     if {$best eq [lindex $path 0]} {
       continue
     }
-    set old [$clock_pin getNet]
-    set new [[$best findITerm Y] getNet]
-    $old setDoNotTouch 0
-    $new setDoNotTouch 0
-    $clock_pin disconnect
-    $clock_pin connect $new
-    $old setDoNotTouch 1
-    $new setDoNotTouch 1
+    move_clock_pin $clock_pin $best
+    dict set ::lockup_paths [$inst getName] [list $path [lsearch $path $best]]
     incr moved
   }
   return $moved
 }
+
+# A clock pin onto the net of `driver`
+proc move_clock_pin {clock_pin driver} {
+  set old [$clock_pin getNet]
+  set new [[$driver findITerm Y] getNet]
+  $old setDoNotTouch 0
+  $new setDoNotTouch 0
+  $clock_pin disconnect
+  $clock_pin connect $new
+  $old setDoNotTouch 1
+  $new setDoNotTouch 1
+}
+
+# The moved latches whose clock pin's slew is over `limit` (s). A net high in the subtree can
+# stand far from the latch: on the release run's balance stage scan_lockup_38_core on
+# clock_drop_group1_1's net read 77.7 ps against the limit of 60 ps.
+proc slow_lockups {limit} {
+  set slow {}
+  dict for {name entry} $::lockup_paths {
+    lassign $entry path index
+    if {$index < 1} {
+      continue
+    }
+    set slew 0.0
+    foreach transition {rise fall} {
+      set slew [expr {max($slew, [[lindex [[get_pins $name/CLK] vertices] 0] slew $transition max])}]
+    }
+    if {$slew > $limit} {
+      lappend slow $name
+    }
+  }
+  return $slow
+}
+
+# Each latch named goes one net back down its path.
+proc lower_lockups {names} {
+  set block [ord::get_db_block]
+  foreach name $names {
+    lassign [dict get $::lockup_paths $name] path index
+    incr index -1
+    move_clock_pin [[$block findInst $name] findITerm CLK] [lindex $path $index]
+    dict set ::lockup_paths $name [list $path $index]
+  }
+}
+set ::lockup_paths [dict create]
 
 load_clocked_stage
 
@@ -161,6 +200,21 @@ global_route -start_incremental
 report_value raised_lockup_latches [raise_lockup_clocks]
 global_route -end_incremental {*}$::route_options
 estimate_routed_parasitics
+# Latches whose clock pin's slew is over 50 ps go back down, one net a round. On route-20's
+# shift-stage database one latch went back, and the worst clock pin's slew fell from 77.8 to
+# 46.0 ps, with the latches' falling edges at 705.1 to 751.7 ps beside the flip-flops' 701.6 to
+# 744.2 ps.
+for {set round 0} {$round < 3} {incr round} {
+  set slow [slow_lockups 50e-12]
+  report_value slow_lockup_latches_$round [llength $slow]
+  if {![llength $slow]} {
+    break
+  }
+  global_route -start_incremental
+  lower_lockups $slow
+  global_route -end_incremental {*}$::route_options
+  estimate_routed_parasitics
+}
 report_lockup_edges
 
 # The SDC again, so that the port budgets count from the balanced mean
