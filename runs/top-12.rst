@@ -164,6 +164,15 @@ A lockup latch holds a chain's last bit for the next segment's first flip-flop t
 clock's low phase, so a falling edge some 40 ps earlier leaves its shift timing within that half
 cycle; the routed shift timing is read by sign-off and the scan-shift simulation.
 
+A net high in a subtree can stand far from the latch: ``scan_lockup_38_core`` on
+``clock_drop_group1_1``'s net read 77.8 ps of clock slew on that estimate (77.7 ps in the release
+run) against the limit of 60 ps, where every clock pin had read 43.7 ps before. From commit
+ec0c04a a moved latch whose pin's slew is over 50 ps goes back one net down its path, a round at
+a time. On the same database one latch went back, the worst clock pin's slew fell to 46.0 ps,
+and the latches' falling edges read 705.1 to 751.7 ps beside the flip-flops' 701.6 to 744.2 ps.
+The release run's balance stage had already run on commit 21699e0, so its top carries the 77.7 ps
+pin.
+
 Route-18 through the ECO stage
 ------------------------------
 

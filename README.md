@@ -38,7 +38,9 @@ estimate it took shift hold at SS from -92 to -7 ps. The balance stage moves eac
 its tap's subtree to the net whose falling edge meets the tap's flip-flops (commit 21699e0): the
 latches' falling edges went from 758.9-798.0 ps to 713.0-749.6 ps beside the flip-flops'
 704.7-743.1 ps, and the stage's register skew to 39.0 ps at SS (route-20's balance stage: 85.5
-ps). The ECO mends hold to every level's margins and its router stops after 15 rounds (commits
+ps); from commit ec0c04a a moved latch whose clock pin's slew is over 50 ps goes one net back,
+which the release run does not carry (its one such latch reads 77.7 ps on the estimate). The ECO
+mends hold to every level's margins and its router stops after 15 rounds (commits
 bdcab19 and f7bbb37). None of them has been routed: the release run's top
 (`kangaroo_srf-route-23`) carries them, and its balance stage reads setup -122 ps on its global
 route against route-20's -270 ps.
@@ -201,7 +203,8 @@ Closed:
   shift hold at SS from -92 to -7 ps (run `kangaroo_srf-route-23`, not yet routed).
 - The lockup latches' falling edge: the balance stage moves each latch up its tap's subtree to
   the net whose falling edge meets the tap's flip-flops (commit 21699e0), which put the latches'
-  falling edges among the flip-flops' rising edges on the release run's global route. Delay
+  falling edges among the flip-flops' rising edges on the release run's global route, and a
+  latch whose pin's slew is then over 50 ps goes one net back (commit ec0c04a). Delay
   chains of inverters, tried for the same end, widened the fast corner's skew by 21 ps and were
   not kept (run `kangaroo_srf-cts-22`).
 - The top's ECO on a routed database: it mends hold to every level's margins and its router
