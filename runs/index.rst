@@ -106,6 +106,7 @@ cs_switch-route-10       cs_switch  final        +0.003    0.000       +0.004   
 srf_part-route-10        srf_part   final        +0.015    0.000       +0.001    0          0     8,108      21699e0
 kangaroo_srf-route-23    top        clock tree   -0.190    -31.9       -0.013    n/a        n/a   5,955      21699e0
 kangaroo_srf-route-23    top        balance      -0.122    -29.9       -0.009    0          n/a   5,946      21699e0
+kangaroo_srf-route-23    top        global route -0.119    -20.8       -0.009    0          n/a   6,356      21699e0
 ======================== ========== ============ ========= =========== ========= ========== ===== ========== ===========
 
 Records

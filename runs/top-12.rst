@@ -252,4 +252,12 @@ The top, run ``kangaroo_srf-route-23``, at 8 threads:
                   and 118.4 ps at FF; setup -122 ps, -29.9 ns (route-20: -270 ps, -82.1 ns)
    test clock     register port 874.7 -> 770.3 ps against the rest's 782.0 ps (6 buffers out);
                   shift hold at SS -92 -> -7 ps, at FF -24 -> -18 ps
-   global route   first route -149 ps, -30.7 ns at SS, no overflow; from 21:41
+   global route   first route -149 ps, -30.7 ns at SS, no overflow; after its repairs -119 ps,
+                  -20.8 ns on 408 endpoints, hold -9 ps at FF, no overflow and no guide across an
+                  SRAM row; registers 679.2 ps mean (660.4 to 699.0), skew 38.6 ps at SS and
+                  118.8 ps at FF, worst clock pin slew 78.2 ps (the latch above)
+
+Its stages took: floorplan to detailed placement 10 minutes (from 21:09), the tree 8 minutes, the
+shift stage 1 minute, the balance stage 11 minutes, the test clock stage 2 minutes and the global
+route 1 h 2 min (to 22:44). The worst path of the global route is ``mem_st_ready`` into
+``g_out_slice[1].out_q[30]`` (-118.9 ps).

@@ -29,7 +29,7 @@ ECO's router, stopped after its 15 rounds, left 62 markers, top wires on the par
 and straps just inside their edges, which LVS reads as 3 shorts. Route-18 without the ECO had
 read setup -201 ps on 529 endpoints, hold -24 ps at FF, 107.7 ps of skew and 47 markers.
 
-Four later commits take the top's remaining tree and repair misses at their causes (record: The
+Later commits take the top's remaining tree and repair misses at their causes (record: The
 shift stage's inputs, the test clock and the lockup latches on the global route, and the release
 run). The shift stage leaves the functional inputs' hold to the functional stages, where it had
 put a 127 ps hold cell on `mem_st_ready` (commit 5dbf82b). A stage of its own balances the
@@ -42,8 +42,9 @@ ps); from commit ec0c04a a moved latch whose clock pin's slew is over 50 ps goes
 which the release run does not carry (its one such latch reads 77.7 ps on the estimate). The ECO
 mends hold to every level's margins and its router stops after 15 rounds (commits
 bdcab19 and f7bbb37). None of them has been routed: the release run's top
-(`kangaroo_srf-route-23`) carries them, and its balance stage reads setup -122 ps on its global
-route against route-20's -270 ps.
+(`kangaroo_srf-route-23`) carries all but ec0c04a, and its global route ends at -119 ps on 408
+endpoints at SS with no overflow, hold -9 ps at FF and 38.6 ps of register skew on its estimate
+(route-18: -125 ps on 275, 85.6 ps).
 
 Route-16's extraction showed that the global route's estimate priced the 0.16 um trunk six times too
 fast (2.4 against 15 ohm/um), since it divides a layer's resistance by a rule's width where the
