@@ -261,3 +261,32 @@ Its stages took: floorplan to detailed placement 10 minutes (from 21:09), the tr
 shift stage 1 minute, the balance stage 11 minutes, the test clock stage 2 minutes and the global
 route 1 h 2 min (to 22:44). The worst path of the global route is ``mem_st_ready`` into
 ``g_out_slice[1].out_q[30]`` (-118.9 ps).
+
+The store slices' last select
+-----------------------------
+
+Behind ``mem_st_ready`` each store slice had one gate (``load``, ``mem_st_ready ? fill :
+fill_empty``) and a buffer tree that took it to the enables of its 32 output registers: in run
+``kangaroo_srf-cts-22``'s tree stage that way ran through 14 cells. From commit COMMIT_RTL each
+output bit takes ``mem_st_ready`` as its last two-way select, between the slice's own choice for
+a taken beat (``fill``) and for a held one (``fill_empty``), both kept through synthesis; the
+behaviour is the same cycle for cycle, and ``make bench-probes`` passes all 12 runs on it. Run
+``kangaroo_srf-place-24`` built the top with it from synthesis to the tree stage (4 threads, the
+partitions of route-9), and both tree-stage databases were read with the same probe (placement
+estimate, SS):
+
+.. code-block:: text
+
+                                   release run (route-23, 8 threads)   this RTL (place-24, 4 threads)
+   mem_st_ready to g_out_slice[0]  -109.4 ps                           -45.4 ps
+                   g_out_slice[1]  -134.0 ps                           +1.2 ps
+                   g_out_slice[3]  -54.8 ps                            +20.7 ps
+                   g_out_slice[5]  -75.3 ps                            +13.5 ps
+                   g_out_slice[7]  -105.4 ps                           -36.3 ps
+   tree stage's setup at SS        -190 ps, -31.9 ns, 745 endpoints    -261 ps, -4.0 ns, 98 endpoints
+
+The worst path of place-24 is ``st_mask_q`` into ``g_out_slice[0].copy_st_valid_q``, the
+beat-valid copy that every slice takes from one central cone: -397 ps at detailed placement,
+where the release run's worst path was -120 ps elsewhere. That cone's place moves with each
+placement, and it is the other open path of the memory port. Place-24 was not carried on to the
+global route.
