@@ -107,6 +107,8 @@ srf_part-route-10        srf_part   final        +0.015    0.000       +0.001   
 kangaroo_srf-route-23    top        clock tree   -0.190    -31.9       -0.013    n/a        n/a   5,955      21699e0
 kangaroo_srf-route-23    top        balance      -0.122    -29.9       -0.009    0          n/a   5,946      21699e0
 kangaroo_srf-route-23    top        global route -0.119    -20.8       -0.009    0          n/a   6,356      21699e0
+kangaroo_srf-place-24    top        detail place -0.397    -24.4       -0.028    n/a        n/a   5,275      9694985
+kangaroo_srf-place-24    top        clock tree   -0.261    -4.0        -0.006    n/a        n/a   5,960      9694985
 ======================== ========== ============ ========= =========== ========= ========== ===== ========== ===========
 
 Records
@@ -199,5 +201,6 @@ Records
   ECO stage (route-21), delay chains of inverters for the lockup latches, judged at the balance
   stage and not kept (cts-22), and the release run's levels (``cs_switch-route-10``,
   ``srf_part-route-10``, ``kangaroo_srf-route-23``), ``make -k signoff`` in a fresh clone with an
-  empty build folder (record: The shift stage's inputs, the test clock and the lockup latches on
-  the global route, and the release run).
+  empty build folder, and ``kangaroo_srf-place-24``, the store slices' last select, judged at the
+  tree stage (record: The shift stage's inputs, the test clock and the lockup latches on the
+  global route, and the release run).

@@ -267,7 +267,7 @@ The store slices' last select
 
 Behind ``mem_st_ready`` each store slice had one gate (``load``, ``mem_st_ready ? fill :
 fill_empty``) and a buffer tree that took it to the enables of its 32 output registers: in run
-``kangaroo_srf-cts-22``'s tree stage that way ran through 14 cells. From commit COMMIT_RTL each
+``kangaroo_srf-cts-22``'s tree stage that way ran through 14 cells. From commit 9694985 each
 output bit takes ``mem_st_ready`` as its last two-way select, between the slice's own choice for
 a taken beat (``fill``) and for a held one (``fill_empty``), both kept through synthesis; the
 behaviour is the same cycle for cycle, and ``make bench-probes`` passes all 12 runs on it. Run
