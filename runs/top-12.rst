@@ -272,7 +272,7 @@ output bit takes ``mem_st_ready`` as its last two-way select, between the slice'
 a taken beat (``fill``) and for a held one (``fill_empty``), both kept through synthesis; the
 behaviour is the same cycle for cycle, and ``make bench-probes`` passes all 12 runs on it. Run
 ``kangaroo_srf-place-24`` built the top with it from synthesis to the tree stage (4 threads, the
-partitions of route-9), and both tree-stage databases were read with the same probe (placement
+partitions of route-9, the RTL of that commit but for one comment), and both tree-stage databases were read with the same probe (placement
 estimate, SS):
 
 .. code-block:: text
