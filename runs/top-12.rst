@@ -260,7 +260,9 @@ The top, run ``kangaroo_srf-route-23``, at 8 threads:
 Its stages took: floorplan to detailed placement 10 minutes (from 21:09), the tree 8 minutes, the
 shift stage 1 minute, the balance stage 11 minutes, the test clock stage 2 minutes and the global
 route 1 h 2 min (to 22:44). The worst path of the global route is ``mem_st_ready`` into
-``g_out_slice[1].out_q[30]`` (-118.9 ps).
+``g_out_slice[1].out_q[30]`` (-118.9 ps). The detailed route took 1 h 14 min at 8 threads (29.0 GB
+at its peak) and stopped after its 15 rounds with 29 markers (route-18: 47); the ECO stage
+began at 00:00 on 2026-12-28 and was still running when this record was written.
 
 The store slices' last select
 -----------------------------

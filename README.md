@@ -88,7 +88,8 @@ on commit 21699e0 (record: The shift stage's inputs, the test clock and the lock
 global route, and the release run). Both partitions gave SIGNOFF PASS in it, 1 h 29 min and 2 h 5
 min after the start (20 minutes of them lost to a restart for commit 5af132c, whose new stage make
 could not see until it read its rules again). The top (`kangaroo_srf-route-23`) was in its
-global route when these figures were taken. Its stages to the views take about 5 hours at 8 threads
+ECO stage when these figures were taken, after a detailed route of 1 h 14 min at 8 threads that
+left 29 markers (route-18: 47). Its stages to the views take about 5 hours at 8 threads
 (global route about 1 h 30 min, detailed route about 1 h 25 min, the ECO's full route about as
 long), and its sign-off about 1 h 20 min, so the run does not fit one working session: its build
 folder keeps every finished stage, and make takes it up from there.
