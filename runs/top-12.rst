@@ -261,8 +261,12 @@ Its stages took: floorplan to detailed placement 10 minutes (from 21:09), the tr
 shift stage 1 minute, the balance stage 11 minutes, the test clock stage 2 minutes and the global
 route 1 h 2 min (to 22:44). The worst path of the global route is ``mem_st_ready`` into
 ``g_out_slice[1].out_q[30]`` (-118.9 ps). The detailed route took 1 h 14 min at 8 threads (29.0 GB
-at its peak) and stopped after its 15 rounds with 29 markers (route-18: 47); the ECO stage
-began at 00:00 on 2026-12-28 and was still running when this record was written.
+at its peak) and stopped after its 15 rounds with 29 markers (route-18: 47). The ECO stage began
+at 00:00 on 2026-12-28 and read the routed database's extraction: setup -229 ps, -29.6 ns on 503
+endpoints at SS, hold -24 ps at FF on 34 endpoints, 20 slew misses and 34 load misses (route-18's
+database: -201 ps on 529, -23 ps, 167 and 36). It resized 18 drivers for slew, mended hold with
+191 cells and 16 more on inputs, and was routing its 47,498 signal nets again when this record
+was written.
 
 The store slices' last select
 -----------------------------

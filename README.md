@@ -89,7 +89,8 @@ global route, and the release run). Both partitions gave SIGNOFF PASS in it, 1 h
 min after the start (20 minutes of them lost to a restart for commit 5af132c, whose new stage make
 could not see until it read its rules again). The top (`kangaroo_srf-route-23`) was in its
 ECO stage when these figures were taken, after a detailed route of 1 h 14 min at 8 threads that
-left 29 markers (route-18: 47). Its stages to the views take about 5 hours at 8 threads
+left 29 markers (route-18: 47); extracted before the ECO it read setup -229 ps on 503 endpoints at
+SS, hold -24 ps at FF and 20 slew misses (route-18: -201 ps on 529, -23 ps and 167). Its stages to the views take about 5 hours at 8 threads
 (global route about 1 h 30 min, detailed route about 1 h 25 min, the ECO's full route about as
 long), and its sign-off about 1 h 20 min, so the run does not fit one working session: its build
 folder keeps every finished stage, and make takes it up from there.
