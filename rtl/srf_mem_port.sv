@@ -383,10 +383,9 @@ module srf_mem_port (
 
   // Output stage slices, one above each bank. Every slice updates its own
   // copy of the beat, output and skid valid bits exactly like the registers
-  // above, so mem_st_ready meets no enable tree across the die: in a slice it
-  // drives the valid bits' gates and the last two-way select in front of each
-  // output bit. The copies are marked keep because synthesis merges identical
-  // registers.
+  // above, so mem_st_ready meets one small gate per slice instead of an
+  // enable tree across the die. The copies are marked keep because synthesis
+  // merges identical registers.
   for (genvar s = 0; s < 8; s++) begin : g_out_slice
     logic        copy_st_valid_q;
     logic        copy_out_valid_q;
@@ -395,6 +394,7 @@ module srf_mem_port (
     logic        fill;
     logic        fill_empty;
     logic        take;
+    logic        load;
     logic [31:0] skid_q;
     logic [31:0] out_q;
 
@@ -402,6 +402,7 @@ module srf_mem_port (
     assign fill       = copy_skid_valid_q || move;
     assign fill_empty = !copy_out_valid_q && fill;
     assign take       = !copy_out_valid_q || mem_st_ready;
+    assign load       = mem_st_ready ? fill : fill_empty;
     assign st_pop[s]  = move && st_mask_q[s];
 
     (* keep *)
@@ -424,21 +425,13 @@ module srf_mem_port (
       end
     end
 
-    // The output register's next value is chosen last by mem_st_ready, so that the port reaches
-    // only a two-way select in front of each bit: taken or not, the slice's own state has
-    // already chosen between the new beat and the held one.
-    logic [31:0] out_new;
-    (* keep *) logic [31:0] out_if_taken;
-    (* keep *) logic [31:0] out_if_held;
-    assign out_new      = copy_skid_valid_q ? skid_q : beat_data[32*s +: 32];
-    assign out_if_taken = fill ? out_new : out_q;
-    assign out_if_held  = fill_empty ? out_new : out_q;
-
     always_ff @(posedge clk) begin
       if (move) begin
         skid_q <= beat_data[32*s +: 32];
       end
-      out_q <= mem_st_ready ? out_if_taken : out_if_held;
+      if (load) begin
+        out_q <= copy_skid_valid_q ? skid_q : beat_data[32*s +: 32];
+      end
     end
 
     assign mem_st_data[32*s +: 32] = out_q;

@@ -273,8 +273,8 @@ The store slices' last select
 
 Behind ``mem_st_ready`` each store slice had one gate (``load``, ``mem_st_ready ? fill :
 fill_empty``) and a buffer tree that took it to the enables of its 32 output registers: in run
-``kangaroo_srf-cts-22``'s tree stage that way ran through 14 cells. From commit 9694985 each
-output bit takes ``mem_st_ready`` as its last two-way select, between the slice's own choice for
+``kangaroo_srf-cts-22``'s tree stage that way ran through 14 cells. Commit 9694985 made each
+output bit take ``mem_st_ready`` as its last two-way select, between the slice's own choice for
 a taken beat (``fill``) and for a held one (``fill_empty``), both kept through synthesis; the
 behaviour is the same cycle for cycle, and ``make bench-probes`` passes all 12 runs on it. Run
 ``kangaroo_srf-place-24`` built the top with it from synthesis to the tree stage (4 threads, the
@@ -294,5 +294,13 @@ estimate, SS):
 The worst path of place-24 is ``st_mask_q`` into ``g_out_slice[0].copy_st_valid_q``, the
 beat-valid copy that every slice takes from one central cone: -397 ps at detailed placement,
 where the release run's worst path was -120 ps elsewhere. That cone's place moves with each
-placement, and it is the other open path of the memory port. Place-24 was not carried on to the
-global route.
+placement, and it is the other open path of the memory port.
+
+Place-24 was built again from synthesis with the committed RTL (4 threads) and taken to the
+balance stage. Its first global route read -186 ps, -3.9 ns on 142 endpoints at SS (the release
+run's: -127 ps, -27.5 ns on 566). The balance stage then stopped with a segmentation fault in the
+timer (``sta::Genclks::copyGenClkSrcPaths``, in the arrival search after the first round's
+legalization), and again at the same point when run a second time; the release run's balance
+stage, route-20's and the probes on route-20's database did not. The cause was not found. So that
+the flow at the repository's head is one that has run, the RTL change was taken back out
+(``rtl/srf_mem_port.sv`` as before commit 9694985), and place-24 stays a probe.

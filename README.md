@@ -72,9 +72,7 @@ C-20):
 
 - The command, reset and status copies are kept apart in synthesis, which fails if one is merged.
 - The core reset leaves the column through a release pipeline of equal depth to every group.
-- The memory port's handshakes end and start in registers beside its pins, and each store
-  slice's output bit takes `mem_st_ready` as its last two-way select (cycle for cycle the same
-  behaviour; the bench passes all 12 runs with its probes on it).
+- The memory port's handshakes end and start in registers beside its pins.
 - The register port's behaviour around a core reset is stated exactly at the pins.
 
 The bench, coverage and mutants pass at every level on this RTL.
