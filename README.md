@@ -229,6 +229,11 @@ with their figures):
   696 um; a tree on the port's own net made it worse (run `kangaroo_srf-place-19`, not
   committed). Scan shift misses hold by 114.5 ps at SS into the register port, which commit
   5af132c mends on the global route (not yet routed).
+- The store slices' `mem_st_ready` paths: with each output bit taking `mem_st_ready` as its last
+  two-way select (commit 9694985) the slices' worst input path at the tree stage went from -134.0
+  to -45.4 ps (run `kangaroo_srf-place-24`), but the balance stage stopped twice on that database
+  with a segmentation fault in the timer, whose cause was not found, so the RTL change was taken
+  back out (commit 0b8655b).
 - Clock insertion (633.7 ps mean and 710.1 ps latest routed) and skew (115.7 ps), run
   `kangaroo_srf-route-21`. The latest registers are the 48 scan lockup latches at their falling
   edge, which gains 1.5 ps on the rising edge in each `BUFx4f` of their taps' delay chains;
