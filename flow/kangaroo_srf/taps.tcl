@@ -224,6 +224,10 @@ proc balance_routed_taps {delay_buffer estimate {rounds 3}} {
       $tap setDoNotTouch 1
     }
     global_connect
+    # The core_clk_out port's tap is one of these chains, so the generated clock's source paths
+    # went through the removed buffers: the timer searches them afresh.
+    puts "taps changed in round $round: [dict keys $changes]"
+    sta::arrivals_invalid
     detailed_placement
     global_route -end_incremental {*}$::route_options
     foreach inst [$block getInsts] {
