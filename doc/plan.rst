@@ -116,6 +116,18 @@ commit says which.
        (section Register side)
      - ``PLL_STATUS[1]`` could read 0 between the acknowledge and ``pll_hold`` rising, one
        ``clk_ref`` cycle or more after a write; review findings C-15 to C-19
+   * - (this change)
+     - each store slice's output bit takes ``mem_st_ready`` as its last two-way select, between
+       the slice's own choices for a taken beat and a held one (section Memory port)
+     - ``mem_st_ready`` to ``g_out_slice[1].out_q[30]`` -118.9 ps through the slice's load
+       enable and its buffer tree, 14 cells deep (global route of run ``kangaroo_srf-route-23``)
+   * - (this change)
+     - the store beat valid's cone starts at registered flags of the counts (a lane's count at
+       0, 1 or 15, the beats left at 0, 1 or 2), and each slice keeps its own copy of its lane's
+       mask bit for the beat data and the pop (section Memory port)
+     - ``st_mask_q[1]`` to ``g_out_slice[0].copy_st_valid_q`` -224.2 ps at SS in flat timing, 967
+       ps of data of which about 500 ps is wire from the lanes to the cone and back out to the
+       slices (run ``kangaroo_srf-route-23``)
 
 Clocks and modes
 ----------------
@@ -898,6 +910,18 @@ was taken, and every beat would then be sent twice or the port would run at half
 finding C-3). Each slice's output registers stand under their pins, at most about 365 um from the
 handshake pins. A store with ``mem_st_ready`` held high moves one beat a cycle (2,048 records in
 256 cycles in the ``memory`` run), and with ready toggling every cycle one beat every two cycles.
+
+In each slice ``mem_st_ready`` meets only the valid bits' gates and one two-way select in
+front of every output bit. The slice works out both next values of the bit from its own state
+(the new beat or the held one, for a beat taken and for one held), and ready picks one.
+
+The beat valid's next state is the longest cone of the store control, since it asks every lane
+whether it can give a record. Its inputs are flags that the counts' next values set a cycle
+ahead (a lane's count at 0, 1 or 15, the beats left at 0, 1 or 2), so that the cone is a few
+gates deep, and the lanes' mask bits that it reads stay with it. Each slice has its own copy of
+its mask bit for the beat data and the lane's pop. The port is the same cycle for cycle as
+before: ``make mem-port-equiv`` proves it against the RTL of commit 1c184f6, on which the
+release run was started, matching every register by name.
 
 The port's handshake is unchanged: a beat moves in a cycle in which valid and ready are both 1.
 The change adds about 270 flops to the top (the second slice registers and the pin registers).

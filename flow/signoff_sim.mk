@@ -14,12 +14,12 @@ $(foreach level,$(SIM_LEVELS),$(eval SCAN_SHIFT_STITCH_$(level) ?= $(BUILD)/$(le
 SCAN_SHIFT_BLOCKS_kangaroo_srf = $(foreach block,$(SIM_BLOCKS),$(SCAN_SHIFT_NETLIST_$(block)))
 SCAN_SHIFT_ARGS_kangaroo_srf = $(foreach block,$(SIM_BLOCKS),--block $(block)=$(SCAN_SHIFT_NETLIST_$(block)))
 
-.PHONY: sim-checks sim-check-cases scan-shift four-state bench-probes scan-shift-cases four-state-cases \
-	bench-probes-cases \
+.PHONY: sim-checks sim-check-cases scan-shift four-state bench-probes mem-port-equiv scan-shift-cases \
+	four-state-cases bench-probes-cases mem-port-equiv-cases \
 	$(foreach level,$(SIM_LEVELS),scan-shift-$(level))
 
-sim-checks: scan-shift four-state bench-probes
-sim-check-cases: scan-shift-cases four-state-cases bench-probes-cases
+sim-checks: scan-shift four-state bench-probes mem-port-equiv
+sim-check-cases: scan-shift-cases four-state-cases bench-probes-cases mem-port-equiv-cases
 scan-shift: $(foreach level,$(SIM_LEVELS),scan-shift-$(level))
 
 # $(1) command, $(2) report: the lines go to the report and the console, and the command's
@@ -44,6 +44,10 @@ four-state:
 bench-probes:
 	$(call sim_session,scripts/bench_probes.sh --work $(SIM_CHECKS)/bench_probes,$(SIM_CHECKS)/bench_probes.rpt)
 
+# The store beat control against its RTL before its cone was rebuilt on registered flags
+mem-port-equiv:
+	$(call sim_session,scripts/mem_port_equiv.sh --work $(SIM_CHECKS)/mem_port_equiv,$(SIM_CHECKS)/mem_port_equiv.rpt)
+
 # Planted faults, each of which must fail its check
 scan-shift-cases:
 	SCRATCH=$(SIM_CHECKS)/scan_shift_cases tests/cases/scan_shift/run.sh
@@ -53,3 +57,6 @@ four-state-cases:
 
 bench-probes-cases:
 	SCRATCH=$(SIM_CHECKS)/bench_probes_cases tests/cases/bench_probes/run.sh
+
+mem-port-equiv-cases:
+	SCRATCH=$(SIM_CHECKS)/mem_port_equiv_cases tests/cases/mem_port_equiv/run.sh

@@ -194,11 +194,25 @@ module srf_mem_port (
 
   logic [3:0]  avail_keep [8];
   logic [3:0]  avail_move [8];
+  logic [3:0]  avail_next [8];
   logic [12:0] beats_move;
+  logic [12:0] beats_next;
   logic [7:0]  mask_keep;
   logic [7:0]  mask_move;
+  logic [7:0]  mask_next;
   logic        valid_keep;
   logic        valid_move;
+
+  // Flags of the counts' next values, so that the beat valid's cone starts at them
+  logic [7:0]  avail_zero_q;
+  logic [7:0]  avail_one_q;
+  logic [7:0]  avail_full_q;
+  logic        beats_zero_q;
+  logic        beats_one_q;
+  logic        beats_two_q;
+  logic [7:0]  keep_ready;
+  logic [7:0]  move_ready;
+  logic [7:0]  slice_mask;
 
   // Output stage under the pins
   logic         out_valid_q;
@@ -231,24 +245,73 @@ module srf_mem_port (
       .out_data (st_lane_data[l])
     );
 
-    assign beat_data[32*l +: 32] = st_lane_data[l] & {32{st_mask_q[l]}};
+    assign beat_data[32*l +: 32] = st_lane_data[l] & {32{slice_mask[l]}};
   end
 
   // A beat leaves the lanes whenever the skid entry is free, which is a
   // register, so the lanes and counters never see mem_st_ready.
   assign st_move    = st_valid_q & !skid_valid_q;
   assign beats_move = st_beats_q - 13'd1;
-  assign mask_keep  = (st_beats_q == 13'd1) ? st_last_mask_q : 8'hff;
-  assign mask_move  = (beats_move == 13'd1) ? st_last_mask_q : 8'hff;
+  assign mask_keep  = beats_one_q ? st_last_mask_q : 8'hff;
+  assign mask_move  = beats_two_q ? st_last_mask_q : 8'hff;
 
+  // A lane can give a record when its count, with this cycle's push and less this beat's pop, is
+  // not zero. A count of 15 wraps to zero with a push, as the adder does.
   always_comb begin
-    valid_keep = st_active_q && st_beats_q != 13'd0;
-    valid_move = st_active_q && beats_move != 13'd0;
     for (int l = 0; l < 8; l++) begin
       avail_keep[l] = st_avail_q[l] + 4'(st_push_q[l]);
       avail_move[l] = avail_keep[l] - 4'(st_mask_q[l]);
-      valid_keep    = valid_keep && (!mask_keep[l] || avail_keep[l] != 4'd0);
-      valid_move    = valid_move && (!mask_move[l] || avail_move[l] != 4'd0);
+      keep_ready[l] = st_push_q[l] ? !avail_full_q[l] : !avail_zero_q[l];
+      if (!st_mask_q[l]) begin
+        move_ready[l] = keep_ready[l];
+      end else begin
+        move_ready[l] = st_push_q[l] ? !avail_zero_q[l] : !avail_one_q[l];
+      end
+    end
+    valid_keep = st_active_q && !beats_zero_q && &(~mask_keep | keep_ready);
+    valid_move = st_active_q && !beats_one_q && &(~mask_move | move_ready);
+  end
+
+  // Next state of the beat control
+  always_comb begin
+    beats_next = st_beats_q;
+    mask_next  = st_mask_q;
+    for (int l = 0; l < 8; l++) begin
+      avail_next[l] = st_move ? avail_move[l] : avail_keep[l];
+    end
+    if (!rst_n) begin
+      beats_next = '0;
+      mask_next  = '0;
+      for (int l = 0; l < 8; l++) begin
+        avail_next[l] = '0;
+      end
+    end else if (store_start) begin
+      beats_next = beats_total;
+      mask_next  = (beats_total == 13'd1) ? last_mask : 8'hff;
+      for (int l = 0; l < 8; l++) begin
+        avail_next[l] = '0;
+      end
+    end else if (store_stop) begin
+      mask_next = st_mask_q;
+    end else if (st_move) begin
+      beats_next = beats_move;
+      mask_next  = mask_move;
+    end else begin
+      mask_next = mask_keep;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    st_beats_q   <= beats_next;
+    st_mask_q    <= mask_next;
+    beats_zero_q <= beats_next == 13'd0;
+    beats_one_q  <= beats_next == 13'd1;
+    beats_two_q  <= beats_next == 13'd2;
+    for (int l = 0; l < 8; l++) begin
+      st_avail_q[l]   <= avail_next[l];
+      avail_zero_q[l] <= avail_next[l] == 4'd0;
+      avail_one_q[l]  <= avail_next[l] == 4'd1;
+      avail_full_q[l] <= avail_next[l] == 4'd15;
     end
   end
 
@@ -263,24 +326,14 @@ module srf_mem_port (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       st_active_q  <= 1'b0;
-      st_beats_q   <= '0;
-      st_mask_q    <= '0;
       st_last_q    <= 1'b0;
       st_records_q <= '0;
       st_clear_q   <= 1'b0;
-      for (int l = 0; l < 8; l++) begin
-        st_avail_q[l] <= '0;
-      end
     end else if (store_start) begin
       st_active_q  <= 1'b1;
-      st_beats_q   <= beats_total;
-      st_mask_q    <= (beats_total == 13'd1) ? last_mask : 8'hff;
       st_last_q    <= 1'b0;
       st_records_q <= '0;
       st_clear_q   <= 1'b1;
-      for (int l = 0; l < 8; l++) begin
-        st_avail_q[l] <= '0;
-      end
     end else begin
       st_clear_q <= 1'b0;
       // Counted a cycle after the memory engine takes the beat, a beat taken in the cycle of a
@@ -292,18 +345,12 @@ module srf_mem_port (
         st_active_q <= 1'b0;
         st_last_q   <= 1'b0;
       end else if (st_move) begin
-        st_beats_q   <= beats_move;
-        st_mask_q    <= mask_move;
-        st_last_q    <= valid_move && beats_move == 13'd1;
-        if (beats_move == 13'd0) begin
+        st_last_q <= valid_move && beats_two_q;
+        if (beats_one_q) begin
           st_active_q <= 1'b0;
         end
       end else begin
-        st_mask_q  <= mask_keep;
-        st_last_q  <= valid_keep && st_beats_q == 13'd1;
-      end
-      for (int l = 0; l < 8; l++) begin
-        st_avail_q[l] <= st_move ? avail_move[l] : avail_keep[l];
+        st_last_q <= valid_keep && beats_one_q;
       end
     end
   end
@@ -383,18 +430,19 @@ module srf_mem_port (
 
   // Output stage slices, one above each bank. Every slice updates its own
   // copy of the beat, output and skid valid bits exactly like the registers
-  // above, so mem_st_ready meets one small gate per slice instead of an
-  // enable tree across the die. The copies are marked keep because synthesis
-  // merges identical registers.
+  // above, so mem_st_ready meets no enable tree across the die: in a slice it
+  // drives the valid bits' gates and the last two-way select in front of each
+  // output bit. The copies are marked keep because synthesis merges identical
+  // registers.
   for (genvar s = 0; s < 8; s++) begin : g_out_slice
     logic        copy_st_valid_q;
+    logic        copy_mask_q;
     logic        copy_out_valid_q;
     logic        copy_skid_valid_q;
     logic        move;
     logic        fill;
     logic        fill_empty;
     logic        take;
-    logic        load;
     logic [31:0] skid_q;
     logic [31:0] out_q;
 
@@ -402,8 +450,14 @@ module srf_mem_port (
     assign fill       = copy_skid_valid_q || move;
     assign fill_empty = !copy_out_valid_q && fill;
     assign take       = !copy_out_valid_q || mem_st_ready;
-    assign load       = mem_st_ready ? fill : fill_empty;
-    assign st_pop[s]  = move && st_mask_q[s];
+    assign st_pop[s]  = move && copy_mask_q;
+    assign slice_mask[s] = copy_mask_q;
+
+    // The lane's mask bit, so that the beat control's own bits stay with its cone
+    (* keep *)
+    always_ff @(posedge clk) begin
+      copy_mask_q <= mask_next[s];
+    end
 
     (* keep *)
     always_ff @(posedge clk) begin
@@ -425,13 +479,21 @@ module srf_mem_port (
       end
     end
 
+    // The output register's next value is chosen last by mem_st_ready, so that the port reaches
+    // only a two-way select in front of each bit: taken or not, the slice's own state has
+    // already chosen between the new beat and the held one.
+    logic [31:0] out_new;
+    (* keep *) logic [31:0] out_if_taken;
+    (* keep *) logic [31:0] out_if_held;
+    assign out_new      = copy_skid_valid_q ? skid_q : beat_data[32*s +: 32];
+    assign out_if_taken = fill ? out_new : out_q;
+    assign out_if_held  = fill_empty ? out_new : out_q;
+
     always_ff @(posedge clk) begin
       if (move) begin
         skid_q <= beat_data[32*s +: 32];
       end
-      if (load) begin
-        out_q <= copy_skid_valid_q ? skid_q : beat_data[32*s +: 32];
-      end
+      out_q <= mem_st_ready ? out_if_taken : out_if_held;
     end
 
     assign mem_st_data[32*s +: 32] = out_q;

@@ -306,8 +306,8 @@ foreach inst [$block getInsts] {
   dict incr lane_counts $lane
 }
 for {set lane 0} {$lane < 8} {incr lane} {
-  if {![dict exists $lane_counts $lane] || [dict get $lane_counts $lane] != 334} {
-    error "store lane $lane and its slice have [expr {[dict exists $lane_counts $lane] ? [dict get $lane_counts $lane] : 0}] registers, not 334"
+  if {![dict exists $lane_counts $lane] || [dict get $lane_counts $lane] != 335} {
+    error "store lane $lane and its slice have [expr {[dict exists $lane_counts $lane] ? [dict get $lane_counts $lane] : 0}] registers, not 335"
   }
 }
 report_value store_registers_fixed [llength $store_fixed]
