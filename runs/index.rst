@@ -109,6 +109,16 @@ kangaroo_srf-route-23    top        balance      -0.122    -29.9       -0.009   
 kangaroo_srf-route-23    top        global route -0.119    -20.8       -0.009    0          n/a   6,356      21699e0
 kangaroo_srf-place-24    top        detail place -0.397    -24.4       -0.028    n/a        n/a   5,275      9694985
 kangaroo_srf-place-24    top        clock tree   -0.261    -4.0        -0.006    n/a        n/a   5,960      9694985
+kangaroo_srf-route-23    top        ECO, final   -0.224    -24.3       -0.012    n/a        34    n/a        21699e0
+srf_part-route-11        srf_part   final        +0.015    0.000       +0.001    0          0     8,108      1c184f6
+cs_switch-route-11       cs_switch  final        +0.003    0.000       +0.004    0          0     3,930      1c184f6
+kangaroo_srf-route-25    top        detail place -0.120    -20.3       -0.028    n/a        n/a   5,262      1c184f6
+kangaroo_srf-route-25    top        clock tree   -0.190    -31.9       -0.013    n/a        n/a   5,955      1c184f6
+kangaroo_srf-route-25    top        balance      -0.122    -29.9       -0.009    0          n/a   5,946      1c184f6
+kangaroo_srf-place-24    top        detail place -0.397    -24.4       -0.028    n/a        n/a   5,275      9694985+
+kangaroo_srf-place-24    top        balance      -0.183    -3.6        -0.015    0          n/a   5,952      9694985+
+kangaroo_srf-route-26    top        detail place -0.114    -21.8       -0.028    n/a        n/a   5,301      bfed6bd
+kangaroo_srf-route-26    top        clock tree   -0.054    -1.4        -0.013    n/a        n/a   5,991      bfed6bd
 ======================== ========== ============ ========= =========== ========= ========== ===== ========== ===========
 
 Records
@@ -204,3 +214,9 @@ Records
   empty build folder, and ``kangaroo_srf-place-24``, the store slices' last select, judged at the
   tree stage (record: The shift stage's inputs, the test clock and the lockup latches on the
   global route, and the release run).
+- ``kangaroo_srf-route-23`` after its ECO, and ``srf_part-route-11``, ``cs_switch-route-11`` and
+  ``kangaroo_srf-route-25`` to ``kangaroo_srf-route-27``: the release run again from an empty build folder on commit 1c184f6
+  (the partitions and route-25, stopped in its global route) and on commit bfed6bd (route-27),
+  ``kangaroo_srf-place-24`` built again to test the balance stage's fix, and route-26, the beat
+  valid's cone and the slices' last select at 4 threads (record: The beat valid's cone, the
+  balance stage's crash, and the release run again).

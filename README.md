@@ -15,7 +15,9 @@ The design is **not signed off**. Both partitions give **SIGNOFF PASS** in the r
 `make -k signoff` in a fresh clone with an empty build folder (runs `srf_part-route-10`, 29
 checks, setup +14.5 ps, hold +1.2 ps, and `cs_switch-route-10`, 28 checks, setup +2.8 ps, hold
 +4.5 ps, commit 21699e0). Their netlists and final reports are byte for byte those of runs
-`srf_part-route-9` and `cs_switch-route-9`, so the flow repeats at its fixed thread counts.
+`srf_part-route-9` and `cs_switch-route-9`, so the flow repeats at its fixed thread counts, and
+built again on another machine from an empty build folder (runs `srf_part-route-11` and
+`cs_switch-route-11`, commit 1c184f6) they give the same figures.
 
 The top does not pass. Its latest routed run, `kangaroo_srf-route-21`, is route-18's routed
 database (commit e23b450) taken through the ECO stage of commit bdcab19. In sign-off it misses
@@ -45,6 +47,18 @@ bdcab19 and f7bbb37). None of them has been routed: the release run's top
 (`kangaroo_srf-route-23`) carries all but ec0c04a, and its global route ends at -119 ps on 408
 endpoints at SS with no overflow, hold -9 ps at FF and 38.6 ps of register skew on its estimate
 (route-18: -125 ps on 275, 85.6 ps).
+
+Commit bfed6bd changes the memory port at the release run's two worst paths, and has not been
+routed (record: The beat valid's cone, the balance stage's crash, and the release run again).
+Each store slice's output bit takes `mem_st_ready` as its last two-way select, and the beat
+valid's cone starts at registered flags of the counts, with each slice's own copy of its lane's
+mask bit. The port is the same cycle for cycle, which `make mem-port-equiv` proves against commit
+1c184f6. At the tree stage (run `kangaroo_srf-route-26`, 4 threads) setup at SS reads -54 ps,
+-1.4 ns on the placement estimate, against -190 ps, -31.9 ns for commit 1c184f6 (run
+`kangaroo_srf-route-25`, which repeats route-23's stages figure for figure). The balance stage
+had stopped in the timer on the slices' last select, because its edits of the `core_clk_out`
+tap's chain left the generated clock's source paths on deleted buffers; from commit 51e33eb the
+timer searches them afresh after each round.
 
 Route-16's extraction showed that the global route's estimate priced the 0.16 um trunk six times too
 fast (2.4 against 15 ohm/um), since it divides a layer's resistance by a rule's width where the
@@ -79,19 +93,19 @@ The bench, coverage and mutants pass at every level on this RTL.
 
 ## Release
 
-Release 1.0 has not been made. Its run, `make -k -j2 signoff SIGNOFF_FLAGS="-j 3"` in a fresh
+Release 1.0 has not been made. Its run is `make -k -j3 signoff SIGNOFF_FLAGS="-j 3"` in a fresh
 clone with an empty build folder and an empty HOME, which builds every level and its views and
-runs sign-off and the project's own checks, began at 19:37 UTC on 2026-12-27 and is under way
-on commit 21699e0 (record: The shift stage's inputs, the test clock and the lockup latches on the
-global route, and the release run). Both partitions gave SIGNOFF PASS in it, 1 h 29 min and 2 h 5
-min after the start (20 minutes of them lost to a restart for commit 5af132c, whose new stage make
-could not see until it read its rules again). The top (`kangaroo_srf-route-23`) was in its
-ECO stage when these figures were taken, after a detailed route of 1 h 14 min at 8 threads that
-left 29 markers (route-18: 47); extracted before the ECO it read setup -229 ps on 503 endpoints at
-SS, hold -24 ps at FF and 20 slew misses (route-18: -201 ps on 529, -23 ps and 167). Its stages to the views take about 5 hours at 8 threads
-(global route about 1 h 30 min, detailed route about 1 h 25 min, the ECO's full route about as
-long), and its sign-off about 1 h 20 min, so the run does not fit one working session: its build
-folder keeps every finished stage, and make takes it up from there.
+runs sign-off and the project's own checks. The first attempt, from 19:37 UTC on 2026-12-27 on
+commit 21699e0, took the top (`kangaroo_srf-route-23`) through its ECO to GDS and views, and flat
+timing read setup -224.2 ps at SS on 299 endpoints; its build folder was lost with its machine
+before the top's sign-off. The run began again at 02:11 UTC on 2026-12-28 on commit 1c184f6, and
+both partitions gave SIGNOFF PASS with the same figures as before (runs `cs_switch-route-11` at
+04:10 and `srf_part-route-11` at 05:18). At 05:24 the clone moved to commit bfed6bd and make was
+started again, since make reads its rules once; the partitions' stages were kept, as their inputs
+are unchanged, and the top (`kangaroo_srf-route-27`) began again from synthesis (record: The beat
+valid's cone, the balance stage's crash, and the release run again). The top's stages to the
+views take about 5 hours at 8 threads and its sign-off about 1 h 20 min, so the run does not fit
+one working session: its build folder keeps every finished stage, and make takes it up from there.
 
 ## Targets and results
 
@@ -215,7 +229,12 @@ Closed:
   passing at every corner and the slew misses from 166 to 29 (run `kangaroo_srf-route-21`).
 - CI: lock, configurations, bench, mutants and coverage at every level, both partitions through
   placement, early sign-off of every level, the floorplan check and its cases, the four-state
-  simulation, the bench with its internal probes and the other checks' cases.
+  simulation, the bench with its internal probes, the memory port's equivalence with commit
+  1c184f6 and the other checks' cases.
+- The balance stage's crash on the slices' last select: its cause, the stage's own edits of the
+  `core_clk_out` tap's chain under the timer's generated clock, is fixed in commit 51e33eb, and
+  place-24 built again passes the stage (record: The beat valid's cone, the balance stage's
+  crash, and the release run again).
 
 Open (the misses of sign-off and of the project's own checks are listed in `signoff/pending`
 with their figures):
@@ -229,11 +248,10 @@ with their figures):
   696 um; a tree on the port's own net made it worse (run `kangaroo_srf-place-19`, not
   committed). Scan shift misses hold by 114.5 ps at SS into the register port, which commit
   5af132c mends on the global route (not yet routed).
-- The store slices' `mem_st_ready` paths: with each output bit taking `mem_st_ready` as its last
-  two-way select (commit 9694985) the slices' worst input path at the tree stage went from -134.0
-  to -45.4 ps (run `kangaroo_srf-place-24`), but the balance stage stopped twice on that database
-  with a segmentation fault in the timer, whose cause was not found, so the RTL change was taken
-  back out (commit 0b8655b).
+- The store slices' `mem_st_ready` paths and the beat valid's cone: commit bfed6bd takes the
+  slices' worst input path at the tree stage from -133.1 to -31.9 ps and the tree stage's setup
+  at SS from -190 to -54 ps (runs `kangaroo_srf-route-25` and `kangaroo_srf-route-26`), but no
+  routed database has it yet.
 - Clock insertion (633.7 ps mean and 710.1 ps latest routed) and skew (115.7 ps), run
   `kangaroo_srf-route-21`. The latest registers are the 48 scan lockup latches at their falling
   edge, which gains 1.5 ps on the rising edge in each `BUFx4f` of their taps' delay chains;
@@ -379,4 +397,7 @@ README itself is of the commit that carries it. The top's routed figures are of 
 elsewhere. The top's placement and global-route figures of runs `kangaroo_srf-route-14` to
 `kangaroo_srf-route-18` are of commits 385f6ae, 94fa5f4, b3bfcf0, c1ddef6 and e23b450, and runs
 `kangaroo_srf-place-20` and `kangaroo_srf-route-20` are of commit b44f70b. The partitions' sign-off is of runs
-`srf_part-route-9` and `cs_switch-route-9` (commit 35fcc85), all on the same RTL.
+`srf_part-route-9` and `cs_switch-route-9` (commit 35fcc85), `srf_part-route-10` and
+`cs_switch-route-10` (commit 21699e0) and `srf_part-route-11` and `cs_switch-route-11` (commit
+1c184f6), all on the same partition RTL. Runs `kangaroo_srf-route-25` to `kangaroo_srf-route-27`
+are of commits 1c184f6 and bfed6bd.
