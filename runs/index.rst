@@ -119,6 +119,9 @@ kangaroo_srf-place-24    top        detail place -0.397    -24.4       -0.028   
 kangaroo_srf-place-24    top        balance      -0.183    -3.6        -0.015    0          n/a   5,952      9694985+
 kangaroo_srf-route-26    top        detail place -0.114    -21.8       -0.028    n/a        n/a   5,301      bfed6bd
 kangaroo_srf-route-26    top        clock tree   -0.054    -1.4        -0.013    n/a        n/a   5,991      bfed6bd
+kangaroo_srf-route-26    top        balance      -0.095    -4.4        -0.007    0          n/a   5,972      bfed6bd
+kangaroo_srf-route-26    top        first route  -0.079    -2.7        -0.008    0          n/a   n/a        bfed6bd
+kangaroo_srf-route-27    top        first route  -0.079    -2.7        -0.008    0          n/a   n/a        bfed6bd
 ======================== ========== ============ ========= =========== ========= ========== ===== ========== ===========
 
 Records

@@ -32,7 +32,9 @@ register of the port at commit 1c184f6 by name and proves all 5,214 pairs equal 
 ``equiv_simple -seq 2``, 10 s), and it fails on two planted faults, a lane's answer with a push
 and the last-beat flag, and on a reference commit that does not exist. Sign-off's bench (17 of 17
 items), coverage (3 of 3) and mutants (2 of 2) pass at the top on the new RTL, and so do ``make
-bench-probes`` (12 runs) and CI (24 of 24 steps).
+bench-probes`` (12 runs) and CI in a fresh clone with an empty HOME (24 of 24 steps on commit
+8c77b9d, 32.7 minutes beside the release run's top and a partition's sign-off, where it took
+about 20 alone).
 
 Run ``kangaroo_srf-route-26`` builds commit bfed6bd's top at 4 threads from synthesis, beside the
 release run. The tree stage's setup at SS, on the placement estimate:
@@ -46,7 +48,20 @@ release run. The tree stage's setup at SS, on the placement estimate:
    worst endpoints, tree stage     count_q[11][10]/SI, -190.1     copy_st_valid_q, -261.2 ld_beat_q, -53.8
                                    g_out_slice[1].out_q, -133.1                           mem_ld_ready, -42.3
 
-The slices' copies of the beat valid are no longer among the worst paths.
+The slices' copies of the beat valid are no longer among the worst paths. The balance stage ran
+its three rounds on this RTL too. Its first global route read -111 ps, -2.4 ns on 108 endpoints
+at SS (route-25: -127 ps, -27.5 ns on 566), and after the stage setup read -95 ps, -4.4 ns on
+270 endpoints (route-25: -122 ps, -29.9 ns on 661), with the registers at 668.2 ps mean and 34.2
+ps of skew at SS (126.2 ps at FF) and the worst clock pin at 45.0 ps of slew. The worst path is
+now a status copy, ``busy_part_q[0][3]`` beside ``u_srf0`` into ``busy_mid_q[3]``, -94.9 ps: 776
+ps of data through 16 repeaters and one ``AND4`` of the partitions' busy bits, launched at 714.6
+ps and captured at 622.0 ps. Behind it come the stream control's ``fire_q`` stages (-62.4 ps)
+and ``mem_st_ready`` into ``g_out_slice[7]`` (-37.9 ps).
+
+The global route's first route reads -79 ps, -2.7 ns on 232 endpoints at SS with no overflow
+(route-23: -149 ps, -30.7 ns). Route-27, the release run's top on the same commit at 8 threads,
+wrote the same reports as route-26 at every stage through that first route, so route-26 was
+stopped in its global route's electrical repair at 07:22, and the cores went to route-27.
 
 The balance stage's crash
 -------------------------
@@ -128,4 +143,6 @@ At 05:24, in route-25's global route, make was stopped, the clone moved to commi
 make started again, since make reads its rules once. The partitions' stages are stamped by the
 content of their inputs, which the two commits do not change, so they were kept; their sign-off
 runs again because each sign-off target is run every time. The top starts again from synthesis
-(run ``kangaroo_srf-route-27``, 8 threads).
+(run ``kangaroo_srf-route-27``, 8 threads). At 07:35 it was in its global route's electrical
+repair, and ``cs_switch`` had given SIGNOFF PASS once more; ``srf_part``'s sign-off was running
+again.

@@ -55,7 +55,9 @@ valid's cone starts at registered flags of the counts, with each slice's own cop
 mask bit. The port is the same cycle for cycle, which `make mem-port-equiv` proves against commit
 1c184f6. At the tree stage (run `kangaroo_srf-route-26`, 4 threads) setup at SS reads -54 ps,
 -1.4 ns on the placement estimate, against -190 ps, -31.9 ns for commit 1c184f6 (run
-`kangaroo_srf-route-25`, which repeats route-23's stages figure for figure). The balance stage
+`kangaroo_srf-route-25`, which repeats route-23's stages figure for figure), and the global
+route's first route -79 ps, -2.7 ns on 232 endpoints with no overflow (route-23: -149 ps, -30.7
+ns). The balance stage
 had stopped in the timer on the slices' last select, because its edits of the `core_clk_out`
 tap's chain left the generated clock's source paths on deleted buffers; from commit 51e33eb the
 timer searches them afresh after each round.
@@ -103,7 +105,9 @@ both partitions gave SIGNOFF PASS with the same figures as before (runs `cs_swit
 04:10 and `srf_part-route-11` at 05:18). At 05:24 the clone moved to commit bfed6bd and make was
 started again, since make reads its rules once; the partitions' stages were kept, as their inputs
 are unchanged, and the top (`kangaroo_srf-route-27`) began again from synthesis (record: The beat
-valid's cone, the balance stage's crash, and the release run again). The top's stages to the
+valid's cone, the balance stage's crash, and the release run again). At 07:35 the top was in its
+global route's electrical repair, its stages to the first route having given the same reports
+as run `kangaroo_srf-route-26`, and `cs_switch` had given SIGNOFF PASS once more. The top's stages to the
 views take about 5 hours at 8 threads and its sign-off about 1 h 20 min, so the run does not fit
 one working session: its build folder keeps every finished stage, and make takes it up from there.
 
