@@ -216,6 +216,7 @@ ROUTED_FILES = $(foreach level,$(LEVELS),$(addprefix $(BUILD)/$(level)/final,.od
 $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),flat-timing-$(mode)-$(corner))) \
 	$(foreach corner,slow fast,clock-tree-$(corner)) $(foreach level,$(SLVT_LEVELS),slvt-$(level)) \
 	pll-keepout: $(ROUTED_FILES)
+crossing-names: $(BUILD)/kangaroo_srf/synth.v
 # The utilization targets hold at placement, so the routed database goes with its placed one.
 $(foreach level,$(LEVELS),$(eval floorplan-$(level): $(BUILD)/$(level)/final.odb $(BUILD)/$(level)/detail.odb ; \
 	PLACED=$(BUILD)/$(level)/detail.odb scripts/check_floorplan.sh $(level) $(BUILD)/$(level)/final.odb))

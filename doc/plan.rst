@@ -353,6 +353,11 @@ D      records held    stream-buffer flops per      result in the aligned worklo
 3      12              3,072                        every figure at its bound
 ====== =============== ============================ ==========================================
 
+D = 3 is the only depth that the RTL accepts: ``srf_bank`` stops the elaboration at any other
+value of ``STREAM_DEPTH``, which ``make stream-depth`` checks. At D = 2 the deadline arbitration
+does not keep a conditional read's refills within the 11 cycles that the interface allows once a
+sequential write and a memory store share the bank.
+
 Stall look-ahead
 ----------------
 

@@ -14,9 +14,10 @@ ASAP7_USE_VT ?= LVT RVT SLVT
 CHECKS ?= $(BUILD)/checks
 CHECK_LIB_DIR = $(FLOW_HOME)/platforms/asap7/lib/NLDM
 
-.PHONY: pd-checks pd-check-cases flat-timing port-budgets clock-tree slvt pll-keepout pll-load vddpll-drop
+.PHONY: pd-checks pd-check-cases flat-timing port-budgets clock-tree slvt pll-keepout pll-load vddpll-drop \
+	crossing-names
 
-pd-checks: flat-timing clock-tree slvt pll-keepout pll-load vddpll-drop
+pd-checks: flat-timing clock-tree slvt pll-keepout pll-load vddpll-drop crossing-names
 
 # $(1) command, $(2) report: the command's output goes to the report and the console, and its
 # status is the recipe's.
@@ -172,7 +173,13 @@ VDDPLL_MAP ?= $(BUILD)/signoff/kangaroo_srf/ir
 vddpll-drop:
 	$(call check_session,$(PYTHON) scripts/check_vddpll.py $(VDDPLL_MAP) --instance $(PLL_INSTANCE),$(CHECKS)/vddpll_drop.rpt)
 
+# The top's crossing entries name no generated register, and each name matches its netlist
+CROSSING_NETLIST ?= $(BUILD)/kangaroo_srf/synth.v
+CROSSING_CONFIGS ?= signoff/kangaroo_srf.toml signoff/kangaroo_srf_early.toml
+crossing-names:
+	$(call check_session,$(PYTHON) scripts/check_crossing_names.py $(CROSSING_NETLIST) $(CROSSING_CONFIGS),$(CHECKS)/crossing_names.rpt)
+
 # Good and bad inputs of every check
 pd-check-cases:
-	@status=0; for check in flat_timing port_budgets clock_tree slvt pll vddpll copies; do \
+	@status=0; for check in flat_timing port_budgets clock_tree slvt pll vddpll copies crossing_names; do \
 		sh tests/cases/$$check/run.sh || status=1; done; exit $$status

@@ -14,12 +14,13 @@ $(foreach level,$(SIM_LEVELS),$(eval SCAN_SHIFT_STITCH_$(level) ?= $(BUILD)/$(le
 SCAN_SHIFT_BLOCKS_kangaroo_srf = $(foreach block,$(SIM_BLOCKS),$(SCAN_SHIFT_NETLIST_$(block)))
 SCAN_SHIFT_ARGS_kangaroo_srf = $(foreach block,$(SIM_BLOCKS),--block $(block)=$(SCAN_SHIFT_NETLIST_$(block)))
 
-.PHONY: sim-checks sim-check-cases scan-shift four-state bench-probes mem-port-equiv scan-shift-cases \
-	four-state-cases bench-probes-cases mem-port-equiv-cases \
+.PHONY: sim-checks sim-check-cases scan-shift four-state bench-probes mem-port-equiv stream-depth \
+	scan-shift-cases four-state-cases bench-probes-cases mem-port-equiv-cases stream-depth-cases \
 	$(foreach level,$(SIM_LEVELS),scan-shift-$(level))
 
-sim-checks: scan-shift four-state bench-probes mem-port-equiv
-sim-check-cases: scan-shift-cases four-state-cases bench-probes-cases mem-port-equiv-cases
+sim-checks: scan-shift four-state bench-probes mem-port-equiv stream-depth
+sim-check-cases: scan-shift-cases four-state-cases bench-probes-cases mem-port-equiv-cases \
+	stream-depth-cases
 scan-shift: $(foreach level,$(SIM_LEVELS),scan-shift-$(level))
 
 # $(1) command, $(2) report: the lines go to the report and the console, and the command's
@@ -48,6 +49,10 @@ bench-probes:
 mem-port-equiv:
 	$(call sim_session,scripts/mem_port_equiv.sh --work $(SIM_CHECKS)/mem_port_equiv,$(SIM_CHECKS)/mem_port_equiv.rpt)
 
+# srf_part elaborates only at the stream depth of 3
+stream-depth:
+	$(call sim_session,scripts/check_stream_depth.sh --work $(SIM_CHECKS)/stream_depth,$(SIM_CHECKS)/stream_depth.rpt)
+
 # Planted faults, each of which must fail its check
 scan-shift-cases:
 	SCRATCH=$(SIM_CHECKS)/scan_shift_cases tests/cases/scan_shift/run.sh
@@ -60,3 +65,6 @@ bench-probes-cases:
 
 mem-port-equiv-cases:
 	SCRATCH=$(SIM_CHECKS)/mem_port_equiv_cases tests/cases/mem_port_equiv/run.sh
+
+stream-depth-cases:
+	SCRATCH=$(SIM_CHECKS)/stream_depth_cases tests/cases/stream_depth/run.sh

@@ -115,6 +115,12 @@ module srf_bank #(
         end
     end
 
+    // The deadline arbitration keeps each conditional read refill within the switch's bound of
+    // 11 cycles only with three lines in every stream buffer, so no other depth elaborates.
+    if (STREAM_DEPTH != 3) begin : g_depth_refused
+        $fatal(1, "srf_bank: STREAM_DEPTH is %0d; the stream buffers hold 3 lines", STREAM_DEPTH);
+    end
+
     // read engines
     logic [2:0]  read_cond;
     logic [2:0]  head_valid;
@@ -184,8 +190,12 @@ module srf_bank #(
         end
     end
 
-    // switch side of the read engines: one refill for each pop, in order
+    // switch side of the read engines: one refill for each pop, in order. An engine serves the
+    // switch while it runs a conditional read. In a START's cycle busy is already set while
+    // read_cond and the buffer still hold the previous stream, so that cycle is left out; only
+    // a head that is valid adds its record.
     logic [3:0]  pops_waiting;
+    logic [2:0]  switch_engine;
     logic        switch_head_valid;
     logic [31:0] switch_head;
     logic        switch_serve;
@@ -195,14 +205,15 @@ module srf_bank #(
         switch_head_valid = 1'b0;
         switch_head = '0;
         for (int k = 0; k < 3; k++) begin
-            if (read_cond[k] && busy[k]) begin
-                switch_head_valid = switch_head_valid || head_valid[k];
+            switch_engine[k] = read_cond[k] && busy[k] && !start[k];
+            if (switch_engine[k] && head_valid[k]) begin
+                switch_head_valid = 1'b1;
                 switch_head = switch_head | head_data[k];
             end
         end
         switch_serve = switch_head_valid && (pops_waiting != '0 || ex_pop);
         for (int k = 0; k < 3; k++) begin
-            switch_pop[k] = switch_serve && read_cond[k] && busy[k];
+            switch_pop[k] = switch_serve && switch_engine[k] && head_valid[k];
             head_pop[k] = cluster_pop[k] || switch_pop[k];
         end
     end

@@ -1,7 +1,8 @@
 // PLL control in clk_ref. A new configuration from the register port, or
 // the release of rst_ref_n, starts a sequence: hold the core in reset until
 // the core side confirms the clock gate is shut, load the value onto the
-// PLL configuration bus, wait 32 cycles and then for lock, and release.
+// PLL configuration bus, wait 32 cycles and then for lock or a newer value, and release
+// or load again.
 // The configuration bus has no reset, so rst_ref_n alone never changes it.
 module srf_pll_control (
   input  logic        clk,
@@ -125,10 +126,13 @@ module srf_pll_control (
           end
         end
 
+        // A newer value ends the wait for lock as well: the PLL reacquires only on a change of
+        // its configuration, so a value with which it does not lock, or one equal to the value
+        // already loaded, would otherwise hold every later write off.
         WAIT: begin
           if (wait_count_q != 5'd31) begin
             wait_count_q <= wait_count_q + 5'd1;
-          end else if (lock_sync) begin
+          end else if (lock_sync || reload_q) begin
             state_q <= HOLD;
           end
         end

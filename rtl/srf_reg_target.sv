@@ -70,7 +70,9 @@ module srf_reg_target (
     end
   end
 
-  // Held response, rewritten only together with the acknowledge toggle
+  // Held response, rewritten only together with the acknowledge toggle. Kept, so that every
+  // response flop keeps its name, which the crossing into the register port's read data names.
+  (* keep *)
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       if (ack_q != req_sync) begin

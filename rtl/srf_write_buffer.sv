@@ -75,9 +75,11 @@ module srf_write_buffer #(
     // Forecast for the next cycle, taking a record as pushed while open. A full line turns
     // urgent when one line of room is left (URGENT_FREE of 4), which covers the cycle in which
     // the line path is handed over and the cycle of the registered grant, so a conditional
-    // write, which cannot be held off, never overruns the buffer.
+    // write, which cannot be held off, never overruns the buffer. Once the buffer has closed no
+    // record frees or fills a place, so its remaining lines and its merge read are urgent, and
+    // index reads cannot hold them off without bound. The room is compared without a
+    // subtraction, which would wrap on a full open buffer and take its urgency away.
     logic [DEPTH-1:0] complete_after;
-    logic [4:0]       free_after;
 
     always_comb begin
         complete_after = slot_complete;
@@ -91,9 +93,9 @@ module srf_write_buffer #(
         end
     end
 
-    assign free_after = free - 5'(open) + (write_grant ? 5'd4 : 5'd0);
     assign line_next = (complete_after != '0) || (merge_pending && !merge_reading && !line_grant);
-    assign line_next_urgent = (free_after <= 5'(URGENT_FREE));
+    assign line_next_urgent = !open ||
+        ({1'b0, free} + (write_grant ? 6'd4 : 6'd0) <= 6'(URGENT_FREE) + 6'(open));
     assign line_next_write = (complete_after != '0);
 
     // Slot state of the next cycle. The output slot's flag is kept in its own register, so

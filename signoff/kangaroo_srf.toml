@@ -117,9 +117,9 @@ reason = "the register access is held in clk_reg until acknowledged and taken in
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_reg_target.resp_*", "_*"]
+from = ["u_reg_target.resp_*"]
 to = ["u_reg_port.reg_rdata", "u_reg_port.reg_err"]
-reason = "synthesis leaves some response flops unnamed, hence the second name; the core's response is held in clk_core until the next request and taken in clk_reg only after the acknowledge toggle has passed the synchronizer"
+reason = "the core's response flops, kept by name in synthesis, are held in clk_core until the next request and taken in clk_reg only after the acknowledge toggle has passed the synchronizer"
 
 [[crossing]]
 scheme = "qualified"

@@ -85,7 +85,7 @@ reason = "the register target's leaf of the release pipeline, at or after the co
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_pll.lock", "u_pll_control.pll_hold", "u_pll_control.u_ref_reset_sync.rst_n_out", "u_pll_control.cfg_ack", "u_pll_control.cfg_need", "u_core_reset.reset_confirm", "u_reg_port.cfg_toggle", "u_reg_port.core_req", "u_reg_target.ack_toggle", "g_reset_part[3].u_reset_part.q"]
+from = ["u_pll.lock", "u_pll_control.pll_hold", "u_pll_control.u_ref_reset_sync.rst_n_out", "u_pll_control.cfg_ack", "u_pll_control.cfg_need", "u_core_reset.reset_confirm", "u_reg_port.cfg_toggle", "u_reg_port.core_req", "u_reg_target.ack_toggle"]
 reason = "lock is asynchronous; the rest are levels and toggles of the handshakes between clk_reg, clk_ref and clk_core, each through a two-flop srf_sync"
 
 [[crossing]]
@@ -96,9 +96,9 @@ reason = "the register access is held in clk_reg until acknowledged and taken in
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_reg_target.resp_*", "_*"]
+from = ["u_reg_target.resp_*"]
 to = ["u_reg_port.reg_rdata", "u_reg_port.reg_err"]
-reason = "synthesis leaves some response flops unnamed, hence the second name; the core's response is held in clk_core until the next request and taken in clk_reg only after the acknowledge toggle has passed the synchronizer"
+reason = "the core's response flops, kept by name in synthesis, are held in clk_core until the next request and taken in clk_reg only after the acknowledge toggle has passed the synchronizer"
 
 [[crossing]]
 scheme = "qualified"

@@ -70,10 +70,8 @@ module srf_load_lane_probe #(
 
 endmodule
 
-// A write buffer while it is open. Its urgency forecast takes a record off free in every open
-// cycle, so at free 0 the forecast wraps to 31 and a full buffer stops asking for an urgent line.
-// LEAST is the fewest free places that the buffer must keep while open, and open cycles at free 0
-// are counted either way. The reset stages start at random, so nothing is judged until rst_n has
+// A write buffer while it is open. LEAST is the fewest free places that the buffer must keep
+// while open, and open cycles at free 0 are counted either way. The reset stages start at random, so nothing is judged until rst_n has
 // been low at an edge.
 module srf_write_buffer_probe #(
   parameter string KIND = "write buffer",
