@@ -10,10 +10,12 @@ Streams and banks
 -----------------
 
 A stream is striped across the eight banks. Record ``i`` of a stream lives in bank ``i mod 8`` at
-bank-local record ``4*base + i/8``, where ``base`` is the descriptor's base line. A bank holds 4,096
-records of 32 bits as 1,024 lines of four records. Bank-local record ``j`` is in line ``j/4``,
-sub-bank ``(j/4) mod 4``, row ``j/16``, at bits ``32*(j mod 4)+31 : 32*(j mod 4)``, so consecutive
-lines rotate over the four sub-banks (one ``fakeram_256x128`` each).
+bank-local record ``4*base + i/8``, where ``base`` is the descriptor's base line. Cluster ``c``
+owns bank ``c``, and its ``rd``, ``wr`` and ``ix`` ports reach that bank. A bank holds 4,096
+records of 32 bits as 1,024 lines of four records, and line numbers wrap modulo 1,024. Bank-local
+record ``j`` is in line ``j/4``, sub-bank ``(j/4) mod 4``, row ``j/16``, at bits
+``32*(j mod 4)+31 : 32*(j mod 4)``, so consecutive lines rotate over the four sub-banks (one
+``fakeram_256x128`` each).
 
 Bank ``b`` holds ``share(n, b) = (n > b) ? (n - b + 7) / 8 : 0`` records of a stream of ``n`` records.
 A line that a stream covers only in part is written by read-modify-write: records of the line
@@ -56,14 +58,16 @@ cycles, the synchronizers of every domain that sees it and the core reset tree.
 reset          effect of this reset alone
 ============== =====================================================================================
 rst_core_n     The core is reset: descriptor table cleared, every stream aborted, every handshake
-               output of the core idle. The register port and PLL are unaffected. A core register
-               access is decided by ``seq_ready`` as the register port protocol states, and
-               ``PLL_CONFIG`` and ``PLL_STATUS`` are answered as usual.
-rst_reg_n      The register port returns to idle and ``PLL_CONFIG`` returns to 0x0009. An access in
-               progress is dropped without ``reg_ack``. The loaded PLL configuration, the core and
-               its streams are unaffected. A core access that was crossing is either completed
-               in full or not done at all. The port's view of the core reset is not reset, so an
-               access in the first cycle after the release follows the same rules as any other.
+               output of the core idle. The SRF contents are kept, except lines that a stream was
+               writing, whose records hold old or new values. The register port and PLL are
+               unaffected. A core register access is decided by ``seq_ready`` as the register port
+               protocol states, and ``PLL_CONFIG`` and ``PLL_STATUS`` are answered as usual.
+rst_reg_n      The register port returns to idle at the first ``reg_clk`` edge after ``rst_reg_n``
+               asserts, and ``PLL_CONFIG`` returns to 0x0009. An access in progress is dropped
+               without ``reg_ack``. The loaded PLL configuration, the core and its streams are
+               unaffected. A core access that was crossing is either completed in full or not
+               done at all. The port's view of the core reset is not reset, so an access in the
+               first cycle after the release follows the same rules as any other.
 rst_ref_n      PLL control is reset. The core is reset as well (its reset needs the reference
                domain out of reset). The PLL's configuration bus keeps its value; after the release
                PLL control runs one reconfiguration sequence, which reloads ``PLL_CONFIG``.
@@ -78,8 +82,10 @@ out of reset at edge R + 6, and ``seq_ready`` rises at that edge. An access at a
 first cycle in which ``seq_ready`` is high is therefore taken as in any later cycle.
 ``seq_ready`` is high exactly while the core is out of reset. It falls asynchronously, with no
 core clock edge, whenever the core reset asserts for any reason, and every group is in reset from
-the next core edge. A port peer must treat every transfer as void while ``seq_ready`` is low. No
-port of a domain accepts a transfer while that domain is in reset.
+the next core edge. A port peer must treat every transfer as void while ``seq_ready`` is low.
+``seq_active`` and ``seq_stall`` are void while ``seq_ready`` is low, and after a core reset
+asserts they clear within six core edges. No port of a domain accepts a transfer while that
+domain is in reset.
 
 There are two modes. In ``func`` the PLL clocks the core. In ``shift``, ``test_mode`` and
 ``scan_en`` are 1 and ``test_clk`` replaces the core and register clocks. Flops on ``clk_ref``
@@ -96,10 +102,13 @@ A write to ``PLL_CONFIG`` asks PLL control for a reconfiguration. PLL control, i
    ``clk_ref``) is low the core has no usable clock and its reset is already asserted, so this
    step then ends without the confirmation;
 2. loads the new value onto the PLL's configuration bus;
-3. waits 32 ``clk_ref`` cycles of relock time, then for ``lock`` (synchronized) to be high;
+3. waits 32 ``clk_ref`` cycles of relock time, then for ``lock`` (synchronized) to be high or for
+   a newer ``PLL_CONFIG`` value, which it then loads in the same way;
 4. releases the request. The gate reopens, and the core leaves reset after its 64-cycle count.
 
 The core is therefore reset by every reconfiguration, even one that never drops ``lock``.
+A sequence that leaves the PLL unlocked, because its value does not lock or because it equals the
+value already loaded while ``lock`` is low, waits until a newer write replaces it.
 A loss of lock outside this sequence closes the gate and resets the core at once.
 
 Top-level ports
@@ -175,11 +184,11 @@ Register port protocol
 
 The master raises ``reg_req`` with ``reg_we``, ``reg_addr`` and ``reg_wdata`` stable. The port
 raises ``reg_ack`` with ``reg_rdata`` and ``reg_err`` when the access is done. The master drops
-``reg_req`` and the port then drops ``reg_ack``. A new access is accepted only after ``reg_req``
-has been seen low. A ``reg_req`` that is low at any rising edge of ``reg_clk`` during a
-register-port reset, from the assertion of ``rst_reg_n`` to its synchronized release, counts as
-seen low. An address that is not in the map completes with ``reg_err`` = 1. ``reg_rdata`` is 0
-whenever ``reg_err`` is 1.
+``reg_req``, and ``reg_ack`` falls right after the first ``reg_clk`` edge at which ``reg_req`` is
+low. A new access is accepted only after ``reg_req`` has been seen low. A ``reg_req`` that is low
+at any rising edge of ``reg_clk`` during a register-port reset, from the assertion of ``rst_reg_n``
+to its synchronized release, counts as seen low. An address that is not in the map completes with
+``reg_err`` = 1. ``reg_rdata`` is 0 whenever ``reg_err`` is 1.
 
 We call S the rising edge of ``reg_clk`` at which the port takes an access. It is the first edge
 at which ``reg_req`` is 1 after it has been seen low, but never earlier than the third rising edge
@@ -219,6 +228,7 @@ core register, taken                         S + 8
 core register, ``seq_ready`` falls after S   S + 8, or the fourth edge after the fall if later
 ============================================ =================================================
 
+``PLL_STATUS[0]`` is ``lock`` after a two-flop synchronizer in ``clk_reg``.
 ``PLL_STATUS[2]`` reads 1 when ``seq_ready`` has been low for the 15 ns before the read's S, and 0
 when it has been high for the 15 ns before S. Otherwise it may read either value.
 ``PLL_STATUS[1]`` is set in ``clk_reg`` by the write itself. It reads 1 in every read from a
@@ -235,7 +245,8 @@ register        address   access domain fields
 =============== ========= ====== ====== =========================================================
 DESC_KIND(d)    4d        rw     core   [2:0] kind, [5:4] read buffer (0 to 2)
 DESC_BASE(d)    4d+1      rw     core   [9:0] base line
-DESC_LENGTH(d)  4d+2      rw     core   [15:0] length in records, 1 to 32,768 (0 reads 32,768)
+DESC_LENGTH(d)  4d+2      rw     core   [15:0] length in records, 1 to 32,768. A stored 0, also
+                                        after reset, reads 0x8000 and means 32,768.
 DESC_STATUS(d)  4d+3      r      core   [0] active, [1] done, [2] refused, [31:16] record count
 START           0x40      w      core   [3:0] descriptor to start
 STOP            0x41      w      core   [3:0] descriptor to stop
@@ -246,47 +257,61 @@ PLL_STATUS      0x51      r      reg    [0] lock, [1] reconfiguration in progres
 =============== ========= ====== ====== =========================================================
 
 Unused field bits read 0. Writes to read-only registers and reads of START and STOP complete
-without an error and have no effect (reads return 0). The descriptor table resets to zero. Kinds:
+without an error and have no effect (reads return 0). The descriptor table resets to zero. A write
+to the fields of an active descriptor acts at its next START, and the running stream and its count
+are unchanged. Kinds:
 
-==== ================= ======== ====================================================
-kind stream            engine   done when
-==== ================= ======== ====================================================
-1    sequential read   rd<buf>  every record has been taken by its cluster
-2    sequential write  wr       every record has been written to the SRAMs
-3    conditional read  rd<buf>  every record has been delivered to a cluster
-4    conditional write wr       length records written, or after STOP and the flush
+==== ================= ======== ==================================================== ====== =====
+kind stream            engine   done when                                            record STOP
+==== ================= ======== ==================================================== ====== =====
+1    sequential read   rd<buf>  every record has been taken by its cluster           18     13
+2    sequential write  wr       every record has been written to the SRAMs           33     32
+3    conditional read  rd<buf>  every record has been delivered to a cluster         16     13
+4    conditional write wr       length records written, or after STOP and the flush  39     32
 5    memory load       ld       every record has been written to the SRAMs
-6    memory store      st       every beat has been taken by the memory engine
-==== ================= ======== ====================================================
+6    memory store      st       every beat has been taken by the memory engine       19     16
+==== ================= ======== ==================================================== ====== =====
+
+The last two columns bound the end of a stream. ``seq_active[d]`` is 0 from the given core edge
+after the cycle in which the stream's last record moves at its port, and from the given core edge
+after the rise of its STOP's ``reg_ack``. The last record of kind 3 is its delivery with
+``cr_valid``, that of kind 4 the record that completes its length at the ``cw`` pins, and that of
+kind 6 the last beat taken. ``DESC_STATUS`` shows the stream done five cycles before
+``seq_active[d]`` falls. A memory load's end has no such bound, because the other engines of
+its banks can keep its sub-banks and line paths busy for as long as their streams run.
 
 Kinds 0 and 7 are refused at START. A START whose engine is already busy in any bank, or on the
-switch for kinds 3 and 4, is refused: ``refused`` is set and nothing else changes. A START on a
-descriptor sets ``active`` and clears ``done``, ``refused`` and the count. ``seq_active[d]``
-rises only when every bank and the switch have taken the start, so a cluster may send records
-from the cycle after it sees the rise. When the stream is done, ``active`` falls, ``done`` rises
-and the count holds the records moved. STOP ends a stream early: a read stream stops delivering,
-and a write stream or conditional write is drained and its partial lines are written by
+switch for kinds 3 and 4, is refused: ``refused`` is set and nothing else changes. A START of an
+active descriptor is refused. A START on a descriptor sets ``active`` and clears ``done``,
+``refused`` and the count. ``seq_active[d]`` rises only when every bank and the switch have taken
+the start, so a cluster may send records from the cycle after it sees the rise. Conditional write
+records and conditional read requests before the rise may be taken or dropped. Every accepted
+stream raises ``seq_active[d]`` for at least one cycle. When the stream is done, ``active`` falls,
+``done`` rises and the count holds the records moved. STOP ends a stream early: a read stream stops
+delivering, and a write stream or conditional write is drained and its partial lines are written by
 read-modify-write, after which it is done with the count of records actually written. A STOP of a
-descriptor that is not active has no effect. A stopped memory load writes its partial line at
-once, and a stopped memory store sends no further beat (no ``mem_st_last``). Lengths above
-32,768 are not supported.
+descriptor that is not active has no effect. A stopped memory load writes its partial line at once,
+and a stopped memory store sends no further beat (no ``mem_st_last``). A stopped store counts the
+records of the beats taken. Lengths above 32,768 are not supported.
 
 Cluster port protocols
 ~~~~~~~~~~~~~~~~~~~~~~
 
 Read stream ``rd<k>`` is valid/ready: a record moves in a cycle where both are 1. It delivers
-the bank's share of the stream in order. ``valid`` is 0 outside an active sequential read on that
-buffer.
+the bank's share of the stream in order. ``valid`` and the data hold until the record is taken,
+except at a STOP or a reset. ``valid`` is 0 outside an active sequential read on that buffer.
 
 Write stream ``wr`` is valid/ready. ``ready`` is 1 only while a sequential write is active and
 the bank's share is not complete.
 
-Index port ``ix<k>`` accepts a request in a cycle where ``valid`` and ``ready`` are both 1.
-Read data returns in request order with ``rvalid``. The data is at the pins at most 6 cycles
-after the request when the read meets no bank conflict and does not wait in order behind an
-earlier read of its port that met one. Each port accepts one request every cycle while its
-queue (4 entries) has room, and a queue may issue several of its requests in one cycle to
-different sub-banks, returning them in order. Index reads work whenever the core is out of reset.
+Index port ``ix<k>`` accepts a request in a cycle where ``valid`` and ``ready`` are both 1. Read
+data returns in request order with ``rvalid``. The data is at the pins at most 6 cycles after the
+request when the read meets no bank conflict and does not wait in order behind an earlier read of
+its port that returned late. A late return delays each later read of its port until the port has
+had as many cycles without a request as the return was late. A read that meets bank conflicts has
+no fixed bound on its wait. Each port accepts one request every cycle while its queue (4 entries)
+has room, and a queue may issue several of its requests in one cycle to different sub-banks,
+returning them in order. Index reads work whenever the core is out of reset.
 
 Conditional write ``cw``: every cycle, the valid records of the eight clusters are taken in
 cluster order 0 to 7 and appended to the active conditional write stream. The k-th record of the
@@ -304,7 +329,9 @@ records plus refills in flight fall below ``min(L, records of the stream left in
 with L = 8, which is the full loop from the switch's decision through the sequencer back to the
 switch's input (7 cycles at most) plus one. ``seq_active`` of a conditional read rises no
 earlier than ``seq_stall`` shows the stall that the empty lane buffers raise at START, so a
-sequencer may request from the cycle after it sees the rise. Refills in flight count as held
+sequencer may request from the cycle after it sees the rise. While the sequencer keeps these
+rules, ``seq_stall`` is high for a conditional read with records left only in the 9 cycles from
+the one in which its ``seq_active[d]`` rises. Refills in flight count as held
 records, so the rule covers a refill gap only while each refill reaches the switch within 11
 cycles of its ``ex_pop``. The partition's deadline arbitration keeps a conditional read's line
 refills within that bound, and the bench checks it with a lane-buffer underflow assertion. Each lane's expansion buffer holds 12 records. With every
@@ -313,11 +340,12 @@ cluster requesting and no refill gap, a 1,024-record conditional read takes 128 
 Memory-side protocol
 ~~~~~~~~~~~~~~~~~~~~
 
-``mem_ld`` and ``mem_st`` are valid/ready, a beat moving in a cycle where both are 1. Beat t of
-a stream carries records 8t to 8t+7. A stream of n records takes ``ceil(n/8)`` beats. Load bits
-past the end are ignored, and store bits past the end are 0. ``mem_ld_ready`` is 0 unless a memory
-load is active, and ``mem_st_valid`` is 0 unless a memory store is active. ``mem_st_last`` is 1
-with the last beat.
+``mem_ld`` and ``mem_st`` are valid/ready, a beat moving in a cycle where both are 1.
+``mem_st_valid`` and the beat's data and ``mem_st_last`` hold until the beat is taken, except at a
+STOP or a reset. Beat t of a stream carries records 8t to 8t+7. A stream of n records takes
+``ceil(n/8)`` beats. Load bits past the end are ignored, and store bits past the end are 0.
+``mem_ld_ready`` is 0 unless a memory load is active, and ``mem_st_valid`` is 0 unless a memory
+store is active. ``mem_st_last`` is 1 with the last beat.
 
 ``mem_ld_ready``, ``mem_st_valid``, ``mem_st_last`` and ``mem_st_data`` come straight from
 registers. ``mem_ld_valid`` and ``mem_ld_data`` end in registers at the pins, and
@@ -353,6 +381,8 @@ Index read of a record still in a write stream buffer   The SRAM contents at the
                                                         the order against the write is free. A record is
                                                         certain to be read back once its stream is done.
 Memory load into lines that a stream is reading         Free: each record read is the old or the new value.
+Two write streams on one line at once                   Free: each record of the line holds an old value or
+                                                        one that a stream wrote to it.
 Two descriptors on one engine                           The second START is refused (``refused`` = 1).
 Core register access around a core reset                Decided by ``seq_ready`` as the register
                                                         port protocol states. ``PLL_CONFIG`` and
@@ -412,16 +442,18 @@ cmd_*                in    32     command bus, below
 lane<l>_busy         out   6      engines rd0, rd1, rd2, wr, ld, st busy (bits 0 to 5)
 ==================== ===== ====== =============================================================
 
-Ready flags between partition and top are credits with a fixed round trip: a sender may still
-send in the four cycles after the last cycle in which ``ready`` was 1 at the receiver's pin,
-and the receiver keeps room for them. The load lane's flag has a round trip of five cycles,
-because the top registers ``mem_ld_valid`` at its pin, so the partition's load lane holds three
-lines (12 places) and its flag is 1 only while its load is open with seven free places, two of
-them for records not yet counted. A load lane applies a STOP one cycle after it arrives, so that
-the records of the beat taken in the STOP's cycle are written first.
-``ex_pop`` requests that a partition has not answered are dropped at a STOP or at the START of
-a conditional read, and the switch forgets its refills in flight at the same START; a new START
-follows a STOP by more than the refill pipeline, which the register path guarantees.
+Ready flags between partition and top are credits with a fixed round trip: a sender may still send
+in the four cycles after the last cycle in which ``ready`` was 1 at the receiver's pin, and the
+receiver keeps room for them. A load sender may still send in the five cycles after the last cycle
+in which ``mem<l>_ld_ready`` was 1 at the partition pin, because the top registers ``mem_ld_valid``
+at its pin, so the partition's load lane holds three lines (12 places) and its flag is 1 only while
+its load is open with seven free places, two of them for records not yet counted. A load lane
+applies a STOP one cycle after it arrives, so that the records of the beat taken in the STOP's
+cycle are written first.
+``ex_pop`` requests that a partition has not answered are dropped at a STOP, and the switch forgets
+its refills in flight at a START. An ``ex_pop`` from the cycle after the START command is at the
+partition pins belongs to the new stream. A new START follows a STOP by more than the refill
+pipeline, which the register path guarantees.
 ``lane<l>_rd<k>_ready`` is used unregistered inside the partition (it loads only the output
 register and pops the buffer), since a registered ready could not move one record a cycle.
 
@@ -451,9 +483,10 @@ cmd_base        10     base line
 cmd_length      16     length in records (0 means 32,768)
 =============== ====== ==============================================
 
-An engine's busy bit rises two cycles after the command reaches its partition pins and falls
-when its share is done (a zero share gives a two-cycle pulse). The switch's busy bits rise the
-cycle after the command. On a STOP only ``cmd_engine`` (and ``cmd_cond``) is meaningful. For a conditional write, the banks wait 8 cycles after STOP before writing their
+An engine's busy bit rises two cycles after the command reaches its partition pins and falls when
+its share is done (a zero share gives a pulse of two cycles, three on wr and ld). The switch's busy
+bits rise the cycle after the command. On a STOP only ``cmd_engine`` (and ``cmd_cond``) is
+meaningful. For a conditional write, the banks wait 8 cycles after STOP before writing their
 partial lines, so that records still in the switch arrive first.
 
 PLL
@@ -467,11 +500,15 @@ one ``ref_clk`` cycle. The PLL then locks to the reference period that it measur
 returns after at most 20 ``ref_clk`` cycles of a steady reference, in which every period is within
 2% of the first. Lock also falls at the first ``ref_clk`` edge whose period differs by more than 2%
 from the period the PLL locked to, and it returns once 20 consecutive periods are back within 2%
-of that period. A reference that settles more than 2% away stays unlocked until the next
-reconfiguration.
+of that period. A reference that settles more than 2% away stays unlocked until a
+reconfiguration loads a different value.
 
-While locked, the output runs at nine times the reference, with a rising edge at every rising
-``ref_clk`` edge. Otherwise it is not defined, except that a high phase in progress when ``lock``
-falls runs to its full length and the output then stays low for at least half a locked output
-period (0.44 ns at 125 MHz). The core clock gate relies on this to shut before the first
-undefined pulse.
+While locked, the output runs at nine times the reference. It rises at every rising ``ref_clk``
+edge and then at every ninth of the reference period just ended. Lock holds while every period
+stays within 2% of the period the PLL locked to, and a reference that moves inside that range
+changes the output only by the rule against short pulses: a rising edge that would follow a fall by
+less than half an output period is left out. The core is timed for a reference period of 8.0 ns,
+and a shorter period shortens the core clock by the same fraction. Otherwise the output is not
+defined, except that a high phase in progress when ``lock`` falls runs to its full length and the
+output then stays low for at least half a locked output period (0.44 ns at 125 MHz). The core clock
+gate relies on this to shut before the first undefined pulse.
