@@ -91,7 +91,10 @@
       "+test=index",
       "+test=conditional",
       "+test=memory",
-      "+test=streams"
+      "+test=streams",
+      "+test=cond_restart",
+      "+test=pll_replace",
+      "+test=write_tail"
     ]
   },
   "spec": "doc/interface.rst",

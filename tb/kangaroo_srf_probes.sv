@@ -102,7 +102,7 @@ module srf_write_buffer_probe #(
           srf_probe_pkg::buffer_least = int'(free);
       end
       if (free == 5'd0)
-        srf_probe_pkg::buffer_wraps++;
+        srf_probe_pkg::buffer_full++;
       if (int'(free) < LEAST)
         srf_probe_pkg::buffer_failures.push_back($sformatf("bank %0d %s (%s) open with %0d free places at %0.1f ns, fewer than %0d",
                                                            bank, KIND, name, free, $realtime, LEAST));

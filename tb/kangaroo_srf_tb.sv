@@ -40,7 +40,7 @@ package srf_probe_pkg;
   int buffer_probes = 0;
   longint buffer_samples = 0;
   int buffer_least = 32;
-  longint buffer_wraps = 0;
+  longint buffer_full = 0;
   string buffer_failures [$];
 
 endpackage
@@ -585,7 +585,7 @@ module kangaroo_srf_tb;
         flags = cr_script.pop_front();
       else
         for (int c = 0; c < 8; c++)
-          flags[c] = (cr_mode == 1) || (cr_mode == 2 && chance(cr_percent));
+          flags[c] = (cr_mode == 1) || (cr_mode == 2 && chance(cr_percent)) || (cr_mode == 3 && cycle % 2 == 0);
       if (cond_read_owner >= 0 && (stream_state[cond_read_owner] == STARTING
           || (stream_state[cond_read_owner] == ACTIVE && cycle <= rise_cycle[cond_read_owner] + cr_hold_cycles)))
         flags = '0;
@@ -1317,12 +1317,12 @@ module kangaroo_srf_tb;
         fail(srf_probe_pkg::clear_failures.pop_front(), "reset stage not cleared");
       while (srf_probe_pkg::buffer_failures.size() > 0)
         fail(srf_probe_pkg::buffer_failures.pop_front(), "write buffer below its free places");
-      $display("PROBES release groups %0d releases %0d judged %0d lanes %0d samples %0d accesses %0d partitions %0d samples %0d ld_ready %0d clears %0d buffers %0d samples %0d least %0d wraps %0d",
+      $display("PROBES release groups %0d releases %0d judged %0d lanes %0d samples %0d accesses %0d partitions %0d samples %0d ld_ready %0d clears %0d buffers %0d samples %0d least %0d full %0d",
                srf_probe_pkg::release_names.size(), srf_probe_pkg::release_count, release_checks,
                srf_probe_pkg::lane_names.size(), srf_probe_pkg::lane_samples, srf_probe_pkg::access_count,
                srf_probe_pkg::part_probes, srf_probe_pkg::part_samples, ld_ready_compared,
                srf_probe_pkg::clear_checks, srf_probe_pkg::buffer_probes, srf_probe_pkg::buffer_samples,
-               srf_probe_pkg::buffer_least, srf_probe_pkg::buffer_wraps);
+               srf_probe_pkg::buffer_least, srf_probe_pkg::buffer_full);
     endfunction
 
     // mem_ld_ready predicted cycle by cycle from the rule of the interface: the load's START at the
@@ -3908,8 +3908,7 @@ module kangaroo_srf_tb;
     // Loads with mem_ld_valid held high from the START on, while index reads keep waiting on the
     // sub-bank of a line that the lanes still hold, so each lane's line write loses to them until
     // it runs out of slack and the lanes fill. Every beat accepted must reach the SRAMs.
-    // The index reads stop once the last beat is in, since a line that still has slack may wait
-    // behind them for as long as they last.
+    // The index reads stop once the last beat is in.
     task load_beats(int d, int base, int length, string how);
       bit accepted;
       int low_before;
@@ -4412,6 +4411,344 @@ module kangaroo_srf_tb;
     endtask
 
     // ------------------------------------------------------------------
+    // a sequential read started beside a running conditional read
+
+    // Buffer 0 first runs a conditional read to its end, so that its last stream was conditional.
+    // A conditional read on buffer 2 then runs with every cluster requesting in every cycle or in
+    // every other one, and a sequential read on buffer 0 is started 0 to 60 cycles after the
+    // conditional read's seq_active rises. Every record of both streams is compared with the
+    // bank contents.
+    task test_cond_restart();
+      bit accepted;
+      int reached;
+      reached = 0;
+      preload(0, 0, 128);
+      for (int n = 0; n < 32; n++) begin
+        int offset;
+        offset = 4 * (n / 2);
+
+        // buffer 0 ends on a conditional read
+        cr_mode = 1;
+        set_descriptor(1, KIND_COND_READ, 0, 8 * (n % 4), 64);
+        start_stream(1, accepted);
+        wait_moved(1, 64);
+        wait_cycles(12);
+        cr_mode = 0;
+        finish_stream(1);
+
+        // conditional read on buffer 2, sequential read on buffer 0 while it runs
+        set_descriptor(2, KIND_COND_READ, 2, 16 + n, 2048);
+        set_descriptor(3, KIND_SEQ_READ, 0, 64 + n, 512);
+        rd_mode[0] = 1;
+        cr_mode = (n % 2 == 0) ? 1 : 3;
+        start_stream(2, accepted);
+        wait_cycles(offset);
+        start_stream(3, accepted);
+        if (stream_state[2] == ACTIVE && model.moved[2] > 0 && model.moved[2] < 2048)
+          reached++;
+        else
+          fail($sformatf("sequential read started %0d cycles after the conditional read: %0d of its 2048 records were requested when seq_active rose",
+                         offset, model.moved[2]), "sequential START beside a conditional read not reached");
+        wait_moved(2, 2048);
+        wait_cycles(12);
+        cr_mode = 0;
+        finish_stream(2);
+        finish_stream(3);
+        rd_mode[0] = 0;
+      end
+      note($sformatf("sequential read started in mid conditional read: %0d of 32 starts", reached));
+    endtask
+
+    // ------------------------------------------------------------------
+    // PLL configuration replaced while the PLL is out of lock
+
+    task wait_core_down(real timeout_ns, string reason);
+      realtime start;
+      start = $realtime;
+      while (sense.seq_ready !== 1'b0 && $realtime - start < timeout_ns)
+        #1;
+      if (sense.seq_ready !== 1'b0)
+        fail($sformatf("seq_ready stayed high for %0.0f ns after %s", timeout_ns, reason));
+    endtask
+
+    // The core must leave reset within timeout_ns of the last PLL_CONFIG write, with PLL_STATUS
+    // reading lock alone, and take streams and index reads again.
+    task expect_relock(logic [15:0] value, real timeout_ns, string how, output bit up);
+      logic [31:0] status;
+      realtime start;
+      start = $realtime;
+      while (sense.seq_ready !== 1'b1 && $realtime - start < timeout_ns)
+        #1;
+      up = (sense.seq_ready === 1'b1);
+      if (!up) begin
+        reg_read(ADDR_PLL_STATUS, status);
+        fail($sformatf("%s: seq_ready still low %0.0f ns after PLL_CONFIG = %h was written, PLL_STATUS %h", how,
+                       timeout_ns, value, status), "PLL configuration not replaced");
+        return;
+      end
+      note($sformatf("%s: seq_ready rose %0.0f ns after PLL_CONFIG = %h was written", how, $realtime - start, value));
+      wait_core_up(100.0);
+      core_reset_expected = 0;
+      repeat (4) @(negedge drive.reg_clk);
+      reg_expect(ADDR_PLL_STATUS, 32'h1);
+      reg_expect(ADDR_PLL_CONFIG, {16'd0, value});
+      preload(0, 0, 4);
+      index_check(0, 64);
+    endtask
+
+    // After a failed replacement rst_ref_n makes PLL control load PLL_CONFIG again, so that the
+    // run goes on to its next case.
+    task recover_by_reference_reset();
+      core_reset_expected = 1;
+      drive.rst_ref_n = 0;
+      #(RESET_MIN_NS);
+      @(posedge drive.ref_clk);
+      #0.5;
+      drive.rst_ref_n = 1;
+      wait_core_up(20000.0);
+      core_reset_expected = 0;
+      repeat (4) @(negedge drive.reg_clk);
+    endtask
+
+    // The reference moves by 5% and stays there, so lock falls and cannot return before the next
+    // reconfiguration. A write of the value already on the configuration bus changes nothing at the
+    // PLL, and a newer value written 2 us later must still be loaded and bring the core back.
+    // Then a new value relocks the PLL at 8.4 ns, and the reference moves back to 8.0 ns as soon
+    // as PLL_STATUS shows that lock, while the relock wait still runs. A value written 1 us later
+    // must again be loaded by one further sequence.
+    task test_pll_replace();
+      logic [31:0] status;
+      realtime start;
+      realtime write_time;
+      bit up;
+      bit unlocked;
+      bit relocked;
+
+      // value already loaded, then a new one
+      preload(0, 0, 16);
+      core_reset_expected = 1;
+      drive.ref_scale = 1.05;
+      wait_core_down(40.0 * ref_period, "the reference moved to 8.4 ns");
+      #1000.0;
+      reg_write(ADDR_PLL_CONFIG, 32'h0009);
+      #2000.0;
+      reg_read(ADDR_PLL_STATUS, status);
+      note($sformatf("PLL_STATUS %h 2 us after PLL_CONFIG was written with the value already loaded", status));
+      reg_write(ADDR_PLL_CONFIG, 32'h000a);
+      expect_relock(16'h000a, 5000.0, "value already loaded, then a new one", up);
+      if (!up)
+        recover_by_reference_reset();
+
+      // new value locks, then the reference moves back during the relock wait
+      core_reset_expected = 1;
+      reg_write(ADDR_PLL_CONFIG, 32'h0029);
+      write_time = $realtime;
+      unlocked = 0;
+      relocked = 0;
+      start = $realtime;
+      while (!relocked && $realtime - start < 3000.0) begin
+        reg_read(ADDR_PLL_STATUS, status);
+        if (status[0] === 1'b0)
+          unlocked = 1;
+        else if (unlocked && status[1] === 1'b1)
+          relocked = 1;
+      end
+      drive.ref_scale = 1.0;
+
+      // PLL_STATUS[1] still set shows that the sequence had not ended when lock was lost
+      #1000.0;
+      reg_read(ADDR_PLL_STATUS, status);
+      note($sformatf("PLL_STATUS %h 1 us after the reference moved back during the relock wait", status));
+      if (!relocked || core_up_since > write_time || status[1] !== 1'b1)
+        fail($sformatf("the reference did not move back during the relock wait (lock seen again %b, seq_ready rose %b, PLL_STATUS %h)",
+                       relocked, core_up_since > write_time, status), "reference move during the relock wait not reached");
+      reg_write(ADDR_PLL_CONFIG, 32'h002a);
+      expect_relock(16'h002a, 5000.0, "reference moved during the relock wait, then a new value", up);
+      if (!up)
+        recover_by_reference_reset();
+    endtask
+
+    // ------------------------------------------------------------------
+    // the last lines of a closed write stream against index reads
+
+    localparam int TAIL_LIMIT = 200;
+    int tail_worst = -1;
+
+    // Both index ports of every cluster read, in every cycle, records of one line in the sub-bank
+    // of the cluster's last line of a stream at base. They read lines 700 to 703, which no stream
+    // of the run writes, so that every read is checked.
+    task tail_index_reads(int base, int length);
+      ix_percent = 100;
+      ix_latency_limit = 0;
+      for (int c = 0; c < 8; c++) begin
+        int sub;
+        sub = (base + (share(length, c) - 1) / 4) % 4;
+        for (int p = 0; p < 2; p++) begin
+          ix_fixed_address[c][p] = 4 * (700 + sub) + (c + 2 * p) % 4;
+          ix_remaining[c][p] = 1000000;
+        end
+      end
+      ix_mode = 1;
+    endtask
+
+    // Waits for the end of descriptor d, counting from the cycle that took its last record.
+    task tail_done(int d, string what, int last);
+      int span;
+      while (stream_state[d] == ACTIVE && cycle - last < TAIL_LIMIT)
+        @(cycle_done);
+      span = cycle - last;
+      if (stream_state[d] == ACTIVE)
+        fail($sformatf("%s: not done %0d cycles after its last record, with index reads on its last lines' sub-bank",
+                       what, span), $sformatf("kind %0d tail behind index reads", model.run_kind[d]));
+      else begin
+        note($sformatf("%s: done %0d cycles after its last record", what, span));
+        if (span > tail_worst)
+          tail_worst = span;
+      end
+    endtask
+
+    // A stream of 8 x (4m + 1) records leaves one record in the last line of every bank, in
+    // sub-bank (base + m) mod 4. The index reads start in the cycle before the last records are
+    // taken and go on until the stream is done or TAIL_LIMIT cycles have passed. The lines are then
+    // read back, the three records of each last line outside the stream included.
+    task write_tail(int d, int kind, int base, int m);
+      bit accepted;
+      int length;
+      string what;
+      length = 8 * (4 * m + 1);
+      what = $sformatf("kind %0d of %0d records at line %0d", kind, length, base);
+      case (kind)
+        KIND_SEQ_WRITE: wr_mode = 1;
+        KIND_LOAD: ld_mode = 1;
+        default: ;
+      endcase
+      set_descriptor(d, kind, 0, base, length);
+      start_stream(d, accepted);
+      if (kind == KIND_COND_WRITE)
+        cw_mode = 1;
+      while (stream_state[d] == ACTIVE && model.moved[d] < length - 16)
+        @(cycle_done);
+      tail_index_reads(base, length);
+      while (stream_state[d] == ACTIVE && model.moved[d] < length)
+        @(cycle_done);
+      cw_mode = 0;
+      wr_mode = 0;
+      ld_mode = 0;
+      tail_done(d, what, cycle);
+      index_off();
+      finish_stream(d);
+      readback(base, m + 1);
+    endtask
+
+    // Cluster b's reads and write run beside a load on descriptors 5 to 9 as in
+    // load_beside_streams, so that bank b's load lane fills to its depth. Meanwhile cluster b's
+    // index port 0 reads the sub-bank of the load's line one line back in every cycle, and port 1
+    // does so while mem_ld_ready is low with a beat waiting. Once that has lasted FULL_LANE_WAIT
+    // cycles, every beat taken has reached the lanes, and a full lane holds the last three lines
+    // of them. Both ports then read the sub-bank of the oldest of those lines in every cycle. A
+    // full lane has no slack left, so that line must still be written and mem_ld_ready rise again
+    // within TAIL_LIMIT cycles. From the last beat on, every cluster reads the sub-bank of its
+    // bank's last line, and the load must be done within TAIL_LIMIT cycles.
+    localparam int FULL_LANE_WAIT = 10;
+
+    task load_full_tail(int b);
+      bit accepted;
+      int length;
+      int run;
+      int longest;
+      int low;
+      int held_off;
+      string what;
+      length = LOCKSTEP_LOAD;
+      what = $sformatf("load of %0d records beside cluster %0d's streams", length, b);
+      for (int k = 0; k < 3; k++)
+        set_descriptor(5 + k, KIND_SEQ_READ, k, 512 + 128 * k, 8192);
+      set_descriptor(8, KIND_SEQ_WRITE, 0, 896, 8192);
+      set_descriptor(9, KIND_LOAD, 0, 256, length);
+      stream_cluster_mask = 8'h00;
+      for (int k = 0; k < 3; k++) begin
+        rd_mode[k] = 1;
+        start_stream(5 + k, accepted);
+      end
+      wr_mode = 1;
+      start_stream(8, accepted);
+      ld_mode = 0;
+      start_stream(9, accepted);
+      ix_low_line = 0;
+      ix_lines = 64;
+      ix_lag = 1;
+      ix_cluster_mask = 8'(1 << b);
+      index_traffic(3, 1000000, 0);
+      ix_remaining[b][1] = 0;
+      wait_cycles(20);
+      foreach (srf_probe_pkg::lane_names[n])
+        srf_probe_pkg::lane_peak[srf_probe_pkg::lane_names[n]] = 0;
+      stream_cluster_mask = 8'(1 << b);
+      ld_mode = 3;
+      run = 0;
+      longest = 0;
+      held_off = 0;
+      low = ld_held_low;
+      while (ld_index < (length + 7) / 8 && stream_state[9] == ACTIVE && run < TAIL_LIMIT) begin
+        @(cycle_done);
+        run = (ld_held_low != low) ? run + 1 : 0;
+        low = ld_held_low;
+        if (run > longest)
+          longest = run;
+        if (run >= FULL_LANE_WAIT) begin
+          held_off++;
+          for (int p = 0; p < 2; p++)
+            ix_fixed_address[b][p] = 4 * (32 + 16 * p + (256 + ld_index / 4 - LOAD_LANE_LINES) % 4) + run % 4;
+        end
+        else begin
+          ix_fixed_address[b][0] = -1;
+          ix_fixed_address[b][1] = 4 * (48 + (256 + ld_index / 4 - 1) % 4) + run % 4;
+        end
+        ix_remaining[b][1] = (run > 0) ? 1 : 0;
+      end
+      for (int p = 0; p < 2; p++)
+        ix_fixed_address[b][p] = -1;
+      note($sformatf("%s: mem_ld_ready low with a beat waiting for %0d cycles at most, %0d cycles of index reads on the oldest line's sub-bank",
+                     what, longest, held_off));
+      foreach (srf_probe_pkg::lane_names[n])
+        if (srf_probe_pkg::lane_bank[srf_probe_pkg::lane_names[n]] == b)
+          note($sformatf("%s: highest fill of bank %0d's load lane %0d of %0d", what, b,
+                         srf_probe_pkg::lane_peak[srf_probe_pkg::lane_names[n]], LOAD_LANE_RECORDS));
+      if (run >= TAIL_LIMIT)
+        fail($sformatf("%s: mem_ld_ready low with a beat waiting for %0d cycles after %0d of %0d beats", what, run,
+                       ld_index, (length + 7) / 8), "full load lane behind index reads");
+      else begin
+        if (held_off == 0)
+          fail($sformatf("%s: mem_ld_ready never stayed low for %0d cycles, so no full lane met the index reads", what,
+                         FULL_LANE_WAIT), "full load lane not reached");
+        ix_cluster_mask = 8'hff;
+        tail_index_reads(256, length);
+        tail_done(9, what, ld_last_cycle);
+      end
+      index_off();
+      finish_stream(9);
+      for (int d = 5; d <= 8; d++) begin
+        stop_stream(d);
+        finish_stream(d);
+      end
+      all_traffic_off();
+      readback(256, (length + 31) / 32);
+    endtask
+
+    task test_write_tail();
+      int kinds [3] = '{KIND_SEQ_WRITE, KIND_COND_WRITE, KIND_LOAD};
+      int bases [4] = '{0, 38, 101, 500};
+      int sizes [4] = '{2, 5, 12, 20};
+      preload(0, 0, 1024);
+      for (int k = 0; k < 3; k++)
+        for (int n = 0; n < 4; n++)
+          write_tail(1 + 4 * k + n, kinds[k], bases[n], sizes[n]);
+      for (int b = 0; b < 8; b += 3)
+        load_full_tail(b);
+      note($sformatf("write tails: longest %0d cycles from the last record to done", tail_worst));
+    endtask
+
+    // ------------------------------------------------------------------
 
     task run_test(string name);
       case (name)
@@ -4464,6 +4801,9 @@ module kangaroo_srf_tb;
         "lock_loss_across_write": lock_loss_across_write();
         "merge_beside_write": test_merge_beside_write();
         "stop_at_end": stop_at_end_sweep();
+        "cond_restart": test_cond_restart();
+        "pll_replace": test_pll_replace();
+        "write_tail": test_write_tail();
         "store_stop": begin
           preload(0, 320, 80);
           store_stop_sweep();
@@ -4959,7 +5299,7 @@ module kangaroo_srf_tb;
     // about twice each run's length, so that a hang ends the run early
     case (test_name)
       "reset_sweep", "reset_sweep_ref": limit_ns = 600000.0;
-      "workload": limit_ns = 60000.0;
+      "workload", "cond_restart": limit_ns = 60000.0;
       "memory": limit_ns = 250000.0;
       "reset_core": limit_ns = 80000.0;
       "lock_loss": limit_ns = 100000.0;
