@@ -91,10 +91,7 @@
       "+test=index",
       "+test=conditional",
       "+test=memory",
-      "+test=streams",
-      "+test=cond_restart",
-      "+test=pll_replace",
-      "+test=write_tail"
+      "+test=streams"
     ]
   },
   "spec": "doc/interface.rst",

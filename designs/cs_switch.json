@@ -68,10 +68,7 @@
       "+test=index +period_ns=8",
       "+test=conditional +period_ns=8",
       "+test=memory +period_ns=8",
-      "+test=streams +period_ns=8",
-      "+test=cond_restart +period_ns=8",
-      "+test=pll_replace +period_ns=8",
-      "+test=write_tail +period_ns=8"
+      "+test=streams +period_ns=8"
     ]
   },
   "spec": "doc/interface.rst",

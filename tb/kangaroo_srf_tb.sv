@@ -4524,6 +4524,17 @@ module kangaroo_srf_tb;
       bit unlocked;
       bit relocked;
 
+      // settled on the power-up configuration, also after earlier tests of the run
+      wait_settled();
+      reg_read(ADDR_PLL_CONFIG, status);
+      if (status[15:0] !== 16'h0009) begin
+        core_reset_expected = 1;
+        reg_write(ADDR_PLL_CONFIG, 32'h0009);
+        wait_settled();
+        core_reset_expected = 0;
+      end
+      #2000.0;
+
       // value already loaded, then a new one
       preload(0, 0, 16);
       core_reset_expected = 1;
@@ -4759,13 +4770,20 @@ module kangaroo_srf_tb;
           test_lock_min();
           test_reset_pll();
           lock_loss_across_write();
+          test_pll_replace();
         end
         "reset_core": test_reset_core();
         "reset_reg": test_reset_reg();
         "reset_ref": test_reset_ref();
         "reset_sweep": test_reset_sweep();
-        "index": test_index();
-        "conditional": test_conditional();
+        "index": begin
+          test_index();
+          test_write_tail();
+        end
+        "conditional": begin
+          test_conditional();
+          test_cond_restart();
+        end
         "memory": begin
           ld_ready_model_on = 1;
           test_memory();
@@ -5299,10 +5317,11 @@ module kangaroo_srf_tb;
     // about twice each run's length, so that a hang ends the run early
     case (test_name)
       "reset_sweep", "reset_sweep_ref": limit_ns = 600000.0;
-      "workload", "cond_restart": limit_ns = 60000.0;
+      "workload", "cond_restart", "index": limit_ns = 60000.0;
+      "conditional": limit_ns = 100000.0;
       "memory": limit_ns = 250000.0;
       "reset_core": limit_ns = 80000.0;
-      "lock_loss": limit_ns = 100000.0;
+      "lock_loss": limit_ns = 120000.0;
       default: limit_ns = 40000.0;
     endcase
     fork
