@@ -538,6 +538,58 @@ if {[dict size $stages_placed] != [dict size $stage_places]} {
 }
 report_value stages_placed "[dict size $stages_placed] ($stage_registers registers)"
 
+# Busy status stage
+# Each bit of the partitions' busy flags meets in one stage at the mean of its four copies, with
+# the gates before it. Left to the placer, the stage stood beside the column with the stage that
+# it feeds, 665 um from u_srf0's copy (-94.9 ps at the balance stage, run kangaroo_srf-route-26).
+set busy_sources [dict create]
+set busy_stages {}
+foreach inst [$block getInsts] {
+  set inst_name [string map {\\ {}} [$inst getName]]
+  if {[regexp {^busy_part_q\[\d+\]\[(\d+)\]} $inst_name -> bit]} {
+    dict lappend busy_sources $bit [$inst getLocation]
+  } elseif {[regexp {^busy_mid_q\[(\d+)\]} $inst_name -> bit]} {
+    lappend busy_stages [list $inst $bit]
+  }
+}
+if {[llength $busy_stages] != 6 || [dict size $busy_sources] != 6} {
+  error "busy stage: [llength $busy_stages] stage registers and [dict size $busy_sources] source bits"
+}
+set busy_cells 0
+foreach entry $busy_stages {
+  lassign $entry inst bit
+  set points [dict get $busy_sources $bit]
+  set x [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]] / [llength $points]}]
+  set y [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / [llength $points]}]
+  lassign [free_point $x $y] x y
+  set cone [list $inst]
+  set frontier [list $inst]
+  for {set level 0} {$level < 3} {incr level} {
+    set next {}
+    foreach cell $frontier {
+      foreach input [$cell getITerms] {
+        if {![$input isInputSignal] || [$input getNet] eq "NULL" || [[$input getMTerm] getName] in {CLK SI SE}} {
+          continue
+        }
+        foreach driver [[$input getNet] getITerms] {
+          set source [$driver getInst]
+          if {[$driver isOutputSignal] && [$source findITerm CLK] eq "NULL"
+              && ![[$source getMaster] isBlock] && [lsearch -exact $cone $source] < 0} {
+            lappend cone $source
+            lappend next $source
+          }
+        }
+      }
+    }
+    set frontier $next
+  }
+  foreach cell $cone {
+    $cell setLocation $x $y
+    incr busy_cells
+  }
+}
+report_value busy_stage_placed "6 registers, [expr {$busy_cells - 6}] gates"
+
 estimate_parasitics -placement
 report_timing_summary
 report_cells
