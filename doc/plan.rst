@@ -128,6 +128,28 @@ commit says which.
      - ``st_mask_q[1]`` to ``g_out_slice[0].copy_st_valid_q`` -224.2 ps at SS in flat timing, 967
        ps of data of which about 500 ps is wire from the lanes to the cone and back out to the
        slices (run ``kangaroo_srf-route-23``)
+   * - 6abf03e
+     - a bank's switch side leaves an engine out in its START cycle and adds only valid heads
+     - a conditional read's record ORed with the stale head of a buffer whose last stream was
+       conditional, in the cycle in which a START reaches it (bench run ``conditional``)
+   * - 6abf03e
+     - PLL control's wait for lock also ends on a newer ``PLL_CONFIG`` value
+     - a write of the value already on the bus after a loss of lock never ended, and a newer
+       value was never loaded (bench run ``lock_loss``)
+   * - 6abf03e
+     - a closed write buffer's lines and merge read are urgent, and its urgency forecast does not
+       wrap on a full buffer
+     - a write stream's last lines, and a full load lane's line, waited without bound behind
+       index reads on their sub-bank (bench run ``index``)
+   * - 6abf03e
+     - ``srf_bank`` refuses any ``STREAM_DEPTH`` but 3 at elaboration (section Stream-buffer
+       depth)
+     - at depth 2 a conditional read's refills missed the interface's 11-cycle bound beside a
+       write and a store (``make stream-depth``)
+   * - 6abf03e
+     - the register target's response flops are kept by name
+     - the crossing into ``reg_rdata`` and ``reg_err`` had to name every register with a
+       generated name (``make crossing-names``)
 
 Clocks and modes
 ----------------

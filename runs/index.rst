@@ -122,6 +122,12 @@ kangaroo_srf-route-26    top        clock tree   -0.054    -1.4        -0.013   
 kangaroo_srf-route-26    top        balance      -0.095    -4.4        -0.007    0          n/a   5,972      bfed6bd
 kangaroo_srf-route-26    top        first route  -0.079    -2.7        -0.008    0          n/a   n/a        bfed6bd
 kangaroo_srf-route-27    top        first route  -0.079    -2.7        -0.008    0          n/a   n/a        bfed6bd
+srf_part-route-12        srf_part   final        +0.012    0.000       +0.005    0          0     8,145      194ae4d
+cs_switch-route-12       cs_switch  final        +0.004    0.000       +0.005    0          0     3,927      194ae4d
+kangaroo_srf-route-28    top        detail place -0.120    -21.0       -0.033    n/a        n/a   5,300      17fa5c3
+kangaroo_srf-route-28    top        clock tree   -0.054    -1.7        -0.010    n/a        n/a   5,998      17fa5c3
+kangaroo_srf-route-28    top        first route  -0.068    -1.1        -0.018    0          n/a   n/a        17fa5c3
+kangaroo_srf-route-28    top        balance      -0.065    -1.1        -0.013    0          n/a   5,981      17fa5c3
 ======================== ========== ============ ========= =========== ========= ========== ===== ========== ===========
 
 Records
@@ -223,3 +229,7 @@ Records
   ``kangaroo_srf-place-24`` built again to test the balance stage's fix, and route-26, the beat
   valid's cone and the slices' last select at 4 threads (record: The beat valid's cone, the
   balance stage's crash, and the release run again).
+- ``srf_part-route-12``, ``cs_switch-route-12`` and ``kangaroo_srf-route-28``: five design faults
+  mended with their bench tests, both partitions signed off on the mended RTL, and the top to its
+  balance stage with the busy flags' stage at the mean of its copies (record: Five design faults,
+  and every level laid out again).

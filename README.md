@@ -11,105 +11,52 @@ copies of the SRF partition `srf_part` and one switch partition `cs_switch`, wit
 
 ![Routed top of run kangaroo_srf-route-21 (make top-image): the four SRF partitions (blue) and the switch (green) in a row with their SRAM rows (grey) along their north edges, the top's cells (orange) in the channels and the logic column, with the memory port's store lanes in the north channel, and the PLL (red) with its keep-out ring in the northeast corner](runs/kangaroo_srf_layout.png)
 
-The design is **not signed off**. Both partitions give **SIGNOFF PASS** in the release run,
-`make -k signoff` in a fresh clone with an empty build folder (runs `srf_part-route-10`, 29
-checks, setup +14.5 ps, hold +1.2 ps, and `cs_switch-route-10`, 28 checks, setup +2.8 ps, hold
-+4.5 ps, commit 21699e0). Their netlists and final reports are byte for byte those of runs
-`srf_part-route-9` and `cs_switch-route-9`, so the flow repeats at its fixed thread counts, and
-built again on another machine from an empty build folder (runs `srf_part-route-11` and
-`cs_switch-route-11`, commit 1c184f6) they give the same figures.
+The design is **not signed off**. Commit 6abf03e mends five faults found at the pins, each at its
+cause and each with a bench run or a check that fails without the mend (record: Five design
+faults, and every level laid out again):
 
-The top does not pass. Its latest routed run, `kangaroo_srf-route-21`, is route-18's routed
-database (commit e23b450) taken through the ECO stage of commit bdcab19. In sign-off it misses
-setup by 199 ps at SS on 283 endpoints, most of them in the memory port, and by 44 ps at TT, and
-meets setup at FF; hold and removal pass in the functional mode at every corner, and scan shift
-misses hold by 114.5 ps at SS into the register port, whose test clock the balance stage had left
-late. The registers are reached at 633.7 ps mean and 710.1 ps latest (a scan lockup latch) against
-595 ps, with 115.7 ps of skew against 100 ps, and the port registers spread 57.4 ps at FF against
-44.4 ps. 29 pins miss the slew limit (route-18: 166) and 33 partition pins the load limit. The
-ECO's router, stopped after its 15 rounds, left 62 markers, top wires on the partitions' shapes
-and straps just inside their edges, which LVS reads as 3 shorts. Route-18 without the ECO had
-read setup -201 ps on 529 endpoints, hold -24 ps at FF, 107.7 ps of skew and 47 markers.
+| fault | mend | test |
+|---|---|---|
+| a conditional read hands out records ORed with a stale head, in the cycle in which a START reaches an engine whose last stream was conditional | a bank's switch side leaves an engine out in its START cycle and adds only valid heads (`srf_bank`) | bench run `conditional` |
+| a `PLL_CONFIG` write of the value already on the bus, or of one with which the PLL does not lock, never ends, and later writes wait behind it | the wait for lock also ends on a newer value (`srf_pll_control`) | bench run `lock_loss` |
+| the last lines of a closed write stream, and a full load lane's line, wait without bound behind index reads | a closed write buffer's lines and merge read are urgent, and the forecast no longer wraps on a full buffer (`srf_write_buffer`) | bench run `index` |
+| at a stream depth of 2, conditional read refills miss their 11-cycle bound | `srf_bank` refuses any depth but 3 at elaboration | `make stream-depth` |
+| the crossing into the register port's read data admitted every register with a generated name | the response flops keep their names, and the entry names them alone | `make crossing-names` |
 
-Later commits take the top's remaining tree and repair misses at their causes (record: The
-shift stage's inputs, the test clock and the lockup latches on the global route, and the release
-run). The shift stage leaves the functional inputs' hold to the functional stages, where it had
-put a 127 ps hold cell on `mem_st_ready` (commit 5dbf82b). A stage of its own balances the
-register port's test clock again on the global route (commit 5af132c): on the release run's
-estimate it took shift hold at SS from -92 to -7 ps. The balance stage moves each lockup latch up
-its tap's subtree to the net whose falling edge meets the tap's flip-flops (commit 21699e0): the
-latches' falling edges went from 758.9-798.0 ps to 713.0-749.6 ps beside the flip-flops'
-704.7-743.1 ps, and the stage's register skew to 39.0 ps at SS (route-20's balance stage: 85.5
-ps); from commit ec0c04a a moved latch whose clock pin's slew is over 50 ps goes one net back,
-which the release run does not carry (its one such latch reads 77.7 ps on the estimate). The ECO
-mends hold to every level's margins and its router stops after 15 rounds (commits
-bdcab19 and f7bbb37). None of them has been routed: the release run's top
-(`kangaroo_srf-route-23`) carries all but ec0c04a, and its global route ends at -119 ps on 408
-endpoints at SS with no overflow, hold -9 ps at FF and 38.6 ps of register skew on its estimate
-(route-18: -125 ps on 275, 85.6 ps).
+Every level is laid out again with them. Both partitions give **SIGNOFF PASS** on the mended RTL, built from an empty build folder at commit
+194ae4d (runs `srf_part-route-12`, 29 checks, setup +12.2 ps, hold +5.2 ps, and
+`cs_switch-route-12`, 28 checks, setup +4.1 ps, hold +5.0 ps). The top on the mended RTL (run `kangaroo_srf-route-28`, commit 17fa5c3) reads, on the
+placement estimate at SS, -120 ps, -21.0 ns after detailed placement, -54 ps, -1.7 ns after its
+tree stage and -65 ps, -1.1 ns on 103 endpoints after its balance stage, with no overflow on its
+first global route, its registers at 672.1 ps mean and 41.3 ps of skew (115.5 ps at FF); its
+global route, detailed route, ECO and sign-off have not run yet.
 
-Commit bfed6bd changes the memory port at the release run's two worst paths, and has not been
-routed (record: The beat valid's cone, the balance stage's crash, and the release run again).
-Each store slice's output bit takes `mem_st_ready` as its last two-way select, and the beat
-valid's cone starts at registered flags of the counts, with each slice's own copy of its lane's
-mask bit. The port is the same cycle for cycle, which `make mem-port-equiv` proves against commit
-1c184f6. At the tree stage (run `kangaroo_srf-route-26`, 4 threads) setup at SS reads -54 ps,
--1.4 ns on the placement estimate, against -190 ps, -31.9 ns for commit 1c184f6 (run
-`kangaroo_srf-route-25`, which repeats route-23's stages figure for figure), and the global
-route's first route -79 ps, -2.7 ns on 232 endpoints with no overflow (route-23: -149 ps, -30.7
-ns). The balance stage
-had stopped in the timer on the slices' last select, because its edits of the `core_clk_out`
-tap's chain left the generated clock's source paths on deleted buffers; from commit 51e33eb the
-timer searches them afresh after each round.
-
-Route-16's extraction showed that the global route's estimate priced the 0.16 um trunk six times too
-fast (2.4 against 15 ohm/um), since it divides a layer's resistance by a rule's width where the
-kit's extraction does not, so the global route repaired setup and hold against a tree whose west end
-came up to 150 ps early (record: The trunk priced as extracted on the global route, and the taps
-balanced there). From commit c1ddef6 the global route prices the trunk as extracted, which follows
-route-16's extracted taps three times more closely (12.6 ps of spread against 38.7), and from commit
-e23b450 a stage of its own balances the taps again on a first global route, by whole delay buffers:
-on route-16's tree it took the spread of the top's registers from 145.3 to 86.0 ps and their mean
-from 705.3 to 678.7 ps on its estimate (run `kangaroo_srf-route-18`). Its global route ends at -125
-ps on 275 endpoints at SS, with no overflow and hold -21 ps at FF on the memory load lanes' inputs
-(route-16 on its own estimate: -147 ps on 502), in 1 h 6 min at 4 threads, and routed the run gives
-the figures above.
-
-The runs before, `kangaroo_srf-route-14` to `kangaroo_srf-route-16`, placed the top anew (record:
-The top's cells beside their nets). Global placement no longer keeps its timing-driven buffers,
-and every cell left over a partition moves beside its nets before legalization (commits 385f6ae
-and 94fa5f4). The first global route of the top has no overflow since (route-11: 596) and 21%
-less wire, in 10 minutes against an hour, and the global route repairs hold only where it fails
-(commit b3bfcf0).
+The top's last routed database with a sign-off run, `kangaroo_srf-route-21` (route-18's routed
+database of commit e23b450 through the ECO stage of commit bdcab19), predates these mends and the
+memory port of commit bfed6bd. It missed setup by 199 ps at SS on 283 endpoints, most of them in
+the memory port, and shift hold by 114.5 ps at SS. Its registers were reached at 633.7 ps mean
+against 595 ps, with 115.7 ps of skew against 100 ps, 29 pins missed the slew limit and 33
+partition pins the load limit, and its router left 62 markers at the partitions' edges, which LVS
+read as 3 shorts. Each miss is in `signoff/pending` with the commits that address it since.
 
 The RTL was changed after its freeze (commit dce09b2) for the top's structural misses, each
 change reviewed once against the requirements and the plan (`doc/design_review.rst`, C-1 to
-C-20):
-
-- The command, reset and status copies are kept apart in synthesis, which fails if one is merged.
-- The core reset leaves the column through a release pipeline of equal depth to every group.
-- The memory port's handshakes end and start in registers beside its pins.
-- The register port's behaviour around a core reset is stated exactly at the pins.
-
-The bench, coverage and mutants pass at every level on this RTL.
+C-20): the command, reset and status copies are kept apart in synthesis, which fails if one is
+merged; the core reset leaves the column through a release pipeline of equal depth to every
+group; the memory port's handshakes end and start in registers beside its pins, and its store
+beat control starts at registered flags of its counts (commit bfed6bd, proved equal to commit
+1c184f6 by `make mem-port-equiv`); and the register port's behaviour around a core reset is
+stated exactly at the pins. The bench, coverage and mutants pass at every level on this RTL.
 
 ## Release
 
 Release 1.0 has not been made. Its run is `make -k -j3 signoff SIGNOFF_FLAGS="-j 3"` in a fresh
 clone with an empty build folder and an empty HOME, which builds every level and its views and
-runs sign-off and the project's own checks. The first attempt, from 19:37 UTC on 2026-12-27 on
-commit 21699e0, took the top (`kangaroo_srf-route-23`) through its ECO to GDS and views, and flat
-timing read setup -224.2 ps at SS on 299 endpoints; its build folder was lost with its machine
-before the top's sign-off. The run began again at 02:11 UTC on 2026-12-28 on commit 1c184f6, and
-both partitions gave SIGNOFF PASS with the same figures as before (runs `cs_switch-route-11` at
-04:10 and `srf_part-route-11` at 05:18). At 05:24 the clone moved to commit bfed6bd and make was
-started again, since make reads its rules once; the partitions' stages were kept, as their inputs
-are unchanged, and the top (`kangaroo_srf-route-27`) began again from synthesis (record: The beat
-valid's cone, the balance stage's crash, and the release run again). At 07:35 the top was in its
-global route's electrical repair, its stages to the first route having given the same reports
-as run `kangaroo_srf-route-26`, and `cs_switch` had given SIGNOFF PASS once more. The top's stages to the
-views take about 5 hours at 8 threads and its sign-off about 1 h 20 min, so the run does not fit
-one working session: its build folder keeps every finished stage, and make takes it up from there.
+runs sign-off and the project's own checks. The partitions take about 3 to 4 hours to their
+sign-off on a machine that is also running CI, and the top's stages to its views about 5 hours at
+8 threads, with its sign-off about 1 h 20 min, so the run does not fit one working session; its
+build folder keeps every finished stage, and make takes it up from there. No run has yet taken
+the top through sign-off on the mended RTL.
 
 ## Targets and results
 
@@ -119,12 +66,12 @@ typical-only or hand-written, so every timing figure that involves them is an es
 
 | target | specification | measured | run |
 |---|---|---|---|
-| setup, SS | met at every level (0.8889 ns) | in sign-off `srf_part` +14.5 ps and `cs_switch` +2.8 ps; top -199.2 ps routed on 283 endpoints, most of them in the memory port (route-21, route-18 through the ECO), -201.1 ps on 529 (route-18, no ECO), -209.8 ps on 979 (route-16), -259.7 ps on 1,281 (route-11); flat -199.2 ps on the memory port and -8.2 ps at FF (route-21) | srf_part-route-10 and cs_switch-route-10 (21699e0), kangaroo_srf-route-21 (bdcab19 on e23b450), -18 (e23b450), -16 (b3bfcf0), -11 (2d9dd1d) |
-| hold, FF | met at every level | in sign-off `srf_part` +1.2 ps and `cs_switch` +4.5 ps; top met in the functional mode at every corner, removal +12.4 ps at FF (route-21), -24.0 ps on 77 endpoints before the ECO (route-18), -41.6 ps (route-16); scan shift -114.5 ps at SS and -34.4 ps at FF into the register port (route-21); flat +2.2 ps at FF (route-21) | as above |
-| conditional write, 1,024 records | 128 cycles | 128 | bench workload, dce09b2 and 5f2b69f |
-| conditional read, 1,024 records | 128 cycles | 128 | bench workload, dce09b2 and 5f2b69f |
-| three reads and a write per cluster, 1,024 records each | 1,024 cycles | 1,024 | bench workload, dce09b2 and 5f2b69f |
-| index reads beside them, 1,024 per port | 1,024 cycles | 1,024 | bench workload, dce09b2 and 5f2b69f |
+| setup, SS | met at every level (0.8889 ns) | in sign-off `srf_part` +12.2 ps and `cs_switch` +4.1 ps (route-12); top -199.2 ps routed on 283 endpoints, most of them in the memory port (route-21, route-18 through the ECO), -201.1 ps on 529 (route-18, no ECO), -209.8 ps on 979 (route-16), -259.7 ps on 1,281 (route-11); flat -199.2 ps on the memory port and -8.2 ps at FF (route-21) | srf_part-route-12 and cs_switch-route-12 (194ae4d), kangaroo_srf-route-21 (bdcab19 on e23b450), -18 (e23b450), -16 (b3bfcf0), -11 (2d9dd1d) |
+| hold, FF | met at every level | in sign-off `srf_part` +5.2 ps and `cs_switch` +5.0 ps (route-12); top met in the functional mode at every corner, removal +12.4 ps at FF (route-21), -24.0 ps on 77 endpoints before the ECO (route-18), -41.6 ps (route-16); scan shift -114.5 ps at SS and -34.4 ps at FF into the register port (route-21); flat +2.2 ps at FF (route-21) | as above |
+| conditional write, 1,024 records | 128 cycles | 128 | bench workload, dce09b2, 5f2b69f and 194ae4d |
+| conditional read, 1,024 records | 128 cycles | 128 | bench workload, dce09b2, 5f2b69f and 194ae4d |
+| three reads and a write per cluster, 1,024 records each | 1,024 cycles | 1,024 | bench workload, dce09b2, 5f2b69f and 194ae4d |
+| index reads beside them, 1,024 per port | 1,024 cycles | 1,024 | bench workload, dce09b2, 5f2b69f and 194ae4d |
 | mutants caught | 85% of 30, 70% of 20 in control | pass at every level; top 29 of 30 and 20 of 20 in control, `srf_part` 28 and 17, `cs_switch` 27 and 18 | signoff mutants, bench of commit 0b6d3b3 |
 | coverage | 90% of lines and branches | pass at every level (99.60% of lines, 98.84% of branches at the top) | signoff coverage, 7584ecc |
 | SLVT share | at most 25% of cells | 6.8% `srf_part`, 17.9% `cs_switch`, 9.4% top, routed; top 13.8% in run kangaroo_srf-route-8 (flow report) | make slvt on srf_part-route-4, cs_switch-route-5, kangaroo_srf-route-4 |
@@ -240,8 +187,28 @@ Closed:
   place-24 built again passes the stage (record: The beat valid's cone, the balance stage's
   crash, and the release run again).
 
+- Five faults found at the pins, mended in commit 6abf03e with a bench run or check for each
+  that fails on commit 2aedf25 (see the table at the top): `conditional` (a sequential read
+  started on a buffer whose last stream was conditional, while a conditional read runs),
+  `lock_loss` (a `PLL_CONFIG` write of the loaded value after a loss of lock, then a new value,
+  and a value replaced during its relock wait), `index` (write streams of kinds 2, 4 and 5 ending
+  one record into a line, and a full load lane, under index reads on that sub-bank every cycle;
+  done within 39 cycles of the last record), `make stream-depth` and `make crossing-names`, each
+  with planted cases.
+- The interface states the behaviour at the pins that a verifier had to guess: the status pins
+  after a core reset, the register port at `rst_reg_n`, the zero-share busy pulse, valid/ready
+  hold, line wrap, descriptor writes while active, the load lane's credit, the PLL's reference
+  range, and bounds on a stream's end after its last record or its STOP and on `seq_stall`.
+
 Open (the misses of sign-off and of the project's own checks are listed in `signoff/pending`
 with their figures):
+
+- The top on the mended RTL: run `kangaroo_srf-route-28` has reached its global route (balance
+  stage -65 ps, -1.1 ns on 103 endpoints at SS on the placement estimate), and its detailed
+  route, ECO, views and sign-off have not run. Until they have, no top with commit 6abf03e's
+  mends is signed off or has flat timing, and the top's routed figures below are those of run
+  `kangaroo_srf-route-21`, which predates them. Sign-off's crossing check passes 13 of 13 on
+  route-28's placed database with the new crossing entries.
 
 - The top's timing on the routed database (run `kangaroo_srf-route-21`, route-18 through the
   ECO): setup -199 ps at SS on 283 endpoints, most of them in the memory port (`st_mask_q` into
@@ -282,6 +249,16 @@ with their figures):
   repeaters, and 33 partition pins over their 10 fF load. Route-12's ECO router had reached 6
   markers after 64 rounds. Commit b44f70b mends the fanout trees behind 144 of route-16's slew
   pins and has not been routed.
+- No bound is given for the end of a memory load, whose lines can lose their sub-bank, the write
+  path and the read path for its merge read to urgent lines of the other engines, or for the wait
+  of an index read that meets bank conflicts. The arbiter compares the two index ports' reads by
+  four-bit stamps, which order them only while neither has waited eight cycles. Both are stated
+  in the interface as unbounded.
+- The bench's PLL model locks after any change of its configuration, so no configuration that
+  fails to lock can be driven; the `lock_loss` run replaces a value during its relock wait
+  instead, a case that the bench reaches only when the reference moves within about six
+  reference cycles of the lock. The full load lane of the `index` run was found by trial and
+  depends on the arbitration's present timing.
 - The memory load rate beside the aligned workload fell from 0.981 to 0.717 beats a cycle with the
   load lanes' seven-place flag (C-13). The specification gives no bound, and the four throughput
   figures are unchanged.
@@ -298,18 +275,15 @@ with their figures):
   The survivor at `srf_arbiter.sv:80` gives a load's merge read with slack the rank of an urgent
   memory line, so that read goes ahead of a write line with slack on the same sub-bank. The
   interface leaves the order of lines with slack free, so no rule at the pins can catch it.
-- The write buffer's urgency forecast (`free - open` in `srf_write_buffer`) wraps to 31 when the
-  buffer is open with no free place, so a full buffer stops asking for an urgent line. A
-  conditional write cannot be held off, so the stream write buffer must keep at least one free
+- A conditional write cannot be held off, so the stream write buffer must keep at least one free
   place while it is open. The probe `srf_write_buffer_probe`, which `make bench-probes` binds to
-  both write buffers of every bank, fails the run in any cycle below that. With the bench of commit
-  79564e2 it saw no fewer than three free places in any of the 12 runs, and the planted case
-  `late_urgency` (urgency at one free place instead of four) fails it. The load lane is allowed to
-  fill, since its flag holds the memory port off, and there the forecast does wrap. The same probe
-  counts an open lane with no free place in 64 cycles of the `workload` run and 248 of the
-  `memory` run. No record is lost there (the lane probe finds no overrun), but a full lane's line
-  loses its urgency and waits behind index reads and the write engine's lines, and nothing bounds
-  that wait.
+  both write buffers of every bank, fails the run in any cycle below that, and the planted case
+  `late_urgency` (urgency at one free place instead of four) fails it. With the bench of commit
+  bdd10ef it saw no fewer than three free places in any of the 15 runs. The load lane may fill,
+  since its flag holds the memory port off. A full lane's line, like the lines and merge read of
+  a closed write buffer, asks for its sub-bank as urgent, so index reads cannot hold it off; the
+  `write_tail` run holds a full lane and every kind of write stream's last line under index reads
+  on their sub-bank every cycle and finds each stream done within 39 cycles of its last record.
 - `make signoff` from a clean checkout has not been run end to end in one sitting: the release
   run is under way (see Release), and the top has no routed database that passes. Its global
   route took about 3 hours up to route-13, most of it in setup repair passes that did not move
@@ -404,4 +378,6 @@ elsewhere. The top's placement and global-route figures of runs `kangaroo_srf-ro
 `srf_part-route-9` and `cs_switch-route-9` (commit 35fcc85), `srf_part-route-10` and
 `cs_switch-route-10` (commit 21699e0) and `srf_part-route-11` and `cs_switch-route-11` (commit
 1c184f6), all on the same partition RTL. Runs `kangaroo_srf-route-25` to `kangaroo_srf-route-27`
-are of commits 1c184f6 and bfed6bd.
+are of commits 1c184f6 and bfed6bd. Runs `srf_part-route-12` and `cs_switch-route-12` are of commit 194ae4d, and
+run `kangaroo_srf-route-28` of commit 17fa5c3, which differs from 194ae4d only in the top's
+placement script.
