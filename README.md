@@ -181,7 +181,7 @@ Closed:
 - CI: lock, configurations, bench, mutants and coverage at every level, both partitions through
   placement, early sign-off of every level, the floorplan check and its cases, the four-state
   simulation, the bench with its internal probes, the memory port's equivalence with commit
-  1c184f6 and the other checks' cases.
+  1c184f6, the stream depth and crossing name checks, and the other checks' cases.
 - The balance stage's crash on the slices' last select: its cause, the stage's own edits of the
   `core_clk_out` tap's chain under the timer's generated clock, is fixed in commit 51e33eb, and
   place-24 built again passes the stage (record: The beat valid's cone, the balance stage's
