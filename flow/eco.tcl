@@ -29,6 +29,65 @@ proc slew_violators {} {
   return [lsort -unique $pins]
 }
 
+# Nets of failing setup paths whose wire takes more than min_wire ps, repaired for wire length
+# with every other net held
+proc repeat_long_wires {min_wire max_length} {
+  set targets [dict create]
+  foreach path [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 \
+                  -slack_max 0] {
+    set previous {}
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      set arrival [get_property $point arrival]
+      if {[llength $previous]} {
+        lassign $previous previous_pin previous_arrival
+        if {[get_property $previous_pin direction] eq "output" && [get_property $pin direction] eq "input"
+            && $arrival - $previous_arrival > $min_wire} {
+          set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+          dict set targets [$net getName] [format %.1f [expr {$arrival - $previous_arrival}]]
+        }
+      }
+      set previous [list $pin $arrival]
+    }
+  }
+  dict for {name delay} $targets {
+    puts "long wire $name: $delay ps"
+  }
+  if {![dict size $targets]} {
+    return 0
+  }
+
+  set block [ord::get_db_block]
+  set held {}
+  set opened {}
+  foreach net [$block getNets] {
+    set name [$net getName]
+    if {[dict exists $targets $name]} {
+      if {[$net isDoNotTouch] && [$net getSigType] ne "CLOCK"} {
+        $net setDoNotTouch 0
+        lappend opened $name
+      }
+    } elseif {![$net isDoNotTouch]} {
+      $net setDoNotTouch 1
+      lappend held $name
+    }
+  }
+  repair_design -max_wire_length $max_length -verbose
+  foreach name $held {
+    set net [$block findNet $name]
+    if {$net ne "NULL"} {
+      $net setDoNotTouch 0
+    }
+  }
+  foreach name $opened {
+    set net [$block findNet $name]
+    if {$net ne "NULL"} {
+      $net setDoNotTouch 1
+    }
+  }
+  return [dict size $targets]
+}
+
 # Each signal net's pins with their cells' masters and places, in a stable order
 proc net_pins {} {
   set pins [dict create]
@@ -107,6 +166,15 @@ if {$repair} {
     }
   }
   report_value eco_upsized_drivers $upsized
+
+  # Long wires of the top
+  # Slew repair leaves a net alone while its far pin meets the limit, and such a net on a low
+  # layer can still spend 300 ps in its wire: run kangaroo_srf-route-28's global route read 367 ps
+  # from a BUFx24 to an AND2 220 um away, u_srf0's mem0_st_valid into the memory port's
+  # st_push_q[0], at -222 ps. A failing path's wire of over 60 ps gets repeaters every 100 um.
+  if {$top} {
+    report_value eco_repeated_nets [repeat_long_wires 60 100]
+  }
 
   # Setup, by resizing only
   # The reroute of the ECO itself moves setup by several ps: cs_switch came out of its detailed
