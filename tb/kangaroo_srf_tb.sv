@@ -346,6 +346,7 @@ module kangaroo_srf_tb;
     int ix_max_latency = 0;
     int ix_fixed_address [8][2];
     logic [7:0] ix_cluster_mask = 8'hff;
+    int ix_sub = 0;
 
     // clusters that take read records and send write records
     logic [7:0] stream_cluster_mask = 8'hff;
@@ -505,6 +506,7 @@ module kangaroo_srf_tb;
       case (ix_pattern)
         1: sub = rotation % 4;
         2: sub = $urandom % 4;
+        5: sub = ix_sub;
         3, 4: begin
           int target;
           target = 0;
@@ -3440,6 +3442,7 @@ module kangaroo_srf_tb;
       index_traffic(1, 50, INDEX_LATENCY + 1, 15);
       wait_index_idle();
       oldest_first();
+      one_sub_bank_queues();
 
       // random addresses while a write stream fills other lines, then the written lines
       wr_mode = 1;
@@ -3498,6 +3501,22 @@ module kangaroo_srf_tb;
           ix_fixed_address[c][p] = -1;
       ix_mode = 0;
       ix_latency_limit = 0;
+    endtask
+
+    // Both ports of every cluster read one sub-bank in every cycle, so each queue fills with
+    // reads of that sub-bank and one read of the bank leaves each cycle. Every read returns in
+    // order with its data. Each sub-bank is taken in turn.
+    task one_sub_bank_queues();
+      ix_low_line = 0;
+      ix_lines = 64;
+      for (int s = 0; s < 4; s++) begin
+        ix_sub = s;
+        index_traffic(5, 24, 0);
+        wait_index_idle();
+        index_traffic(5, 48, 0, 80);
+        wait_index_idle();
+      end
+      ix_mode = 0;
     endtask
 
     // ------------------------------------------------------------------
@@ -4459,6 +4478,36 @@ module kangaroo_srf_tb;
       note($sformatf("sequential read started in mid conditional read: %0d of 32 starts", reached));
     endtask
 
+    // A STOP ends its own stream alone. A conditional write with every flag set runs while a
+    // sequential read and then a conditional read beside it are stopped, and it must still take
+    // every record up to its length. Its lines are then read back.
+    task test_stop_beside_cond_write();
+      bit accepted;
+      set_descriptor(1, KIND_SEQ_READ, 0, 600, 8192);
+      set_descriptor(2, KIND_COND_READ, 1, 0, 4096);
+      set_descriptor(3, KIND_COND_WRITE, 0, 300, 4096);
+      rd_mode[0] = 1;
+      start_stream(1, accepted);
+      cr_mode = 2;
+      cr_percent = 50;
+      start_stream(2, accepted);
+      start_stream(3, accepted);
+      cw_mode = 1;
+      wait_moved(3, 512);
+      stop_stream(1);
+      finish_stream(1);
+      rd_mode[0] = 0;
+      stop_stream(2);
+      finish_stream(2);
+      cr_mode = 0;
+      if (model.moved[3] >= 4096)
+        fail("the conditional write ended before both STOPs beside it", "STOP beside a conditional write not reached");
+      wait_moved(3, 4096);
+      cw_mode = 0;
+      finish_stream(3);
+      readback(300, 128);
+    endtask
+
     // ------------------------------------------------------------------
     // PLL configuration replaced while the PLL is out of lock
 
@@ -4783,6 +4832,7 @@ module kangaroo_srf_tb;
         "conditional": begin
           test_conditional();
           test_cond_restart();
+          test_stop_beside_cond_write();
         end
         "memory": begin
           ld_ready_model_on = 1;
@@ -4820,6 +4870,7 @@ module kangaroo_srf_tb;
         "merge_beside_write": test_merge_beside_write();
         "stop_at_end": stop_at_end_sweep();
         "cond_restart": test_cond_restart();
+        "stop_beside_cond_write": test_stop_beside_cond_write();
         "pll_replace": test_pll_replace();
         "write_tail": test_write_tail();
         "store_stop": begin

@@ -275,6 +275,46 @@ with their figures):
   The survivor at `srf_arbiter.sv:80` gives a load's merge read with slack the rank of an urgent
   memory line, so that read goes ahead of a write line with slack on the same sub-bank. The
   interface leaves the order of lines with slack free, so no rule at the pins can catch it.
+- Ten mutants of the partitions' sign-off survived on the bench of commit 194ae4d (five in
+  `srf_part`, five in `cs_switch`). The `conditional` run now catches one: a STOP of any engine
+  ended the compaction (`cs_switch.sv:198`), and a conditional write must take every record up
+  to its length while a sequential read and a conditional read beside it are stopped. Eight
+  change nothing that the interface specifies at the pins:
+  - `srf_bank.sv:211` drops bit 30 of a switch head only where two read engines of one bank serve
+    the switch with valid heads. The stream controller refuses a conditional read while any
+    conditional read is in use, and a head is valid only while its stream has records left.
+  - `srf_write_buffer.sv:90` leaves slot 1 out of the write buffer's forecast. The buffer is
+    urgent only while another slot is complete, so only a line with slack loses the write path
+    to the load lane for a cycle. In the 12 runs the forecast changed 12,565 times, never while
+    urgent.
+  - `srf_arbiter.sv:217` lets a load lane's merge read claim the write path, and
+    `srf_arbiter.sv:219` hands the write path to the write buffer in the cycle after a load line's
+    grant. An urgent write line wins in both cases, so only the cycles of lines with slack move.
+    The load lane's credits keep it from overrunning, `mem_ld_ready` follows the partitions'
+    load flags, and a load's end has no bound.
+  - `cs_compact.sv:62` and `cs_expand.sv:203` take the reset off the compaction's `accepting`
+    and the expansion's `stall`. Both follow their inputs in reset, which are 0 once the
+    command pipeline has emptied, a few edges into a reset of at least 64 cycles. `seq_stall`
+    still clears within six edges, and it is void while `seq_ready` is low.
+  - `cs_compact.sv:166` raises the compaction's busy flag from its last stage alone. The flag
+    only reaches the stream controller, where the banks' write engines stay busy until their
+    share is written or 8 cycles past the STOP, which covers every earlier stage.
+  - `cs_lane_buffer.sv:57` lets lane 4 ask for a refill in a START's cycle. That needs records
+    of the previous conditional read still to fetch, which the controller's refusal, a STOP
+    and a reset all rule out.
+- `srf_index_port.sv:57` (entry 3 selected for sub-bank 3 beside another match, in port 1)
+  survives. The `index` run now fills both ports' queues with reads of one sub-bank, which
+  allocates entry 3 several hundred times, but the mutant never acts. A queue issues the newest
+  waiting read of each sub-bank first, where the interface's sub-bank arbitration names the
+  oldest. Entry 3 is only allocated to a full queue, whose ready then stays low for two cycles,
+  so entry 3 is the newest read of its sub-bank and goes first. The mutant would need entry 3
+  to wait three cycles after a grant on another sub-bank had freed a lower entry. Reads return
+  in request order and a read that meets conflicts has no bound, so the issue order does not
+  show at the pins.
+- The bench does not check the end bounds of the stream kinds (the record and STOP columns of
+  the interface's kinds table). `tail_done` only allows 200 cycles after the last record, where
+  the `index` run reads 25 cycles for kind 2, 31 for kind 4 and 28 for kind 5 against bounds of
+  33 and 39.
 - A conditional write cannot be held off, so the stream write buffer must keep at least one free
   place while it is open. The probe `srf_write_buffer_probe`, which `make bench-probes` binds to
   both write buffers of every bank, fails the run in any cycle below that, and the planted case
