@@ -128,6 +128,8 @@ kangaroo_srf-route-28    top        detail place -0.120    -21.0       -0.033   
 kangaroo_srf-route-28    top        clock tree   -0.054    -1.7        -0.010    n/a        n/a   5,998      17fa5c3
 kangaroo_srf-route-28    top        first route  -0.068    -1.1        -0.018    0          n/a   n/a        17fa5c3
 kangaroo_srf-route-28    top        balance      -0.065    -1.1        -0.013    0          n/a   5,981      17fa5c3
+kangaroo_srf-route-28    top        global route -0.222    -0.7        -0.029    44         n/a   6,401      17fa5c3
+kangaroo_srf-route-28    top        detail route -0.219    -65.7       -0.047    n/a        15    6,401      17fa5c3
 ======================== ========== ============ ========= =========== ========= ========== ===== ========== ===========
 
 Records
@@ -233,3 +235,6 @@ Records
   mended with their bench tests, both partitions signed off on the mended RTL, and the top to its
   balance stage with the busy flags' stage at the mean of its copies (record: Five design faults,
   and every level laid out again).
+- ``kangaroo_srf-route-28`` routed: slew repair at global route left a 220 um wire
+  at -222 ps, the detailed route at 12 threads, sign-off's timing on its database before the ECO, and
+  the ECO's step for long wires, stopped in its reroute (record: The mended top, routed).

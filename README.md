@@ -25,11 +25,13 @@ faults, and every level laid out again):
 
 Every level is laid out again with them. Both partitions give **SIGNOFF PASS** on the mended RTL, built from an empty build folder at commit
 194ae4d (runs `srf_part-route-12`, 29 checks, setup +12.2 ps, hold +5.2 ps, and
-`cs_switch-route-12`, 28 checks, setup +4.1 ps, hold +5.0 ps). The top on the mended RTL (run `kangaroo_srf-route-28`, commit 17fa5c3) reads, on the
-placement estimate at SS, -120 ps, -21.0 ns after detailed placement, -54 ps, -1.7 ns after its
-tree stage and -65 ps, -1.1 ns on 103 endpoints after its balance stage, with no overflow on its
-first global route, its registers at 672.1 ps mean and 41.3 ps of skew (115.5 ps at FF); its
-global route, detailed route, ECO and sign-off have not run yet.
+`cs_switch-route-12`, 28 checks, setup +4.1 ps, hold +5.0 ps). The top on the mended RTL (run `kangaroo_srf-route-28`, commit 17fa5c3) is routed,
+with 15 router markers, but its ECO, views and sign-off have not run. Sign-off's timing on its
+detailed route's database, before the ECO, reads setup -218.6 ps at SS on 1,635 endpoints
+(-65.7 ns), hold -47.2 ps at FF on 98 and shift hold -27.3 ps at SS; its worst path is one
+220 um wire from `u_srf0`'s `mem0_st_valid` into the memory port, for which the top's ECO now
+adds repeaters (commit c5d5e9c, which read -79.5 ps before the ECO's reroute, on parasitics
+without the new nets; record: The mended top, routed).
 
 The top's last routed database with a sign-off run, `kangaroo_srf-route-21` (route-18's routed
 database of commit e23b450 through the ECO stage of commit bdcab19), predates these mends and the
@@ -54,7 +56,8 @@ Release 1.0 has not been made. Its run is `make -k -j3 signoff SIGNOFF_FLAGS="-j
 clone with an empty build folder and an empty HOME, which builds every level and its views and
 runs sign-off and the project's own checks. The partitions take about 3 to 4 hours to their
 sign-off on a machine that is also running CI, and the top's stages to its views about 5 hours at
-8 threads, with its sign-off about 1 h 20 min, so the run does not fit one working session; its
+8 threads, with its sign-off about 1 h 20 min (the detailed route of run `kangaroo_srf-route-28` alone took
+2 h 37 min at 12 threads), so the run does not fit one working session; its
 build folder keeps every finished stage, and make takes it up from there. No run has yet taken
 the top through sign-off on the mended RTL.
 
@@ -203,12 +206,20 @@ Closed:
 Open (the misses of sign-off and of the project's own checks are listed in `signoff/pending`
 with their figures):
 
-- The top on the mended RTL: run `kangaroo_srf-route-28` has reached its global route (balance
-  stage -65 ps, -1.1 ns on 103 endpoints at SS on the placement estimate), and its detailed
-  route, ECO, views and sign-off have not run. Until they have, no top with commit 6abf03e's
-  mends is signed off or has flat timing, and the top's routed figures below are those of run
-  `kangaroo_srf-route-21`, which predates them. Sign-off's crossing check passes 13 of 13 on
-  route-28's placed database with the new crossing entries.
+- The top on the mended RTL: run `kangaroo_srf-route-28` is routed (15 markers), and its ECO,
+  views and sign-off have not run. Sign-off's timing on the detailed route's database, before
+  the ECO, reads setup -218.6 ps at SS on 1,635 endpoints, -90.7 ps at TT and -16.5 ps at FF,
+  hold -47.2 ps at FF on 98 endpoints (`u_active_west` into `u_active_pin`), removal -7.8 ps at
+  FF, shift hold -27.3 ps at SS, 25 pins over the slew limit and 23 partition pins over the load
+  limit. The worst setup paths are `u_srf0`'s `mem0_st_valid` into `st_push_q[0]` and `[1]`
+  (-219 and -162 ps, 367 ps in one 220 um wire that slew repair leaves since its pin meets the
+  limit), a command copy `g_cmd_part[0]` (-139 ps) and the store slices' `copy_st_valid_q`
+  (-136 ps). The ECO's step of commit c5d5e9c repeats such wires. The global route's slew repair
+  put 2,403 buffers into 1,023 nets and took setup from -67 to -298 ps before its setup repair;
+  the cause was not looked into. Until the ECO and sign-off have run, no top with commit
+  6abf03e's mends is signed off or has flat timing, and the top's routed figures below are
+  those of run `kangaroo_srf-route-21`, which predates them. Sign-off's crossing check passes 13
+  of 13 on route-28's placed database with the new crossing entries.
 
 - The top's timing on the routed database (run `kangaroo_srf-route-21`, route-18 through the
   ECO): setup -199 ps at SS on 283 endpoints, most of them in the memory port (`st_mask_q` into
@@ -420,4 +431,5 @@ elsewhere. The top's placement and global-route figures of runs `kangaroo_srf-ro
 1c184f6), all on the same partition RTL. Runs `kangaroo_srf-route-25` to `kangaroo_srf-route-27`
 are of commits 1c184f6 and bfed6bd. Runs `srf_part-route-12` and `cs_switch-route-12` are of commit 194ae4d, and
 run `kangaroo_srf-route-28` of commit 17fa5c3, which differs from 194ae4d only in the top's
-placement script.
+placement script; route-28's detailed route ran at 12 threads, and its ECO step for long wires is
+of commit c5d5e9c. The bench additions for the partitions' mutants are of commit b08558f.
