@@ -220,6 +220,14 @@ with their figures):
   6abf03e's mends is signed off or has flat timing, and the top's routed figures below are
   those of run `kangaroo_srf-route-21`, which predates them. Sign-off's crossing check passes 13
   of 13 on route-28's placed database with the new crossing entries.
+- An index port's queue issues the newest waiting read of a sub-bank first, where the
+  interface's sub-bank arbitration and the module's own header give the oldest: in
+  `srf_index_port`, `older[e]` collects the entries allocated after entry `e`, and an entry is
+  selected when no such entry matches its sub-bank. Reads still return in request order, so the
+  pins show it only as latency (a read waited 16 cycles while five newer reads of its port went
+  ahead, seen by a monitor, not committed, in the `index` run of commit b08558f with both ports on
+  one sub-bank), and a read that meets conflicts has no
+  bound in either order. It is not mended, since every level would have to be laid out again.
 
 - The top's timing on the routed database (run `kangaroo_srf-route-21`, route-18 through the
   ECO): setup -199 ps at SS on 283 endpoints, most of them in the memory port (`st_mask_q` into
