@@ -48,6 +48,11 @@ electrical checks on this database (``signoff run signoff/kangaroo_srf.toml -D s
    slew        25 pins at SS, worst repeater_17177_99/A 0.853 ns
    load        23 partition pins at SS (28 at FF), worst u_switch/lane1_cr_data[6] 15.3 fF against 10
 
+Sign-off's routing check on the same database reads the 15 markers as 3 shorts, of the class
+listed since route-11: VSS and VDD on M6 and V6 against top nets where they meet ``u_srf1``'s edge
+at x 349.8 um, and VSS against ``u_srf3``'s clock tap at x 646.7 um, with spacing faults on M3, M5
+and M7 beside the PLL and along the partitions' north edges.
+
 The next worst setup paths are ``st_push_q[1]`` (-162 ps), ``g_cmd_part[0].u_cmd_part.q[23]``
 (-139 ps) and the store slices' ``copy_st_valid_q`` (-136 ps). Shift hold at SS is -27 ps, against
 route-21's -114.5 ps, since the balance stage of commit 5af132c balances the test clock again.
