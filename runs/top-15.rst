@@ -53,6 +53,11 @@ listed since route-11: VSS and VDD on M6 and V6 against top nets where they meet
 at x 349.8 um, and VSS against ``u_srf3``'s clock tap at x 646.7 um, with spacing faults on M3, M5
 and M7 beside the PLL and along the partitions' north edges.
 
+Its clock check reads the port registers' skew at 77.9 ps at TT (19 of 584 over) and 100.3 ps
+at FF (75 over) against 44.4 ps, the latest being ``u_active_pin.q[12]`` (route-21: 57.4 ps at FF,
+passing at TT), and a clock slew of 62.0 ps at TT on 5 pins against 60 ps
+(``u_reset_switch``). Its constraint, exception, SDC, corner and parasitics checks pass.
+
 The next worst setup paths are ``st_push_q[1]`` (-162 ps), ``g_cmd_part[0].u_cmd_part.q[23]``
 (-139 ps) and the store slices' ``copy_st_valid_q`` (-136 ps). Shift hold at SS is -27 ps, against
 route-21's -114.5 ps, since the balance stage of commit 5af132c balances the test clock again.

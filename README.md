@@ -211,7 +211,8 @@ with their figures):
   the ECO, reads setup -218.6 ps at SS on 1,635 endpoints, -90.7 ps at TT and -16.5 ps at FF,
   hold -47.2 ps at FF on 98 endpoints (`u_active_west` into `u_active_pin`), removal -7.8 ps at
   FF, shift hold -27.3 ps at SS, 25 pins over the slew limit and 23 partition pins over the load
-  limit. The worst setup paths are `u_srf0`'s `mem0_st_valid` into `st_push_q[0]` and `[1]`
+  limit, port-register skew of 100.3 ps at FF and 77.9 ps at TT against 44.4 ps (route-21: 57.4 ps
+  at FF, passing at TT), and 15 router markers read as 3 shorts at the partitions' edges. The worst setup paths are `u_srf0`'s `mem0_st_valid` into `st_push_q[0]` and `[1]`
   (-219 and -162 ps, 367 ps in one 220 um wire that slew repair leaves since its pin meets the
   limit), a command copy `g_cmd_part[0]` (-139 ps) and the store slices' `copy_st_valid_q`
   (-136 ps). The ECO's step of commit c5d5e9c repeats such wires. The global route's slew repair
