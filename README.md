@@ -296,8 +296,9 @@ with their figures):
   memory line, so that read goes ahead of a write line with slack on the same sub-bank. The
   interface leaves the order of lines with slack free, so no rule at the pins can catch it.
 - Ten mutants of the partitions' sign-off survived on the bench of commit 194ae4d (five in
-  `srf_part`, five in `cs_switch`). The `conditional` run now catches one: a STOP of any engine
-  ended the compaction (`cs_switch.sv:198`), and a conditional write must take every record up
+  `srf_part`, five in `cs_switch`). The `conditional` run now catches one (sign-off's mutant check
+  in CI on commit b08558f no longer lists it): a STOP of any engine ended the compaction
+  (`cs_switch.sv:198`), and a conditional write must take every record up
   to its length while a sequential read and a conditional read beside it are stopped. Eight
   change nothing that the interface specifies at the pins:
   - `srf_bank.sv:211` drops bit 30 of a switch head only where two read engines of one bank serve
