@@ -21,7 +21,7 @@ module srf_arbiter (
     // index candidates: entries 0 to 3 and the incoming request (bit 4)
     input  logic [3:0]  index_valid [2],
     input  logic [4:0]  index_select [2][4],
-    input  logic [3:0]  index_stamp [2][4],
+    input  logic [3:0]  index_allocate [2],
 
     output logic [5:0]  engine_grant,
     output logic        write_is_load,
@@ -85,22 +85,41 @@ module srf_arbiter (
     assign write_first = write_rank <= read_rank;
 
     // Age between the two ports' candidates. A queued entry is older than any incoming
-    // request, and two incoming requests tie, which goes to port 0. Two queued entries
-    // compare their four-bit stamps, which holds while neither has waited eight cycles
-    // longer than the other.
+    // request, and two incoming requests tie, which goes to port 0. For two queued entries,
+    // first[i][j] holds whether port 0's entry i was allocated before port 1's entry j, or in
+    // the same cycle: an allocation in port 1 marks its entry younger than every entry of
+    // port 0, and one in port 0 marks its entry younger than every entry of port 1 except one
+    // allocated in the same cycle. Bits of entries that are not queued are never read.
+    logic [3:0] first [4];
     logic [4:0] port0_older [5];
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            for (int i = 0; i < 4; i++) begin
+                first[i] <= '0;
+            end
+        end else begin
+            for (int i = 0; i < 4; i++) begin
+                for (int j = 0; j < 4; j++) begin
+                    if (index_allocate[1][j]) begin
+                        first[i][j] <= 1'b1;
+                    end else if (index_allocate[0][i]) begin
+                        first[i][j] <= 1'b0;
+                    end
+                end
+            end
+        end
+    end
 
     always_comb begin
         for (int i = 0; i < 5; i++) begin
             for (int j = 0; j < 5; j++) begin
-                logic [3:0] gap;
-                gap = index_stamp[1][j % 4] - index_stamp[0][i % 4];
                 if (i == 4) begin
                     port0_older[i][j] = (j == 4);
                 end else if (j == 4) begin
                     port0_older[i][j] = 1'b1;
                 end else begin
-                    port0_older[i][j] = !gap[3];
+                    port0_older[i][j] = first[i][j];
                 end
             end
         end

@@ -387,11 +387,10 @@ module srf_bank #(
     end
 
     // index ports
-    logic [3:0]  stamp;
     logic [1:0]  ix_ready_last;
     logic [3:0]  candidate_valid [2];
     logic [4:0]  candidate_select [2][4];
-    logic [3:0]  entry_stamp [2][4];
+    logic [3:0]  entry_allocate [2];
     logic [7:0]  candidate_row [2][4];
     logic [2:0]  candidate_tag [2][4];
     logic [1:0]  candidate_record [2][4];
@@ -402,10 +401,8 @@ module srf_bank #(
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
-            stamp <= '0;
             ix_ready_last <= '0;
         end else begin
-            stamp <= stamp + 1'b1;
             ix_ready_last <= ix_ready;
         end
     end
@@ -416,11 +413,10 @@ module srf_bank #(
             .rst_n            (rst_n),
             .request_valid    (ix_valid[p] && ix_ready_last[p]),
             .request_address  (ix_addr[p]),
-            .stamp            (stamp),
             .ready            (ix_ready[p]),
             .candidate_valid  (candidate_valid[p]),
             .candidate_select (candidate_select[p]),
-            .entry_stamp      (entry_stamp[p]),
+            .entry_allocate   (entry_allocate[p]),
             .candidate_row    (candidate_row[p]),
             .candidate_tag    (candidate_tag[p]),
             .candidate_record (candidate_record[p]),
@@ -452,7 +448,7 @@ module srf_bank #(
         .engine_granted (grant_last),
         .index_valid    (candidate_valid),
         .index_select   (candidate_select),
-        .index_stamp    (entry_stamp),
+        .index_allocate (entry_allocate),
         .engine_grant   (grant),
         .write_is_load  (write_is_load),
         .sub_write      (sub_write),

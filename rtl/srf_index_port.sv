@@ -2,18 +2,19 @@
 // A request waits in a four-entry queue until its sub-bank is granted, and every sub-bank
 // can take the oldest request of its own in the same cycle. Each request carries a three-bit
 // tag that names its slot in an eight-record return buffer, which restores request order.
+// The port shows the arbiter which entry it allocates, so that the arbiter can keep the age
+// of the two ports' entries against each other.
 module srf_index_port (
     input  logic         clk,
     input  logic         rst_n,
 
     input  logic         request_valid,
     input  logic [11:0]  request_address,
-    input  logic [3:0]   stamp,
     output logic         ready,
 
     output logic [3:0]   candidate_valid,
     output logic [4:0]   candidate_select [4],
-    output logic [3:0]   entry_stamp [4],
+    output logic [3:0]   entry_allocate,
     output logic [7:0]   candidate_row [4],
     output logic [2:0]   candidate_tag [4],
     output logic [1:0]   candidate_record [4],
@@ -33,7 +34,8 @@ module srf_index_port (
     logic [7:0]  entry_row [4];
     logic [1:0]  entry_record [4];
     logic [2:0]  entry_tag [4];
-    logic [3:0]  older [4];
+    // younger[e] holds the entries allocated after entry e
+    logic [3:0]  younger [4];
 
     logic [2:0]  next_tag;
     logic [2:0]  out_tag;
@@ -53,8 +55,14 @@ module srf_index_port (
             for (int e = 0; e < 4; e++) begin
                 match[e] = entry_valid[e] && (entry_sub[e] == 2'(s));
             end
+            // entry e is selected when no matching entry f was allocated before it
             for (int e = 0; e < 4; e++) begin
-                select[s][e] = match[e] && ((match & older[e]) == '0);
+                logic has_older;
+                has_older = 1'b0;
+                for (int f = 0; f < 4; f++) begin
+                    has_older = has_older || (match[f] && younger[f][e]);
+                end
+                select[s][e] = match[e] && !has_older;
             end
             incoming_select[s] = request_valid && (request_address[3:2] == 2'(s)) && (match == '0);
 
@@ -104,7 +112,6 @@ module srf_index_port (
                 entry_row[e] <= request_address[11:4];
                 entry_record[e] <= request_address[1:0];
                 entry_tag[e] <= next_tag;
-                entry_stamp[e] <= stamp;
             end
         end
     end
@@ -115,19 +122,21 @@ module srf_index_port (
         if (!rst_n) begin
             entry_valid <= '0;
             for (int e = 0; e < 4; e++) begin
-                older[e] <= '0;
+                younger[e] <= '0;
             end
         end else begin
             entry_valid <= (entry_valid & ~issued) | (incoming_issued ? '0 : allocate_onehot);
             for (int e = 0; e < 4; e++) begin
                 if (allocate_onehot[e]) begin
-                    older[e] <= '0;
+                    younger[e] <= '0;
                 end else begin
-                    older[e] <= older[e] | allocate_onehot;
+                    younger[e] <= younger[e] | allocate_onehot;
                 end
             end
         end
     end
+
+    assign entry_allocate = allocate_onehot;
 
     // return buffer
     logic pop;
