@@ -3443,6 +3443,8 @@ module kangaroo_srf_tb;
       wait_index_idle();
       oldest_first();
       one_sub_bank_queues();
+      index_oldest_across_ports();
+      index_order_beside_streams();
 
       // random addresses while a write stream fills other lines, then the written lines
       wr_mode = 1;
@@ -3517,6 +3519,211 @@ module kangaroo_srf_tb;
         wait_index_idle();
       end
       ix_mode = 0;
+    endtask
+
+    // Both index ports of each cluster read one sub-bank in four consecutive cycles, with nothing
+    // else on the bank, and an address of -1 leaves that port idle in that cycle. The sub-bank
+    // serves one read a cycle, oldest first, and a read is at the pins 6 cycles after it is
+    // served. The reads of cycle t+k therefore take the next free service cycles from t+k on,
+    // and the j-th of them to return must be at the pins by the j-th of those cycles plus 6,
+    // whichever port goes first. The data is checked by the port monitor.
+    task index_pair_burst(int address [8][4][2]);
+      int start;
+      int group [8][2][$];
+      int returns [8][2][$];
+
+      wait_index_idle();
+      ix_percent = 100;
+      ix_latency_limit = 0;
+      ix_mode = 1;
+      for (int n = 0; n < 48; n++) begin
+        if (n < 4)
+          for (int c = 0; c < 8; c++)
+            for (int p = 0; p < 2; p++)
+              if (address[c][n][p] >= 0) begin
+                ix_fixed_address[c][p] = address[c][n][p];
+                ix_remaining[c][p] = 1;
+              end
+        @(cycle_done);
+        if (n == 0)
+          start = cycle;
+        for (int c = 0; c < 8; c++)
+          for (int p = 0; p < 2; p++) begin
+            if (sense.ix_rvalid[c][p] === 1'b1)
+              returns[c][p].push_back(cycle - start);
+            if (n < 4 && address[c][n][p] >= 0) begin
+              if (ix_remaining[c][p] != 0 || ix_pending[c][p])
+                fail($sformatf("cl%0d_ix%0d read of record %0d not taken in cycle t+%0d", c, p,
+                               address[c][n][p], n), "index burst not taken");
+              group[c][p].push_back(n);
+            end
+          end
+      end
+
+      // deadlines of oldest-first service
+      for (int c = 0; c < 8; c++) begin
+        int slot;
+        slot = 0;
+        for (int p = 0; p < 2; p++)
+          if (returns[c][p].size() != group[c][p].size())
+            fail($sformatf("cl%0d_ix%0d returned %0d of %0d reads", c, p, returns[c][p].size(),
+                           group[c][p].size()), "index burst reads lost");
+        for (int k = 0; k < 4; k++) begin
+          int arrived [$];
+          int reads;
+          int sub;
+          reads = 0;
+          for (int p = 0; p < 2; p++)
+            for (int i = 0; i < group[c][p].size(); i++)
+              if (group[c][p][i] == k) begin
+                reads++;
+                sub = sub_bank(address[c][k][p]);
+                if (i < returns[c][p].size())
+                  arrived.push_back(returns[c][p][i]);
+              end
+          if (reads == 0)
+            continue;
+          if (slot < k)
+            slot = k;
+          arrived.sort();
+          for (int j = 0; j < arrived.size(); j++)
+            if (arrived[j] > slot + j + INDEX_LATENCY) begin
+              string seen;
+              string allowed;
+              seen = "";
+              allowed = "";
+              for (int i = 0; i < arrived.size(); i++)
+                seen = {seen, (i > 0) ? " and " : "", $sformatf("t+%0d", arrived[i])};
+              for (int i = 0; i < reads; i++)
+                allowed = {allowed, (i > 0) ? " and " : "", $sformatf("t+%0d", slot + i + INDEX_LATENCY)};
+              fail($sformatf("cl%0d index reads of cycle t+%0d on sub-bank %0d returned at %s, oldest first gives %s at the latest",
+                             c, k, sub, seen, allowed), "index order across ports");
+              break;
+            end
+          slot += reads;
+        end
+      end
+
+      for (int c = 0; c < 8; c++)
+        for (int p = 0; p < 2; p++)
+          ix_fixed_address[c][p] = -1;
+      ix_mode = 0;
+    endtask
+
+    // Two reads a cycle meet on one sub-bank for four cycles: first a fixed case on cluster 0,
+    // then every cluster at once on records n and 2048+n of a sub-bank of its own, each port
+    // taking the high half in turn, and last with port 1 joining a cycle late.
+    task index_oldest_across_ports();
+      int address [8][4][2];
+      int fixed [4][2] = '{'{2653, 3823}, '{2526, 1534}, '{3388, 1774}, '{2076, 1756}};
+
+      // records 2048 to 2111 of every bank, so that both halves are checked for data
+      preload(0, 512, 16);
+
+      foreach (address[c, k, p])
+        address[c][k][p] = (c == 0) ? fixed[k][p] : -1;
+      index_pair_burst(address);
+
+      for (int high = 0; high < 2; high++) begin
+        foreach (address[c, k, p])
+          address[c][k][p] = 2048 * (p == high) + 16 * k + 4 * ((c + 2 * high) % 4) + (c + k + p) % 4;
+        index_pair_burst(address);
+      end
+
+      foreach (address[c, k, p])
+        address[c][k][p] = (p == 1 && k == 0) ? -1 : 2048 * p + 16 * ((k + c) % 4) + 4 * ((c + 1) % 4) + k;
+      index_pair_burst(address);
+    endtask
+
+    // Port 0 of every cluster reads one sub-bank in every cycle and port 1 reads it in bursts of
+    // four, four cycles in twelve, while three read streams and a write stream run at full rate.
+    // Stream lines that run out of slack take the sub-bank ahead of the index reads, so a read of
+    // port 0 can still wait when port 1 sends its next burst eight cycles later. A read is at the
+    // pins 6 cycles after it is served unless it waits for the previous read of its port, so a
+    // read that returns later than a newer read of the other port on the same sub-bank, and not
+    // right after the previous read of its own port, was served after it. The run counts the
+    // meetings in which the newer read was the oldest of its port and the older one still waited
+    // after it was taken, and fails when there were none.
+    task index_order_beside_streams();
+      int bases [3] = '{0, 16, 32};
+      int meetings;
+      meetings = 0;
+
+      wait_index_idle();
+      for (int k = 0; k < 3; k++) begin
+        rd_mode[k] = 1;
+        start_new_stream(4 + k, KIND_SEQ_READ, k, bases[k], 8192);
+      end
+      wr_mode = 1;
+      start_new_stream(7, KIND_SEQ_WRITE, 0, 256, 8192);
+      wait_cycles(20);
+
+      ix_low_line = 0;
+      ix_lines = 64;
+      ix_pattern = 5;
+      ix_percent = 100;
+      ix_latency_limit = 0;
+      for (int sub = 0; sub < 4; sub++) begin
+        int taken [8][2][$];
+        int address [8][2][$];
+        int returns [8][2][$];
+
+        ix_sub = sub;
+        ix_mode = 1;
+        for (int n = 0; n < 400; n++) begin
+          int open;
+          for (int c = 0; c < 8; c++) begin
+            ix_remaining[c][0] = (n < 96);
+            ix_remaining[c][1] = (n < 96 && n % 12 < 4);
+          end
+          @(cycle_done);
+          open = 0;
+          for (int c = 0; c < 8; c++)
+            for (int p = 0; p < 2; p++) begin
+              if (sense.ix_rvalid[c][p] === 1'b1)
+                returns[c][p].push_back(cycle);
+              if (drive.ix_valid[c][p] && sense.ix_ready[c][p] === 1'b1) begin
+                taken[c][p].push_back(cycle);
+                address[c][p].push_back(drive.ix_addr[c][p]);
+              end
+              open += ix_remaining[c][p] + ix_pending[c][p] + ix_outstanding[c][p].size();
+            end
+          if (n >= 96 && open == 0)
+            break;
+        end
+        ix_mode = 0;
+
+        // older read served after a newer one of the other port
+        for (int c = 0; c < 8; c++)
+          for (int p = 0; p < 2; p++)
+            for (int i = 0; i < returns[c][p].size() && i < taken[c][p].size(); i++) begin
+              int q;
+              q = 1 - p;
+              if (i > 0 && returns[c][p][i] == returns[c][p][i - 1] + 1)
+                continue;
+              for (int j = 0; j < returns[c][q].size() && j < taken[c][q].size(); j++) begin
+                if (taken[c][q][j] <= taken[c][p][i] || sub_bank(address[c][q][j]) != sub_bank(address[c][p][i]))
+                  continue;
+                if (taken[c][q][j] >= taken[c][p][i] + 8 && returns[c][p][i] - INDEX_LATENCY > taken[c][q][j]
+                    && (j == 0 || returns[c][q][j - 1] - INDEX_LATENCY <= taken[c][q][j]))
+                  meetings++;
+                if (returns[c][p][i] > returns[c][q][j])
+                  fail($sformatf("cl%0d_ix%0d read of record %0d taken in cycle %0d returned in cycle %0d, after cl%0d_ix%0d's read of record %0d on the same sub-bank taken in cycle %0d and returned in cycle %0d",
+                                 c, p, address[c][p][i], taken[c][p][i], returns[c][p][i], c, q, address[c][q][j],
+                                 taken[c][q][j], returns[c][q][j]), "index order across ports beside streams");
+              end
+            end
+      end
+
+      for (int d = 4; d <= 7; d++) begin
+        stop_stream(d);
+        finish_stream(d);
+      end
+      all_traffic_off();
+      note($sformatf("index reads beside streams: %0d reads still waited after a newer read of the other port, 8 or more cycles younger, was taken",
+                     meetings));
+      if (meetings == 0)
+        fail("index reads beside streams: no read waited 8 cycles behind a newer read of the other port");
     endtask
 
     // ------------------------------------------------------------------
