@@ -3444,7 +3444,8 @@ module kangaroo_srf_tb;
       oldest_first();
       one_sub_bank_queues();
       index_oldest_across_ports();
-      index_order_beside_streams();
+      index_order_beside_streams(0, 8, 96);
+      index_order_beside_streams(1, 1, 192);
 
       // random addresses while a write stream fills other lines, then the written lines
       wr_mode = 1;
@@ -3635,19 +3636,24 @@ module kangaroo_srf_tb;
       index_pair_burst(address);
     endtask
 
-    // Port 0 of every cluster reads one sub-bank in every cycle and port 1 reads it in bursts of
-    // four, four cycles in twelve, while three read streams and a write stream run at full rate.
-    // Stream lines that run out of slack take the sub-bank ahead of the index reads, so a read of
-    // port 0 can still wait when port 1 sends its next burst eight cycles later. A read is at the
-    // pins 6 cycles after it is served unless it waits for the previous read of its port, so a
-    // read that returns later than a newer read of the other port on the same sub-bank, and not
-    // right after the previous read of its own port, was served after it. The run counts the
-    // meetings in which the newer read was the oldest of its port and the older one still waited
-    // after it was taken, and fails when there were none.
-    task index_order_beside_streams();
+    // For window cycles, one index port of every cluster reads one sub-bank in every cycle and the
+    // other reads it in bursts of four, four cycles in twelve, while three read streams and a
+    // write stream run at full rate. Stream lines that run out of slack take the sub-bank ahead of the index reads, so
+    // a read of the busy port can still wait when the other port sends its next burst eight
+    // cycles later. A read is at the pins 6 cycles after it is served unless it waits for the
+    // previous read of its port, so a read that returns later than a newer read of the other port
+    // on the same sub-bank, and not right after the previous read of its own port, was served
+    // after it. The run counts the meetings in which the newer read, at least min_gap cycles
+    // younger, was the oldest of its port and the older one still waited after it was taken, and
+    // fails when there were none.
+    //
+    // The busy port's reads nearly always return right after the previous one, so they are
+    // seldom judged. The run is therefore made once with each port busy. With port 1 busy the
+    // meetings are counted from a gap of one cycle, and each port must have some.
+    task index_order_beside_streams(int busy, int min_gap, int window);
       int bases [3] = '{0, 16, 32};
-      int meetings;
-      meetings = 0;
+      int meetings [2];
+      meetings = '{0, 0};
 
       wait_index_idle();
       for (int k = 0; k < 3; k++) begin
@@ -3670,11 +3676,11 @@ module kangaroo_srf_tb;
 
         ix_sub = sub;
         ix_mode = 1;
-        for (int n = 0; n < 400; n++) begin
+        for (int n = 0; n < window + 304; n++) begin
           int open;
           for (int c = 0; c < 8; c++) begin
-            ix_remaining[c][0] = (n < 96);
-            ix_remaining[c][1] = (n < 96 && n % 12 < 4);
+            ix_remaining[c][busy] = (n < window);
+            ix_remaining[c][1 - busy] = (n < window && n % 12 < 4);
           end
           @(cycle_done);
           open = 0;
@@ -3688,7 +3694,7 @@ module kangaroo_srf_tb;
               end
               open += ix_remaining[c][p] + ix_pending[c][p] + ix_outstanding[c][p].size();
             end
-          if (n >= 96 && open == 0)
+          if (n >= window && open == 0)
             break;
         end
         ix_mode = 0;
@@ -3704,9 +3710,9 @@ module kangaroo_srf_tb;
               for (int j = 0; j < returns[c][q].size() && j < taken[c][q].size(); j++) begin
                 if (taken[c][q][j] <= taken[c][p][i] || sub_bank(address[c][q][j]) != sub_bank(address[c][p][i]))
                   continue;
-                if (taken[c][q][j] >= taken[c][p][i] + 8 && returns[c][p][i] - INDEX_LATENCY > taken[c][q][j]
+                if (taken[c][q][j] >= taken[c][p][i] + min_gap && returns[c][p][i] - INDEX_LATENCY > taken[c][q][j]
                     && (j == 0 || returns[c][q][j - 1] - INDEX_LATENCY <= taken[c][q][j]))
-                  meetings++;
+                  meetings[p]++;
                 if (returns[c][p][i] > returns[c][q][j])
                   fail($sformatf("cl%0d_ix%0d read of record %0d taken in cycle %0d returned in cycle %0d, after cl%0d_ix%0d's read of record %0d on the same sub-bank taken in cycle %0d and returned in cycle %0d",
                                  c, p, address[c][p][i], taken[c][p][i], returns[c][p][i], c, q, address[c][q][j],
@@ -3720,10 +3726,18 @@ module kangaroo_srf_tb;
         finish_stream(d);
       end
       all_traffic_off();
-      note($sformatf("index reads beside streams: %0d reads still waited after a newer read of the other port, 8 or more cycles younger, was taken",
-                     meetings));
-      if (meetings == 0)
-        fail("index reads beside streams: no read waited 8 cycles behind a newer read of the other port");
+      note($sformatf("index reads beside streams, port %0d busy: %0d reads of port 0 and %0d of port 1 still waited after a newer read of the other port, %0d or more cycles younger, was taken",
+                     busy, meetings[0], meetings[1], min_gap));
+      if (meetings[0] + meetings[1] == 0)
+        fail($sformatf("index reads beside streams, port %0d busy: no read waited behind a newer read of the other port, %0d or more cycles younger",
+                       busy, min_gap));
+
+      // With port 1 busy, both ports must have had an older read judged.
+      if (busy == 1)
+        for (int p = 0; p < 2; p++)
+          if (meetings[p] == 0)
+            fail($sformatf("index reads beside streams, port 1 busy: no read of port %0d waited behind a newer read of the other port",
+                           p));
     endtask
 
     // ------------------------------------------------------------------
