@@ -11,9 +11,9 @@ copies of the SRF partition `srf_part` and one switch partition `cs_switch`, wit
 
 ![Routed top of run kangaroo_srf-route-21 (make top-image): the four SRF partitions (blue) and the switch (green) in a row with their SRAM rows (grey) along their north edges, the top's cells (orange) in the channels and the logic column, with the memory port's store lanes in the north channel, and the PLL (red) with its keep-out ring in the northeast corner](runs/kangaroo_srf_layout.png)
 
-The design is **not signed off**. Commit 6abf03e mends five faults found at the pins, each at its
-cause and each with a bench run or a check that fails without the mend (record: Five design
-faults, and every level laid out again):
+The design is **not signed off**. Commits 6abf03e and 8dd02dc mend six faults found at the pins,
+each at its cause and each with a bench run or a check that fails without the mend (record: Five
+design faults, and every level laid out again):
 
 | fault | mend | test |
 |---|---|---|
@@ -22,6 +22,7 @@ faults, and every level laid out again):
 | the last lines of a closed write stream, and a full load lane's line, wait without bound behind index reads | a closed write buffer's lines and merge read are urgent, and the forecast no longer wraps on a full buffer (`srf_write_buffer`) | bench run `index` |
 | at a stream depth of 2, conditional read refills miss their 11-cycle bound | `srf_bank` refuses any depth but 3 at elaboration | `make stream-depth` |
 | the crossing into the register port's read data admitted every register with a generated name | the response flops keep their names, and the entry names them alone | `make crossing-names` |
+| index reads of one sub-bank were served newest first, so an older read of one port waited behind newer reads of both | an index port's queue selects the oldest entry of each sub-bank, and the arbiter orders the two ports' entries by their allocation order (`srf_index_port`, `srf_arbiter`) | bench run `index` |
 
 Every level is laid out again with them. Both partitions give **SIGNOFF PASS** on the mended RTL, built from an empty build folder at commit
 194ae4d (runs `srf_part-route-12`, 29 checks, setup +12.2 ps, hold +5.2 ps, and
@@ -221,14 +222,6 @@ with their figures):
   6abf03e's mends is signed off or has flat timing, and the top's routed figures below are
   those of run `kangaroo_srf-route-21`, which predates them. Sign-off's crossing check passes 13
   of 13 on route-28's placed database with the new crossing entries.
-- An index port's queue issues the newest waiting read of a sub-bank first, where the
-  interface's sub-bank arbitration and the module's own header give the oldest: in
-  `srf_index_port`, `older[e]` collects the entries allocated after entry `e`, and an entry is
-  selected when no such entry matches its sub-bank. Reads still return in request order, so the
-  pins show it only as latency (a read waited 16 cycles while five newer reads of its port went
-  ahead, seen by a monitor, not committed, in the `index` run of commit b08558f with both ports on
-  one sub-bank), and a read that meets conflicts has no
-  bound in either order. It is not mended, since every level would have to be laid out again.
 
 - The top's timing on the routed database (run `kangaroo_srf-route-21`, route-18 through the
   ECO): setup -199 ps at SS on 283 endpoints, most of them in the memory port (`st_mask_q` into
@@ -271,9 +264,7 @@ with their figures):
   pins and has not been routed.
 - No bound is given for the end of a memory load, whose lines can lose their sub-bank, the write
   path and the read path for its merge read to urgent lines of the other engines, or for the wait
-  of an index read that meets bank conflicts. The arbiter compares the two index ports' reads by
-  four-bit stamps, which order them only while neither has waited eight cycles. Both are stated
-  in the interface as unbounded.
+  of an index read that meets bank conflicts. Both are stated in the interface as unbounded.
 - The bench's PLL model locks after any change of its configuration, so no configuration that
   fails to lock can be driven; the `lock_loss` run replaces a value during its relock wait
   instead, a case that the bench reaches only when the reference moves within about six
@@ -288,8 +279,15 @@ with their figures):
 - The top's detailed router peaked at 22.3 GB in run `kangaroo_srf-route-11` with nothing else
   running (35.4 GB in route-10, where it was killed with a partition run beside it), so no other
   large run should share the machine with that stage.
-- One mutant of sign-off's run at the top survives (29 of 30, 20 of 20 in control, on the
-  bench of commit 0b6d3b3). The bench now catches the other two: a STOP that meets
+- Sign-off's mutant check on commit 12eb76f (RTL of commit 8dd02dc) catches 29 of 30 at the top
+  and 19 of 20 in control, and 28 of 30 and 17 of 20 in `srf_part`. Two survivors were in the
+  index arbiter's allocation-order matrix (`srf_arbiter.sv:105` in `srf_part`, and
+  `srf_arbiter.sv:98` at the top), each holding one bit of it at 0, so that one entry of port 0
+  lost to a newer entry of port 1. The `index` run of commit 3b31dfd also runs its reads beside
+  streams with port 1 busy and port 0 in bursts, and catches both: `srf_part`'s check on that
+  bench gives 28 of 30 and 18 of 20, and the top's mutant was caught by its own mutant bench
+  rebuilt on that bench (two failing reads), not by a full run of the top's mutant check. One
+  mutant of the top's run on the bench of commit 0b6d3b3 survives as before. The bench now catches the other two: a STOP that meets
   the end of its own stream must leave another engine's stream running (`srf_stream_control.sv:280`,
   `streams` run), and a stopped store sends no further beat (`srf_mem_port.sv:320`, `memory` run).
   The survivor at `srf_arbiter.sv:80` gives a load's merge read with slack the rank of an urgent
@@ -308,8 +306,8 @@ with their figures):
     urgent only while another slot is complete, so only a line with slack loses the write path
     to the load lane for a cycle. In the 12 runs the forecast changed 12,565 times, never while
     urgent.
-  - `srf_arbiter.sv:217` lets a load lane's merge read claim the write path, and
-    `srf_arbiter.sv:219` hands the write path to the write buffer in the cycle after a load line's
+  - `srf_arbiter.sv:236` lets a load lane's merge read claim the write path, and
+    `srf_arbiter.sv:238` hands the write path to the write buffer in the cycle after a load line's
     grant. An urgent write line wins in both cases, so only the cycles of lines with slack move.
     The load lane's credits keep it from overrunning, `mem_ld_ready` follows the partitions'
     load flags, and a load's end has no bound.
@@ -323,15 +321,12 @@ with their figures):
   - `cs_lane_buffer.sv:57` lets lane 4 ask for a refill in a START's cycle. That needs records
     of the previous conditional read still to fetch, which the controller's refusal, a STOP
     and a reset all rule out.
-- `srf_index_port.sv:57` (entry 3 selected for sub-bank 3 beside another match, in port 1)
-  survives. The `index` run now fills both ports' queues with reads of one sub-bank, which
-  allocates entry 3 several hundred times, but the mutant never acts. A queue issues the newest
-  waiting read of each sub-bank first, where the interface's sub-bank arbitration names the
-  oldest. Entry 3 is only allocated to a full queue, whose ready then stays low for two cycles,
-  so entry 3 is the newest read of its sub-bank and goes first. The mutant would need entry 3
-  to wait three cycles after a grant on another sub-bank had freed a lower entry. Reads return
-  in request order and a read that meets conflicts has no bound, so the issue order does not
-  show at the pins.
+- The `index` run's order checks judge a read only where a newer read of the other port went
+  ahead while it waited and it did not return right after its own port's previous read. Two
+  reads allocated in the same cycle are never judged, since the interface leaves their order
+  free, and the top's matrix mutant above fails only two reads of cluster 1, so a change of
+  timing could lose it. Its streams of 8,192 records may end before the later sub-banks' reads,
+  which then meet less stream traffic; this was not checked.
 - The bench does not check the end bounds of the stream kinds (the record and STOP columns of
   the interface's kinds table). `tail_done` only allows 200 cycles after the last record, where
   the `index` run reads 25 cycles for kind 2, 31 for kind 4 and 28 for kind 5 against bounds of
