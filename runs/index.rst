@@ -130,6 +130,8 @@ kangaroo_srf-route-28    top        first route  -0.068    -1.1        -0.018   
 kangaroo_srf-route-28    top        balance      -0.065    -1.1        -0.013    0          n/a   5,981      17fa5c3
 kangaroo_srf-route-28    top        global route -0.222    -0.7        -0.029    44         n/a   6,401      17fa5c3
 kangaroo_srf-route-28    top        detail route -0.219    -65.7       -0.047    n/a        15    6,401      17fa5c3
+srf_part-route-13        srf_part   final        +0.009    0.000       +0.004    0          0     8,128      8dd02dc
+cs_switch-route-13       cs_switch  final        +0.003    0.000       +0.005    0          0     3,930      8dd02dc
 ======================== ========== ============ ========= =========== ========= ========== ===== ========== ===========
 
 Records

@@ -11,7 +11,7 @@ cs_switch,exceptions,7
 cs_switch,hold_slack_ns,0.004527
 cs_switch,max_delays_ns,0.4
 cs_switch,period_ns,0.8889
-cs_switch,power_mw,12.3817
+cs_switch,power_mw,12.3796
 cs_switch,setup_slack_ns,0.002833
 cs_switch,synth_cells,22370
 cs_switch,timed_endpoints,26287
@@ -37,16 +37,16 @@ srf_part,bench_cond_read_cycles,128
 srf_part,bench_cond_write_cycles,128
 srf_part,bench_index_cycles,1024
 srf_part,bench_seq_cycles,1024
-srf_part,cell_area_um2,8108.13
+srf_part,cell_area_um2,8127.87
 srf_part,core_area_um2,36560.3
 srf_part,die_area_um2,36748.9
 srf_part,excepted_endpoints,32
 srf_part,exceptions,7
-srf_part,hold_slack_ns,0.001157
+srf_part,hold_slack_ns,0.003696
 srf_part,max_delays_ns,0.4
 srf_part,period_ns,0.8889
-srf_part,power_mw,82.1077
-srf_part,setup_slack_ns,0.014542
-srf_part,synth_cells,54835
-srf_part,timed_endpoints,51758
-srf_part,wire_length_um,481685
+srf_part,power_mw,82.1024
+srf_part,setup_slack_ns,0.008645
+srf_part,synth_cells,55055
+srf_part,timed_endpoints,51558
+srf_part,wire_length_um,482074
