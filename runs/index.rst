@@ -132,6 +132,12 @@ kangaroo_srf-route-28    top        global route -0.222    -0.7        -0.029   
 kangaroo_srf-route-28    top        detail route -0.219    -65.7       -0.047    n/a        15    6,401      17fa5c3
 srf_part-route-13        srf_part   final        +0.009    0.000       +0.004    0          0     8,128      8dd02dc
 cs_switch-route-13       cs_switch  final        +0.003    0.000       +0.005    0          0     3,930      8dd02dc
+kangaroo_srf-route-29    top        detail place -0.165    -2.7        -0.033    n/a        n/a   5,297      8dd02dc
+kangaroo_srf-route-29    top        clock tree   -0.115    -1.6        -0.009    n/a        n/a   5,957      8dd02dc
+kangaroo_srf-route-29    top        balance      -0.070    -2.0        -0.013    0          n/a   5,960      8dd02dc
+kangaroo_srf-route-29    top        first route  -0.070    -1.8        -0.014    0          n/a   n/a        8dd02dc
+kangaroo_srf-route-29    top        global route -0.021    -0.7        -0.023    0          n/a   6,376      8dd02dc
+kangaroo_srf-route-29    top        detail route -0.180    -10.2       -0.033    n/a        100   6,376      8dd02dc
 ======================== ========== ============ ========= =========== ========= ========== ===== ========== ===========
 
 Records
@@ -240,3 +246,7 @@ Records
 - ``kangaroo_srf-route-28`` routed: slew repair at global route left a 220 um wire
   at -222 ps, the detailed route at 12 threads, sign-off's timing on its database before the ECO, and
   the ECO's step for long wires, stopped in its reroute (record: The mended top, routed).
+- ``srf_part-route-13``, ``cs_switch-route-13`` and ``kangaroo_srf-route-29``: index reads served
+  oldest first, both partitions built again and signed off, and the top through its detailed
+  route with sign-off's timing and routing on it before the ECO (record: Index reads oldest
+  first, and every level laid out again).

@@ -24,15 +24,14 @@ design faults, and every level laid out again):
 | the crossing into the register port's read data admitted every register with a generated name | the response flops keep their names, and the entry names them alone | `make crossing-names` |
 | index reads of one sub-bank were served newest first, so an older read of one port waited behind newer reads of both | an index port's queue selects the oldest entry of each sub-bank, and the arbiter orders the two ports' entries by their allocation order (`srf_index_port`, `srf_arbiter`) | bench run `index` |
 
-Every level is laid out again with them. Both partitions give **SIGNOFF PASS** on the mended RTL, built from an empty build folder at commit
-194ae4d (runs `srf_part-route-12`, 29 checks, setup +12.2 ps, hold +5.2 ps, and
-`cs_switch-route-12`, 28 checks, setup +4.1 ps, hold +5.0 ps). The top on the mended RTL (run `kangaroo_srf-route-28`, commit 17fa5c3) is routed,
-with 15 router markers, but its ECO, views and sign-off have not run. Sign-off's timing on its
-detailed route's database, before the ECO, reads setup -218.6 ps at SS on 1,635 endpoints
-(-65.7 ns), hold -47.2 ps at FF on 98 and shift hold -27.3 ps at SS; its worst path is one
-220 um wire from `u_srf0`'s `mem0_st_valid` into the memory port, for which the top's ECO now
-adds repeaters (commit c5d5e9c, which read -79.5 ps before the ECO's reroute, on parasitics
-without the new nets; record: The mended top, routed).
+Every level is laid out again with them, from an empty build folder. Both partitions give
+**SIGNOFF PASS** on the RTL of commit 8dd02dc (runs `srf_part-route-13`, 29 checks, setup +8.6 ps,
+hold +3.7 ps, and `cs_switch-route-13`, 28 checks, setup +2.8 ps, hold +4.5 ps). The top on
+that RTL (run `kangaroo_srf-route-29`) is routed, with 100 router markers, but its ECO, views and
+sign-off have not run. Sign-off's timing on its detailed route's database, before the ECO,
+reads setup -180.1 ps at SS on 333 endpoints (-10.2 ns), most in the memory port's store
+slices, hold -32.6 ps at FF on 25 and shift hold -38.0 ps at SS; its clock check passes (record:
+Index reads oldest first, and every level laid out again).
 
 The top's last routed database with a sign-off run, `kangaroo_srf-route-21` (route-18's routed
 database of commit e23b450 through the ECO stage of commit bdcab19), predates these mends and the
@@ -58,7 +57,10 @@ clone with an empty build folder and an empty HOME, which builds every level and
 runs sign-off and the project's own checks. The partitions take about 3 to 4 hours to their
 sign-off on a machine that is also running CI, and the top's stages to its views about 5 hours at
 8 threads, with its sign-off about 1 h 20 min (the detailed route of run `kangaroo_srf-route-28` alone took
-2 h 37 min at 12 threads), so the run does not fit one working session; its
+2 h 37 min at 12 threads). On a faster machine the partitions took about an hour each to their
+views and 25 minutes each to sign off, and route-29 took 3 h 20 min from the top's floorplan
+to its detailed route, of which 1 h 12 min in the detailed route at 12 threads, so the run still
+does not fit one working session; its
 build folder keeps every finished stage, and make takes it up from there. No run has yet taken
 the top through sign-off on the mended RTL.
 
@@ -70,13 +72,13 @@ typical-only or hand-written, so every timing figure that involves them is an es
 
 | target | specification | measured | run |
 |---|---|---|---|
-| setup, SS | met at every level (0.8889 ns) | in sign-off `srf_part` +12.2 ps and `cs_switch` +4.1 ps (route-12); top -199.2 ps routed on 283 endpoints, most of them in the memory port (route-21, route-18 through the ECO), -201.1 ps on 529 (route-18, no ECO), -209.8 ps on 979 (route-16), -259.7 ps on 1,281 (route-11); flat -199.2 ps on the memory port and -8.2 ps at FF (route-21) | srf_part-route-12 and cs_switch-route-12 (194ae4d), kangaroo_srf-route-21 (bdcab19 on e23b450), -18 (e23b450), -16 (b3bfcf0), -11 (2d9dd1d) |
-| hold, FF | met at every level | in sign-off `srf_part` +5.2 ps and `cs_switch` +5.0 ps (route-12); top met in the functional mode at every corner, removal +12.4 ps at FF (route-21), -24.0 ps on 77 endpoints before the ECO (route-18), -41.6 ps (route-16); scan shift -114.5 ps at SS and -34.4 ps at FF into the register port (route-21); flat +2.2 ps at FF (route-21) | as above |
-| conditional write, 1,024 records | 128 cycles | 128 | bench workload, dce09b2, 5f2b69f and 194ae4d |
-| conditional read, 1,024 records | 128 cycles | 128 | bench workload, dce09b2, 5f2b69f and 194ae4d |
-| three reads and a write per cluster, 1,024 records each | 1,024 cycles | 1,024 | bench workload, dce09b2, 5f2b69f and 194ae4d |
-| index reads beside them, 1,024 per port | 1,024 cycles | 1,024 | bench workload, dce09b2, 5f2b69f and 194ae4d |
-| mutants caught | 85% of 30, 70% of 20 in control | pass at every level; top 29 of 30 and 20 of 20 in control, `srf_part` 28 and 17, `cs_switch` 27 and 18 | signoff mutants, bench of commit 0b6d3b3 |
+| setup, SS | met at every level (0.8889 ns) | in sign-off `srf_part` +8.6 ps and `cs_switch` +2.8 ps (route-13); top -180.1 ps on 333 endpoints on route-29's detailed route before its ECO; top -199.2 ps routed on 283 endpoints, most of them in the memory port (route-21, route-18 through the ECO), -201.1 ps on 529 (route-18, no ECO), -209.8 ps on 979 (route-16), -259.7 ps on 1,281 (route-11); flat -199.2 ps on the memory port and -8.2 ps at FF (route-21) | srf_part-route-13 and cs_switch-route-13 (8dd02dc), kangaroo_srf-route-29 (8dd02dc), kangaroo_srf-route-21 (bdcab19 on e23b450), -18 (e23b450), -16 (b3bfcf0), -11 (2d9dd1d) |
+| hold, FF | met at every level | in sign-off `srf_part` +3.7 ps and `cs_switch` +4.5 ps (route-13); top -32.6 ps at FF on 25 endpoints on route-29's detailed route before its ECO; top met in the functional mode at every corner, removal +12.4 ps at FF (route-21), -24.0 ps on 77 endpoints before the ECO (route-18), -41.6 ps (route-16); scan shift -114.5 ps at SS and -34.4 ps at FF into the register port (route-21); flat +2.2 ps at FF (route-21) | as above |
+| conditional write, 1,024 records | 128 cycles | 128 | bench workload, dce09b2, 5f2b69f, 194ae4d and 3b31dfd |
+| conditional read, 1,024 records | 128 cycles | 128 | bench workload, dce09b2, 5f2b69f, 194ae4d and 3b31dfd |
+| three reads and a write per cluster, 1,024 records each | 1,024 cycles | 1,024 | bench workload, dce09b2, 5f2b69f, 194ae4d and 3b31dfd |
+| index reads beside them, 1,024 per port | 1,024 cycles | 1,024 | bench workload, dce09b2, 5f2b69f, 194ae4d and 3b31dfd |
+| mutants caught | 85% of 30, 70% of 20 in control | pass at every level; top 29 of 30 and 20 of 20 in control, `srf_part` 28 and 18, `cs_switch` 28 and 18 | signoff mutants in CI, commit 54d2607 |
 | coverage | 90% of lines and branches | pass at every level (99.60% of lines, 98.84% of branches at the top) | signoff coverage, 7584ecc |
 | SLVT share | at most 25% of cells | 6.8% `srf_part`, 17.9% `cs_switch`, 9.4% top, routed; top 13.8% in run kangaroo_srf-route-8 (flow report) | make slvt on srf_part-route-4, cs_switch-route-5, kangaroo_srf-route-4 |
 | utilization at RTL freeze | `srf_part` 52%, `cs_switch` 50% | 52.5% and 52.0% at placement, which the floorplan check holds; 53.3% and 55.8% routed (`cs_switch` was 60.3% before its shift stage stopped giving every input 40 ps of hold) | srf_part-route-8, cs_switch-route-8 (flow reports) |
@@ -207,21 +209,19 @@ Closed:
 Open (the misses of sign-off and of the project's own checks are listed in `signoff/pending`
 with their figures):
 
-- The top on the mended RTL: run `kangaroo_srf-route-28` is routed (15 markers), and its ECO,
+- The top on the mended RTL: run `kangaroo_srf-route-29` is routed (100 markers), and its ECO,
   views and sign-off have not run. Sign-off's timing on the detailed route's database, before
-  the ECO, reads setup -218.6 ps at SS on 1,635 endpoints, -90.7 ps at TT and -16.5 ps at FF,
-  hold -47.2 ps at FF on 98 endpoints (`u_active_west` into `u_active_pin`), removal -7.8 ps at
-  FF, shift hold -27.3 ps at SS, 25 pins over the slew limit and 23 partition pins over the load
-  limit, port-register skew of 100.3 ps at FF and 77.9 ps at TT against 44.4 ps (route-21: 57.4 ps
-  at FF, passing at TT), and 15 router markers read as 3 shorts at the partitions' edges. The worst setup paths are `u_srf0`'s `mem0_st_valid` into `st_push_q[0]` and `[1]`
-  (-219 and -162 ps, 367 ps in one 220 um wire that slew repair leaves since its pin meets the
-  limit), a command copy `g_cmd_part[0]` (-139 ps) and the store slices' `copy_st_valid_q`
-  (-136 ps). The ECO's step of commit c5d5e9c repeats such wires. The global route's slew repair
-  put 2,403 buffers into 1,023 nets and took setup from -67 to -298 ps before its setup repair;
-  the cause was not looked into. Until the ECO and sign-off have run, no top with commit
-  6abf03e's mends is signed off or has flat timing, and the top's routed figures below are
-  those of run `kangaroo_srf-route-21`, which predates them. Sign-off's crossing check passes 13
-  of 13 on route-28's placed database with the new crossing entries.
+  the ECO, reads setup -180.1 ps at SS on 333 endpoints (`g_out_slice[0].copy_mask_q` into
+  `copy_st_valid_q`), hold -32.6 ps at FF on 25 endpoints (`g_tap[3].u_tap.lane0_q` into `sum`),
+  removal -2.9 ps at FF, shift hold -38.0 ps at SS (the register port's read data), 9 pins over
+  the slew limit (`u_srf1/scan_en` 0.163 ns against 0.028 ns) and 34 partition pins over the load
+  limit (15.0 fF against 10), and 100 router markers, 64 of them shorts of top nets on M4 to M6
+  at the partitions' shapes and straps (route-28: 15 markers, 3 shorts). Its clock check passes.
+  Until the ECO and sign-off have run, no top with commit 6abf03e's and 8dd02dc's mends is signed
+  off or has flat timing, and the top's routed figures below are those of run
+  `kangaroo_srf-route-21`, which predates them. Sign-off's crossing check passed 13 of 13 on
+  route-28's placed database with the crossing entries of commit 6abf03e; it has not run on
+  route-29.
 
 - The top's timing on the routed database (run `kangaroo_srf-route-21`, route-18 through the
   ECO): setup -199 ps at SS on 283 endpoints, most of them in the memory port (`st_mask_q` into
@@ -279,20 +279,15 @@ with their figures):
 - The top's detailed router peaked at 22.3 GB in run `kangaroo_srf-route-11` with nothing else
   running (35.4 GB in route-10, where it was killed with a partition run beside it), so no other
   large run should share the machine with that stage.
-- Sign-off's mutant check on commit 12eb76f (RTL of commit 8dd02dc) catches 29 of 30 at the top
-  and 19 of 20 in control, and 28 of 30 and 17 of 20 in `srf_part`. Two survivors were in the
-  index arbiter's allocation-order matrix (`srf_arbiter.sv:105` in `srf_part`, and
-  `srf_arbiter.sv:98` at the top), each holding one bit of it at 0, so that one entry of port 0
-  lost to a newer entry of port 1. The `index` run of commit 3b31dfd also runs its reads beside
-  streams with port 1 busy and port 0 in bursts, and catches both: `srf_part`'s check on that
-  bench gives 28 of 30 and 18 of 20, and the top's mutant was caught by its own mutant bench
-  rebuilt on that bench (two failing reads), not by a full run of the top's mutant check. One
-  mutant of the top's run on the bench of commit 0b6d3b3 survives as before. The bench now catches the other two: a STOP that meets
-  the end of its own stream must leave another engine's stream running (`srf_stream_control.sv:280`,
-  `streams` run), and a stopped store sends no further beat (`srf_mem_port.sv:320`, `memory` run).
-  The survivor at `srf_arbiter.sv:80` gives a load's merge read with slack the rank of an urgent
-  memory line, so that read goes ahead of a write line with slack on the same sub-bank. The
-  interface leaves the order of lines with slack free, so no rule at the pins can catch it.
+- Sign-off's mutant check catches 29 of 30 at the top and 20 of 20 in control (CI on commit
+  54d2607). Its one survivor, `srf_arbiter.sv:80`, gives a load's merge read with slack the rank
+  of an urgent memory line, so that read goes ahead of a write line with slack on the same
+  sub-bank. The interface leaves the order of lines with slack free, so no rule at the pins can
+  catch it. On commit 12eb76f two more survived, each holding one bit of the index arbiter's
+  allocation-order matrix at 0 (`srf_arbiter.sv:105` in `srf_part`, `srf_arbiter.sv:98` at the
+  top), so that one entry of port 0 lost to a newer entry of port 1. The `index` run of commit
+  3b31dfd also runs its reads beside streams with port 1 busy and port 0 in bursts, and catches
+  both.
 - Ten mutants of the partitions' sign-off survived on the bench of commit 194ae4d (five in
   `srf_part`, five in `cs_switch`). The `conditional` run now catches one (sign-off's mutant check
   in CI on commit b08558f no longer lists it): a STOP of any engine ended the compaction
@@ -437,4 +432,7 @@ elsewhere. The top's placement and global-route figures of runs `kangaroo_srf-ro
 are of commits 1c184f6 and bfed6bd. Runs `srf_part-route-12` and `cs_switch-route-12` are of commit 194ae4d, and
 run `kangaroo_srf-route-28` of commit 17fa5c3, which differs from 194ae4d only in the top's
 placement script; route-28's detailed route ran at 12 threads, and its ECO step for long wires is
-of commit c5d5e9c. The bench additions for the partitions' mutants are of commit b08558f.
+of commit c5d5e9c. The bench additions for the partitions' mutants are of commit b08558f. Runs
+`srf_part-route-13`, `cs_switch-route-13` and `kangaroo_srf-route-29` are of commit 8dd02dc (the
+switch was built at commit fec06b1, whose switch RTL and flow are the same), and the bench's
+index order tests of commits 12eb76f and 3b31dfd.
