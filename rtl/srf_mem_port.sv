@@ -303,7 +303,6 @@ module srf_mem_port (
 
   always_ff @(posedge clk) begin
     st_beats_q   <= beats_next;
-    st_mask_q    <= mask_next;
     beats_zero_q <= beats_next == 13'd0;
     beats_one_q  <= beats_next == 13'd1;
     beats_two_q  <= beats_next == 13'd2;
@@ -313,6 +312,14 @@ module srf_mem_port (
       avail_one_q[l]  <= avail_next[l] == 4'd1;
       avail_full_q[l] <= avail_next[l] == 4'd15;
     end
+  end
+
+  // The beat control's own mask, which the beat valid's cone reads. Each output slice keeps a
+  // copy with the same next state, so this one is marked keep as well, to stay with the beat
+  // control rather than be merged into a slice's copy across the die.
+  (* keep *)
+  always_ff @(posedge clk) begin
+    st_mask_q <= mask_next;
   end
 
   always_ff @(posedge clk) begin
