@@ -49,6 +49,8 @@ kangaroo_srf_balance_INPUTS = $(kangaroo_srf_cts_INPUTS)
 # again on the global route.
 kangaroo_srf_hold_shift_INPUTS = flow/kangaroo_srf/test_clock.tcl
 kangaroo_srf_test_balance_INPUTS = flow/kangaroo_srf/test_clock.tcl
+# The top's global route runs the shared stage on its own estimate (flow/kangaroo_srf/groute.tcl).
+kangaroo_srf_groute_INPUTS = flow/groute.tcl
 
 .PHONY: $(foreach level,$(LEVELS),$(level)-backend $(level)-gds $(level)-final-shift) \
 	$(foreach level,$(LEVELS),$(level)-views)
