@@ -138,6 +138,11 @@ kangaroo_srf-route-29    top        balance      -0.070    -2.0        -0.013   
 kangaroo_srf-route-29    top        first route  -0.070    -1.8        -0.014    0          n/a   n/a        8dd02dc
 kangaroo_srf-route-29    top        global route -0.021    -0.7        -0.023    0          n/a   6,376      8dd02dc
 kangaroo_srf-route-29    top        detail route -0.180    -10.2       -0.033    n/a        100   6,376      8dd02dc
+kangaroo_srf-route-29    top        final        -0.217    -7.6        +0.008    n/a        100   6,397      8dd02dc
+kangaroo_srf-route-30    top        detail place -0.119    -2.1        -0.033    n/a        n/a   5,321      1f90801
+kangaroo_srf-route-30    top        clock tree   -0.111    -1.0        -0.019    n/a        n/a   6,024      1f90801
+kangaroo_srf-route-30    top        balance      -0.082    -2.9        -0.013    0          n/a   6,012      1f90801
+kangaroo_srf-route-30    top        first route  -0.153    -33.4       -0.016    0          n/a   n/a        c0eef13
 ======================== ========== ============ ========= =========== ========= ========== ===== ========== ===========
 
 Records
@@ -250,3 +255,7 @@ Records
   oldest first, both partitions built again and signed off, and the top through its detailed
   route with sign-off's timing and routing on it before the ECO (record: Index reads oldest
   first, and every level laid out again).
+- ``kangaroo_srf-route-29`` through its ECO, final stage and views, its full sign-off, flat
+  timing and clock-tree check, the beat control's mask kept apart in synthesis (commit 1f90801),
+  and ``kangaroo_srf-route-30`` on it (record: The top's ECO, its sign-off, and the beat
+  control's own mask).

@@ -9,7 +9,7 @@ expands conditional streams across the eight banks. The block is hardened in thr
 copies of the SRF partition `srf_part` and one switch partition `cs_switch`, with 32
 `fakeram_256x128` SRAMs and a PLL black box `srf_pll` whose views are in `views/`.
 
-![Routed top of run kangaroo_srf-route-21 (make top-image): the four SRF partitions (blue) and the switch (green) in a row with their SRAM rows (grey) along their north edges, the top's cells (orange) in the channels and the logic column, with the memory port's store lanes in the north channel, and the PLL (red) with its keep-out ring in the northeast corner](runs/kangaroo_srf_layout.png)
+![Routed top of run kangaroo_srf-route-29 after its ECO (make top-image): the four SRF partitions (blue) and the switch (green) in a row with their SRAM rows (grey) along their north edges, the top's cells (orange) in the channels and the logic column, with the memory port's store lanes in the north channel, and the PLL (red) with its keep-out ring in the northeast corner](runs/kangaroo_srf_layout.png)
 
 The design is **not signed off**. Commits 6abf03e and 8dd02dc mend six faults found at the pins,
 each at its cause and each with a bench run or a check that fails without the mend (record: Five
@@ -27,19 +27,25 @@ design faults, and every level laid out again):
 Every level is laid out again with them, from an empty build folder. Both partitions give
 **SIGNOFF PASS** on the RTL of commit 8dd02dc (runs `srf_part-route-13`, 29 checks, setup +8.6 ps,
 hold +3.7 ps, and `cs_switch-route-13`, 28 checks, setup +2.8 ps, hold +4.5 ps). The top on
-that RTL (run `kangaroo_srf-route-29`) is routed, with 100 router markers, but its ECO, views and
-sign-off have not run. Sign-off's timing on its detailed route's database, before the ECO,
-reads setup -180.1 ps at SS on 333 endpoints (-10.2 ns), most in the memory port's store
-slices, hold -32.6 ps at FF on 25 and shift hold -38.0 ps at SS; its clock check passes (record:
-Index reads oldest first, and every level laid out again).
+that RTL (run `kangaroo_srf-route-29`) went through its ECO, views and GDS, and its full sign-off
+is **not a pass**: setup -217.4 ps at SS on 221 endpoints (-7.58 ns), 194 of them in the memory
+port's store slices, and -20.1 ps at TT on 3; scan shift hold -33.0 ps at SS on 27 endpoints into the
+register port; 11 pins over the slew limit and 34 partition pins over the load limit; 100 router
+markers, 63 of them shorts at the partitions' edges, which LVS reads as 2 shorts, one of them
+between VDD and VSS, and 25 DRC faults in the same places; and its figures differ from those
+recorded for the top in `runs/signoff.csv`, which are of run `kangaroo_srf-route-12`. Hold in
+the functional mode, clocks, crossings, equivalence, the RTL match, gate-level simulation,
+mutants, the drop and the other checks pass, 24 in all (record: The top's ECO, its sign-off,
+and the beat control's own mask). Each miss is in `signoff/pending` with its figures.
 
-The top's last routed database with a sign-off run, `kangaroo_srf-route-21` (route-18's routed
-database of commit e23b450 through the ECO stage of commit bdcab19), predates these mends and the
-memory port of commit bfed6bd. It missed setup by 199 ps at SS on 283 endpoints, most of them in
-the memory port, and shift hold by 114.5 ps at SS. Its registers were reached at 633.7 ps mean
-against 595 ps, with 115.7 ps of skew against 100 ps, 29 pins missed the slew limit and 33
-partition pins the load limit, and its router left 62 markers at the partitions' edges, which LVS
-read as 3 shorts. Each miss is in `signoff/pending` with the commits that address it since.
+The worst setup paths start at a register that synthesis had merged across the die: the beat
+control's mask, merged into the west output slice's kept copy, so that the beat valid's cone
+read it 540 um away and sent its result back. Commit 1f90801 keeps that register apart, with
+nothing changed at the pins. The same path read -3.5 ps on route-29's global route, where the
+estimate priced its long nets well below sign-off's extraction, so from commit c0eef13 the top's
+global route takes 8% more resistance and 35% more capacitance on its signal layers. Run
+`kangaroo_srf-route-30` builds the top on both (see the record); no top of those commits is
+routed yet.
 
 The RTL was changed after its freeze (commit dce09b2) for the top's structural misses, each
 change reviewed once against the requirements and the plan (`doc/design_review.rst`, C-1 to
@@ -48,7 +54,8 @@ merged; the core reset leaves the column through a release pipeline of equal dep
 group; the memory port's handshakes end and start in registers beside its pins, and its store
 beat control starts at registered flags of its counts (commit bfed6bd, proved equal to commit
 1c184f6 by `make mem-port-equiv`); and the register port's behaviour around a core reset is
-stated exactly at the pins. The bench, coverage and mutants pass at every level on this RTL.
+stated exactly at the pins. The beat control's own mask is kept apart from the store slices'
+copies (commit 1f90801). The bench, coverage and mutants pass at every level on this RTL.
 
 ## Release
 
@@ -61,8 +68,9 @@ sign-off on a machine that is also running CI, and the top's stages to its views
 views and 25 minutes each to sign off, and route-29 took 3 h 20 min from the top's floorplan
 to its detailed route, of which 1 h 12 min in the detailed route at 12 threads, so the run still
 does not fit one working session; its
-build folder keeps every finished stage, and make takes it up from there. No run has yet taken
-the top through sign-off on the mended RTL.
+build folder keeps every finished stage, and make takes it up from there. Route-29's ECO took
+1 h 17 min at 12 threads, its final stage, views and GDS 6 minutes more, and its full sign-off
+1 h 57 min at `-j 4`, most of it in the DRC deck.
 
 ## Targets and results
 
@@ -72,8 +80,8 @@ typical-only or hand-written, so every timing figure that involves them is an es
 
 | target | specification | measured | run |
 |---|---|---|---|
-| setup, SS | met at every level (0.8889 ns) | in sign-off `srf_part` +8.6 ps and `cs_switch` +2.8 ps (route-13); top -180.1 ps on 333 endpoints on route-29's detailed route before its ECO; top -199.2 ps routed on 283 endpoints, most of them in the memory port (route-21, route-18 through the ECO), -201.1 ps on 529 (route-18, no ECO), -209.8 ps on 979 (route-16), -259.7 ps on 1,281 (route-11); flat -199.2 ps on the memory port and -8.2 ps at FF (route-21) | srf_part-route-13 and cs_switch-route-13 (8dd02dc), kangaroo_srf-route-29 (8dd02dc), kangaroo_srf-route-21 (bdcab19 on e23b450), -18 (e23b450), -16 (b3bfcf0), -11 (2d9dd1d) |
-| hold, FF | met at every level | in sign-off `srf_part` +3.7 ps and `cs_switch` +4.5 ps (route-13); top -32.6 ps at FF on 25 endpoints on route-29's detailed route before its ECO; top met in the functional mode at every corner, removal +12.4 ps at FF (route-21), -24.0 ps on 77 endpoints before the ECO (route-18), -41.6 ps (route-16); scan shift -114.5 ps at SS and -34.4 ps at FF into the register port (route-21); flat +2.2 ps at FF (route-21) | as above |
+| setup, SS | met at every level (0.8889 ns) | in sign-off `srf_part` +8.6 ps and `cs_switch` +2.8 ps (route-13); top **-217.4 ps** on 221 endpoints, 194 of them in the memory port's store slices, and -20.1 ps at TT on 3 (route-29 through its ECO; -180.1 ps on 333 on its detailed route before the ECO); earlier tops -199.2 ps on 283 (route-21), -209.8 ps on 979 (route-16), -259.7 ps on 1,281 (route-11); flat -217.4 ps at SS and +24.4 ps at FF (route-29) | srf_part-route-13 and cs_switch-route-13 (8dd02dc), kangaroo_srf-route-29 (8dd02dc), kangaroo_srf-route-21 (bdcab19 on e23b450), -16 (b3bfcf0), -11 (2d9dd1d) |
+| hold, FF | met at every level | in sign-off `srf_part` +3.7 ps and `cs_switch` +4.5 ps (route-13); top met in the functional mode at every corner (route-29 through its ECO; -32.6 ps at FF on 25 before it); scan shift **-33.0 ps** at SS on 27 endpoints into the register port (route-29; route-21: -114.5 ps); flat +12.1 ps at SS and -4.5 ps at FF on one endpoint, `g_tap[3].u_tap.lane0_q[4]` (route-29) | as above |
 | conditional write, 1,024 records | 128 cycles | 128 | bench workload, dce09b2, 5f2b69f, 194ae4d and 3b31dfd |
 | conditional read, 1,024 records | 128 cycles | 128 | bench workload, dce09b2, 5f2b69f, 194ae4d and 3b31dfd |
 | three reads and a write per cluster, 1,024 records each | 1,024 cycles | 1,024 | bench workload, dce09b2, 5f2b69f, 194ae4d and 3b31dfd |
@@ -83,14 +91,14 @@ typical-only or hand-written, so every timing figure that involves them is an es
 | SLVT share | at most 25% of cells | 6.8% `srf_part`, 17.9% `cs_switch`, 9.4% top, routed; top 13.8% in run kangaroo_srf-route-8 (flow report) | make slvt on srf_part-route-4, cs_switch-route-5, kangaroo_srf-route-4 |
 | utilization at RTL freeze | `srf_part` 52%, `cs_switch` 50% | 52.5% and 52.0% at placement, which the floorplan check holds; 53.3% and 55.8% routed (`cs_switch` was 60.3% before its shift stage stopped giving every input 40 ps of hold) | srf_part-route-8, cs_switch-route-8 (flow reports) |
 | top channels | at most 12 um | 12.0, 12.0, 11.976, 12.0 and 11.992 um between the blocks and beside the column, 6.0 um west, 11.84 um north, 10.08 um south; die 818.400 x 243.590 um (243.320 um in run kangaroo_srf-route-8, whose partitions are one row shorter); the PLL column is the one region that is not a channel | kangaroo_srf-route-4 (floorplan check on its final database), kangaroo_srf-route-8 (its abstract) |
-| clock insertion from the PLL pin | at most 595 ps | flat design 633.7 ps mean, 710.1 ps latest routed (`scan_lockup_38_core`, a scan lockup latch); partitions' registers 607.5 to 659.5 ps; **missed** (route-18: 633.1 and 707.6 ps; route-16: 658.3 and 787.4 ps) | make clock-tree on kangaroo_srf-route-21 |
-| clock skew | at most 100 ps | 115.7 ps over the flat design's 48,908 registers routed at SS, the latest being the 48 scan lockup latches at their falling edge (route-18: 107.7 ps, route-16: 153.7 ps, route-11: 205.9 ps): **missed**; commit 21699e0 puts the latches' falling edges among the flip-flops' rising edges on the global route (run kangaroo_srf-route-23), not yet routed | make clock-tree on kangaroo_srf-route-21 |
+| clock insertion from the PLL pin | at most 595 ps | flat design 630.4 ps mean, 664.3 ps latest routed (`u_mem_port.g_load_lane[7].lane_data_q[14]`); partitions' registers 621.9 to 636.8 ps mean; **missed** (route-21: 633.7 and 710.1 ps; route-16: 658.3 and 787.4 ps) | make clock-tree on kangaroo_srf-route-29 through its ECO |
+| clock skew | at most 100 ps | 73.7 ps over the flat design's 48,775 registers routed at SS, met (route-21: 115.7 ps, its latest registers the scan lockup latches at their falling edge; route-16: 153.7 ps) | make clock-tree on kangaroo_srf-route-29 through its ECO |
 | static IR drop | 3% (0.5% a partition, 2.5% top), 2% VDDPLL | both partitions within their share in sign-off; top VDD 1.36%, VSS 1.34%, VDDPLL 0.00% in sign-off (route-8: 1.28% each) | sign-off ir on srf_part-route-6, cs_switch-route-6, kangaroo_srf-route-11 and -8 |
 | scan | chains of at most 1,500 flops, shift simulation through every chain | 8 chains of 1,204 to 1,208 flops in `srf_part`, 623 to 630 in `cs_switch`, both shift clean (route-1 runs); top 40 chains of 751 to 1,328 flops through the partitions, 56 lockup latches, shift clean with the PLL configuration held | make scan-shift; kangaroo_srf-route-4 |
-| phase of `core_clk_out` | within 5% of the period of the port registers' clock (review finding DR-12) | -22.5 ps at SS and -43.5 ps at FF from the mean of the 3,632 port registers, against 44.4 ps (route-18: -20.7 and -42.1 ps; route-16: -18.2 and -42.2 ps; route-10: +61.4 ps at SS) | make clock-tree on kangaroo_srf-route-21, -18 and -16 |
+| phase of `core_clk_out` | within 5% of the period of the port registers' clock (review finding DR-12) | -10.5 ps at SS from the mean of the 3,632 port registers, against 44.4 ps (route-21: -22.5 ps at SS and -43.5 ps at FF) | make clock-tree on kangaroo_srf-route-29 (SS); route-21 |
 | four-state simulation | no unknown control output after reset | 81 control outputs known over 500 cycles | make four-state, CI at cbafc41 |
 | PLL keep-out, output load, configuration timing | clear ring, at most 12 fF, 120/60 ps | make pll-keepout and make pll-load pass on the routed top (route-4); `u_pll/cfg` setup slack +7,269.1 ps at SS and hold slack +263.0 ps at SS and +80.5 ps at FF beyond the view's 120 and 60 ps (make flat-timing, route-21) | kangaroo_srf-route-4, kangaroo_srf-route-21 |
-| cells | about 23,000 / 20,000 / 11,000 | 59,398 / 30,149 routed (route-2 runs); top 44,849 routed after its ECO (route-21; 44,595 before it, route-18) | route-2 runs, kangaroo_srf-route-21 and -18 |
+| cells | about 23,000 / 20,000 / 11,000 | 59,398 / 30,149 routed (route-2 runs); top 44,896 routed after its ECO (route-29; route-21: 44,849) | route-2 runs, kangaroo_srf-route-29 and -21 |
 
 ## What is closed and what is open
 
@@ -184,6 +192,10 @@ Closed:
 - The top's ECO on a routed database: it mends hold to every level's margins and its router
   stops after 15 rounds (commits bdcab19 and f7bbb37). On route-18 it took hold and removal to
   passing at every corner and the slew misses from 166 to 29 (run `kangaroo_srf-route-21`).
+  On route-29 it took functional hold from -32.6 ps at FF to passing at every corner.
+- The top's clock skew: 73.7 ps over the flat design's 48,775 registers at SS on route-29,
+  within the 100 ps, with the lockup latches' falling edges among the flip-flops' rising edges
+  (commit 21699e0), and sign-off's clock check passes.
 - CI: lock, configurations, bench, mutants and coverage at every level, both partitions through
   placement, early sign-off of every level, the floorplan check and its cases, the four-state
   simulation, the bench with its internal probes, the memory port's equivalence with commit
@@ -209,45 +221,36 @@ Closed:
 Open (the misses of sign-off and of the project's own checks are listed in `signoff/pending`
 with their figures):
 
-- The top on the mended RTL: run `kangaroo_srf-route-29` is routed (100 markers), and its ECO,
-  views and sign-off have not run. Sign-off's timing on the detailed route's database, before
-  the ECO, reads setup -180.1 ps at SS on 333 endpoints (`g_out_slice[0].copy_mask_q` into
-  `copy_st_valid_q`), hold -32.6 ps at FF on 25 endpoints (`g_tap[3].u_tap.lane0_q` into `sum`),
-  removal -2.9 ps at FF, shift hold -38.0 ps at SS (the register port's read data), 9 pins over
-  the slew limit (`u_srf1/scan_en` 0.163 ns against 0.028 ns) and 34 partition pins over the load
-  limit (15.0 fF against 10), and 100 router markers, 64 of them shorts of top nets on M4 to M6
-  at the partitions' shapes and straps (route-28: 15 markers, 3 shorts). Its clock check passes.
-  Until the ECO and sign-off have run, no top with commit 6abf03e's and 8dd02dc's mends is signed
-  off or has flat timing, and the top's routed figures below are those of run
-  `kangaroo_srf-route-21`, which predates them. Sign-off's crossing check passed 13 of 13 on
-  route-28's placed database with the crossing entries of commit 6abf03e; it has not run on
-  route-29.
-
-- The top's timing on the routed database (run `kangaroo_srf-route-21`, route-18 through the
-  ECO): setup -199 ps at SS on 283 endpoints, most of them in the memory port (`st_mask_q` into
-  the slices' `copy_st_valid_q`, whose capture clock comes 105 ps before the launch's with OCV,
-  and `mem_st_ready` into their output registers, which must stay unregistered, C-3), -44 ps at
-  TT, met at FF (flat timing -8.2 ps at FF). In route-16 `mem_st_ready` into the east slice took
-  478 ps after the port's 445 ps budget, through an inverter whose six loads stand from x 70 to
-  696 um; a tree on the port's own net made it worse (run `kangaroo_srf-place-19`, not
-  committed). Scan shift misses hold by 114.5 ps at SS into the register port, which commit
-  5af132c mends on the global route (not yet routed).
-- The store slices' `mem_st_ready` paths and the beat valid's cone: commit bfed6bd takes the
-  slices' worst input path at the tree stage from -133.1 to -31.9 ps and the tree stage's setup
-  at SS from -190 to -54 ps (runs `kangaroo_srf-route-25` and `kangaroo_srf-route-26`), but no
-  routed database has it yet.
-- Clock insertion (633.7 ps mean and 710.1 ps latest routed) and skew (115.7 ps), run
-  `kangaroo_srf-route-21`. The latest registers are the 48 scan lockup latches at their falling
-  edge, which gains 1.5 ps on the rising edge in each `BUFx4f` of their taps' delay chains;
-  commit 21699e0 moves them to earlier nets of their subtrees and has not been routed. The ECO's
-  reroute took the earliest register from 599.9 to 594.4 ps. The port registers' skew misses at
-  FF (57.4 ps), where a balance made at SS with delay chains, which are cells, against the trunk,
-  which is wire, does not hold, and no chain length meets both corners. Three trunks have missed
-  the 595 ps insertion: single width (route-8), 0.064 um (route-10) and 0.16 um (route-11 and
-  later), since the kit's extraction gives the wide trunk the resistance of the narrow one;
-  `u_srf0`'s pin is reached after about 350 ps of trunk. The plan's fallback, the partitions'
-  clock pins at the centre of their logic, has not been tried. A trunk on M8 is ruled out, since
-  the limits hold the top's routing to M7.
+- The top's sign-off (run `kangaroo_srf-route-29` through its ECO, the RTL of commit 8dd02dc):
+  setup -217.4 ps at SS on 221 endpoints, 194 in the memory port's store slices, whose worst
+  paths start at the west slice's mask copy (commit 1f90801 keeps the beat control's own mask
+  apart; run `kangaroo_srf-route-30` builds the top on it and is not yet routed), and -20.1 ps
+  at TT on 3 (`mem_ld_valid` into `ld_beat_q`); scan shift hold -33.0 ps at SS on 27 endpoints,
+  the register target's read data into the register port. In route-16 `mem_st_ready` into the
+  east slice took 478 ps after the port's 445 ps budget; it must stay unregistered (C-3).
+- The top's router: 100 markers after the ECO's 15 rounds, 63 of them shorts of top nets on the
+  partitions' obstructions and M6 straps 0.1 to 0.3 um inside their east edges (and u_srf3's west
+  edge) in the SRAM rows, and spacing and end-of-line faults at their north edges (review finding
+  C-2). LVS reads 2 shorts, one between VDD and VSS through two top nets, and the DRC deck 25
+  faults on 410 of its 2,050 windows (M6 bends at u_srf2's east edge, M7 and V6 spacing at the
+  north edges). The markers stood at
+  about 120 from the ECO router's third round on (route-28: 15, route-21: 62, route-12's ECO
+  router 6 after 64 rounds); the cause of the shorts at the east edges is not settled.
+- Sign-off's record check: `runs/signoff.csv` holds the top's figures of run
+  `kangaroo_srf-route-12`, from which route-29's cell area, synthesised cells and wire length
+  differ; they are renewed with `--record` on the top's next full run.
+- Slew on 11 pins, the worst the partitions' `scan_en` inputs (0.158 ns against the views'
+  0.028 ns) and two repeaters of long nets, and 34 partition pins over their 10 fF load at SS
+  (39 at FF), the switch's lane ports.
+- Clock insertion: 630.4 ps mean and 664.3 ps latest at SS against 595 ps (route-29; skew 73.7 ps
+  is met). Three trunks have missed it: single width (route-8), 0.064 um (route-10) and 0.16 um
+  (route-11 and later), since the kit's extraction gives the wide trunk the resistance of the
+  narrow one; `u_srf0`'s pin is reached after about 350 ps of trunk. The plan's fallback, the
+  partitions' clock pins at the centre of their logic, has not been tried. A trunk on M8 is ruled
+  out, since the limits hold the top's routing to M7.
+- Flat timing at FF misses hold by 4.5 ps at one endpoint, `g_tap[3].u_tap.lane0_q[4]`, which
+  sign-off passes on the partitions' views; the functional mode of `make flat-timing` also times
+  the partitions' scan inputs at speed, which sign-off holds off by `scan_en`.
 - The partitions' port budgets in flat timing: `make port-budgets` on route-16 gives 16 findings.
   Every SRF copy's memory and lane ports miss their 450 ps (outputs 633.6 to 714.4 ps at
   `mem1_st_valid`, inputs 558.5 to 582.3 ps), the switch's lane ports and the outer copies'
@@ -255,13 +258,6 @@ with their figures):
   outputs their hold budget (-60 ps against -40 ps); `u_srf1` and `u_srf2`'s switch ports pass
   (route-8: 10 of 14 port groups missed). Since commit 733c617 the partitions' views carry their
   load and slew budgets (10 fF, 28 ps).
-- The rest of the top's sign-off. Route-21: the ECO's router, stopped after its 15 rounds, left
-  62 markers (route-18: 47, route-16: 127), top wires on the partitions' shapes and VDD/VSS straps
-  just inside their edges (x 172 and 350 um) and at their north edges (review finding C-2), which
-  LVS reads as 3 shorts (route-18: 2, route-16: 29); slew on 29 pins, most on the tie net's
-  repeaters, and 33 partition pins over their 10 fF load. Route-12's ECO router had reached 6
-  markers after 64 rounds. Commit b44f70b mends the fanout trees behind 144 of route-16's slew
-  pins and has not been routed.
 - No bound is given for the end of a memory load, whose lines can lose their sub-bank, the write
   path and the read path for its merge read to urgent lines of the other engines, or for the wait
   of an index read that meets bank conflicts. Both are stated in the interface as unbounded.
@@ -435,4 +431,6 @@ placement script; route-28's detailed route ran at 12 threads, and its ECO step 
 of commit c5d5e9c. The bench additions for the partitions' mutants are of commit b08558f. Runs
 `srf_part-route-13`, `cs_switch-route-13` and `kangaroo_srf-route-29` are of commit 8dd02dc (the
 switch was built at commit fec06b1, whose switch RTL and flow are the same), and the bench's
-index order tests of commits 12eb76f and 3b31dfd.
+index order tests of commits 12eb76f and 3b31dfd. Route-29's ECO, final stage, views, sign-off,
+flat timing and clock-tree check ran on that commit's flow (from a checkout of commit 75dd651,
+which changes only documents). Run `kangaroo_srf-route-30` is of commit 1f90801.
