@@ -86,7 +86,7 @@ typical-only or hand-written, so every timing figure that involves them is an es
 | conditional read, 1,024 records | 128 cycles | 128 | bench workload, dce09b2, 5f2b69f, 194ae4d and 3b31dfd |
 | three reads and a write per cluster, 1,024 records each | 1,024 cycles | 1,024 | bench workload, dce09b2, 5f2b69f, 194ae4d and 3b31dfd |
 | index reads beside them, 1,024 per port | 1,024 cycles | 1,024 | bench workload, dce09b2, 5f2b69f, 194ae4d and 3b31dfd |
-| mutants caught | 85% of 30, 70% of 20 in control | pass at every level; top 29 of 30 and 20 of 20 in control, `srf_part` 28 and 18, `cs_switch` 28 and 18 | signoff mutants in CI, commit 54d2607 |
+| mutants caught | 85% of 30, 70% of 20 in control | pass at every level; top 28 of 30 and 20 of 20 in control, `srf_part` 28 and 18, `cs_switch` 28 and 18 | signoff mutants in CI, commit 1f90801 (the partitions' RTL unchanged since 54d2607) |
 | coverage | 90% of lines and branches | pass at every level (99.60% of lines, 98.84% of branches at the top) | signoff coverage, 7584ecc |
 | SLVT share | at most 25% of cells | 6.8% `srf_part`, 17.9% `cs_switch`, 9.4% top, routed; top 13.8% in run kangaroo_srf-route-8 (flow report) | make slvt on srf_part-route-4, cs_switch-route-5, kangaroo_srf-route-4 |
 | utilization at RTL freeze | `srf_part` 52%, `cs_switch` 50% | 52.5% and 52.0% at placement, which the floorplan check holds; 53.3% and 55.8% routed (`cs_switch` was 60.3% before its shift stage stopped giving every input 40 ps of hold) | srf_part-route-8, cs_switch-route-8 (flow reports) |
@@ -275,8 +275,14 @@ with their figures):
 - The top's detailed router peaked at 22.3 GB in run `kangaroo_srf-route-11` with nothing else
   running (35.4 GB in route-10, where it was killed with a partition run beside it), so no other
   large run should share the machine with that stage.
-- Sign-off's mutant check catches 29 of 30 at the top and 20 of 20 in control (CI on commit
-  54d2607). Its one survivor, `srf_arbiter.sv:80`, gives a load's merge read with slack the rank
+- Sign-off's mutant check catches 28 of 30 at the top and 20 of 20 in control (CI on commit
+  1f90801; 29 of 30 on commit 54d2607, whose draw differed where the memory port's lines moved).
+  `srf_mem_port.sv:271` holds bit 0 of `~mask_keep` at 0, so the beat valid always waits for
+  lane 0. Every mask that the port loads has bit 0 set (a last beat's mask is
+  `(1 << (length mod 8)) - 1`, or all lanes), and the mask is all ones until a store has started,
+  so no reachable state tells the mutant apart and no test at the pins can catch it; the
+  sign-off's proof does not settle it, since the mask register has no reset. The other survivor,
+  `srf_arbiter.sv:80`, gives a load's merge read with slack the rank
   of an urgent memory line, so that read goes ahead of a write line with slack on the same
   sub-bank. The interface leaves the order of lines with slack free, so no rule at the pins can
   catch it. On commit 12eb76f two more survived, each holding one bit of the index arbiter's
