@@ -99,10 +99,14 @@ All 63 shorts lie in the SRAM rows (y 159 to 218 um), 0.1 to 0.3 um inside a par
 the east edges of u_srf0 (x 171.7 to 171.9 um), u_srf1 (349.6 to 349.8 um), u_srf2 (572.3 um)
 and u_srf3 (750.2 um) and the west edge of u_srf3 (584.5 um). The nets are repeater-to-repeater
 wires of the channels beside them, with a via stack from M4 to M6 that reaches into the
-partition's obstruction and its M6 straps. Where the partitions obstruct M4 they stop 0.25 um
-short of their east and west edges, for the top's access to their M4 pins; the stacks stand in
-that strip. Why the router places them there, and what would keep it out, was not settled in
-this run.
+partition's obstruction and its M6 straps. The abstract's M4 obstruction stops 0.25 um short of
+a partition's east and west edges along their whole height, for the top's access to the M4 pins
+there, while M5 and, in the SRAM rows, M6 stay obstructed to the edge. Every short lies in one
+of those strips (u_srf0 x 171.734 to 171.984 um and 6.0 to 6.25 um, u_srf1 349.718 to 349.968 um,
+u_srf2 572.174 to 572.424 um, u_srf3 584.424 to 584.674 and 750.158 to 750.408 um): the router
+takes the free M4 there and climbs out of it through the obstructed layers. Leaving M4 open only
+beside the pins, rather than along the whole edge, is the change this points to; it has not been
+made or tried, and why the router enters the strip away from any pin was not looked into.
 
 Run kangaroo_srf-route-30
 -------------------------

@@ -235,7 +235,9 @@ with their figures):
   faults on 410 of its 2,050 windows (M6 bends at u_srf2's east edge, M7 and V6 spacing at the
   north edges). The markers stood at
   about 120 from the ECO router's third round on (route-28: 15, route-21: 62, route-12's ECO
-  router 6 after 64 rounds); the cause of the shorts at the east edges is not settled.
+  router 6 after 64 rounds). Every short lies in the 0.25 um strip along a partition's east or
+  west edge where its abstract leaves M4 open for the pins while M5 and M6 stay obstructed;
+  leaving M4 open only beside the pins has not been tried.
 - Sign-off's record check: `runs/signoff.csv` holds the top's figures of run
   `kangaroo_srf-route-12`, from which route-29's cell area, synthesised cells and wire length
   differ; they are renewed with `--record` on the top's next full run.
