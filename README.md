@@ -97,7 +97,7 @@ typical-only or hand-written, so every timing figure that involves them is an es
 | scan | chains of at most 1,500 flops, shift simulation through every chain | 8 chains of 1,204 to 1,208 flops in `srf_part`, 623 to 630 in `cs_switch`, both shift clean (route-1 runs); top 40 chains of 751 to 1,328 flops through the partitions, 56 lockup latches, shift clean with the PLL configuration held | make scan-shift; kangaroo_srf-route-4 |
 | phase of `core_clk_out` | within 5% of the period of the port registers' clock (review finding DR-12) | -10.5 ps at SS from the mean of the 3,632 port registers, against 44.4 ps (route-21: -22.5 ps at SS and -43.5 ps at FF) | make clock-tree on kangaroo_srf-route-29 (SS); route-21 |
 | four-state simulation | no unknown control output after reset | 81 control outputs known over 500 cycles | make four-state, CI at cbafc41 |
-| PLL keep-out, output load, configuration timing | clear ring, at most 12 fF, 120/60 ps | make pll-keepout and make pll-load pass on the routed top (route-4); `u_pll/cfg` setup slack +7,269.1 ps at SS and hold slack +263.0 ps at SS and +80.5 ps at FF beyond the view's 120 and 60 ps (make flat-timing, route-21) | kangaroo_srf-route-4, kangaroo_srf-route-21 |
+| PLL keep-out, output load, configuration timing | clear ring, at most 12 fF, 120/60 ps | make pll-keepout and make pll-load pass on the routed top (route-4); `u_pll/cfg` setup slack +7,269.7 ps at SS and hold slack +284.8 ps at SS and +91.5 ps at FF beyond the view's 120 and 60 ps (make flat-timing, route-29; route-21: +7,269.1, +263.0 and +80.5 ps) | kangaroo_srf-route-4, kangaroo_srf-route-29 |
 | cells | about 23,000 / 20,000 / 11,000 | 59,398 / 30,149 routed (route-2 runs); top 44,896 routed after its ECO (route-29; route-21: 44,849) | route-2 runs, kangaroo_srf-route-29 and -21 |
 
 ## What is closed and what is open
