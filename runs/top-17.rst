@@ -137,7 +137,10 @@ corners, so the fast corner's hold is read on more capacitance than sign-off's f
 gives; the ECO stage mends hold on its own extraction, and a scaling at the slow corner alone
 (``set_layer_rc -corner``) would be the better form.
 
-When this record was written the run was in its global route stage's electrical repair, which
-on the scaled estimate had put 775 buffers into 517 nets by its 30,000th net, 1 h 5 min into the
-stage; the rest of the global route stage, the detailed route, the ECO and sign-off have not
+The run was stopped in its global route stage's electrical repair, which on the scaled estimate
+had put 2,350 buffers into 1,138 nets by its 39,000th net of about 48,800, 2 h into the stage
+(route-29's whole stage took 1 h 16 min, its electrical repair 2,423 buffers in 1,031 nets). That
+repair still keeps the slew margin of 40% that the stage set for the unscaled estimate, which
+now counts the extraction's excess twice. The stage starts again from the balance stages' database
+in the next run; its setup repair, the detailed route, the ECO and sign-off of route-30 have not
 run.
