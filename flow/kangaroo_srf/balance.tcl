@@ -180,6 +180,15 @@ proc lower_lockups {names} {
     dict set ::lockup_paths $name [list $path $index]
   }
 }
+# Each latch named goes back to the net that it was on before it was raised.
+proc lower_lockups_to_leaf {names} {
+  set block [ord::get_db_block]
+  foreach name $names {
+    lassign [dict get $::lockup_paths $name] path index
+    move_clock_pin [[$block findInst $name] findITerm CLK] [lindex $path 0]
+    dict set ::lockup_paths $name [list $path 0]
+  }
+}
 set ::lockup_paths [dict create]
 
 load_clocked_stage
@@ -192,6 +201,7 @@ report_clock_tree first_
 report_corner_timing first_
 
 balance_routed_taps BUFx4f_ASAP7_75t_SL estimate_routed_parasitics
+report_port_skew balanced_
 
 # The lockup latches, each on the net of its tap's subtree whose falling edge meets the tap's
 # flip-flops (above)
@@ -200,20 +210,31 @@ global_route -start_incremental
 report_value raised_lockup_latches [raise_lockup_clocks]
 global_route -end_incremental {*}$::route_options
 estimate_routed_parasitics
-# Latches whose clock pin's slew is over 50 ps go back down, one net a round. On route-20's
-# shift-stage database one latch went back, and the worst clock pin's slew fell from 77.8 to
-# 46.0 ps, with the latches' falling edges at 705.1 to 751.7 ps beside the flip-flops' 701.6 to
-# 744.2 ps.
-for {set round 0} {$round < 3} {incr round} {
-  set slow [slow_lockups 50e-12]
+# Latches whose clock pin's slew is over 40 ps at SS go back down, one net a round, and those
+# still over it after three rounds go back to their own leaf net. On route-20's shift-stage
+# database one latch went back, and the worst clock pin's slew fell from 77.8 to 46.0 ps, with
+# the latches' falling edges at 705.1 to 751.7 ps beside the flip-flops' 701.6 to 744.2 ps. With
+# 50 ps and three rounds, after which a latch stayed where it was, sign-off of commit 5b3dd61,
+# built from an empty folder, read scan_lockup_23_core/CLK at 62.3 ps at TT, routed, against 60.
+set lockup_slew_limit 40e-12
+for {set round 0} {$round < 4} {incr round} {
+  set slow [slow_lockups $lockup_slew_limit]
   report_value slow_lockup_latches_$round [llength $slow]
   if {![llength $slow]} {
     break
   }
   global_route -start_incremental
-  lower_lockups $slow
+  if {$round < 3} {
+    lower_lockups $slow
+  } else {
+    lower_lockups_to_leaf $slow
+  }
   global_route -end_incremental {*}$::route_options
   estimate_routed_parasitics
+}
+set slow [slow_lockups $lockup_slew_limit]
+if {[llength $slow]} {
+  error "lockup latches over [expr {$lockup_slew_limit * 1e12}] ps of clock slew after they went down: $slow"
 }
 report_lockup_edges
 
@@ -224,6 +245,7 @@ check_placement -verbose
 global_connect_all
 report_clock_tree
 report_clock_slew
+report_port_skew
 report_corner_timing
 report_cells
 report_paths balance 50

@@ -95,28 +95,62 @@ foreach iterm [$root_net getITerms] {
 report_value clock_sinks "[llength $partitions] partitions, [llength $registers] registers and latches"
 
 # Trunk
-# An express line runs west along the middle of the north channel from above channel E to the
-# clock pin of u_srf0, with a BUFx24 at each node about 130 um apart. Its nets carry only the next
-# node, the partitions' taps and one branch buffer a segment, which drives the register taps of
-# that segment from its middle. With every tap on the line itself (run kangaroo_srf-route-4) each
-# node drove 11 to 24 loads, a stage took 60 ps and u_srf0's pin was reached at 463 ps.
+# The lock gate stands at the top of the logic column, east of the partitions. A feed line takes
+# its clock west along the north channel, two rows above the trunk, to the middle of the
+# partitions' span, where the trunk parts into an east and a west express line. Feed and lines
+# have a BUFx24 about every 130 um. A line's nets carry only the next node, the partitions' taps
+# and one branch buffer a segment, which drives the register taps of that segment from its
+# middle. With every tap on the line itself (run kangaroo_srf-route-4) each node drove 11 to 24
+# loads, a stage took 60 ps and u_srf0's pin was reached at 463 ps.
+# Fed from its east end, as up to commit 5b3dd61, the trunk's wire set the taps apart by up to
+# six segments, and the near taps' delay chains, which are cells, matched that wire at SS alone:
+# the wire does not speed up with the cells at TT and FF. Sign-off of commit 5b3dd61, built from
+# an empty folder, read the sequencer's register at the west end, u_reset_ready, 49.3 ps after
+# the registers' mean at TT and 67.8 ps at FF, against 44.4 ps. Fed in the middle, no tap is
+# more than three segments of trunk from the split, so the wire that the chains stand for
+# halves.
 set north_y [expr {([[[$block findInst u_srf0] getBBox] yMax] + [$core yMax]) / 2}]
 set east_x [expr {[[[$block findInst u_srf3] getBBox] xMax] + [um 2.0]}]
 set west_x [tcl::mathfunc::min {*}[lmap point $partitions {lindex $point 0}]]
-set segments [expr {int(ceil(double($east_x - $west_x) / [um 130.0]))}]
-set step [expr {double($east_x - $west_x) / $segments}]
+set mid_x [expr {round(($east_x + $west_x) / 2.0)}]
+set segments [expr {int(ceil(double($east_x - $mid_x) / [um 130.0]))}]
+set step [expr {double($east_x - $mid_x) / $segments}]
 set trunk_buffer BUFx24_ASAP7_75t_SL
-set nodes {}
+
+# Feed, from the gate to the split
+lassign [[$gate findITerm GCLK] getAvgXY] found gate_x gate_y
+if {$gate_x <= $mid_x} {
+  error "the lock gate stands west of the trunk's middle"
+}
+set feed_segments [expr {int(ceil(double($gate_x - $mid_x) / [um 130.0]))}]
+set feed_step [expr {double($gate_x - $mid_x) / $feed_segments}]
+set trunk_nets [list $root_net]
 set input $root_net
-for {set index 0} {$index <= $segments} {incr index} {
-  set x [expr {round($east_x - $index * $step)}]
-  set input [add_clock_buffer clock_trunk_$index $trunk_buffer $x $north_y $input]
-  set branch ""
-  if {$index < $segments} {
-    set branch [add_clock_buffer clock_branch_$index $trunk_buffer [expr {round($x - $step / 2)}] \
-      [expr {$north_y + [um 1.08]}] $input]
+for {set index 1} {$index < $feed_segments} {incr index} {
+  set input [add_clock_buffer clock_feed_$index $trunk_buffer \
+    [expr {round($gate_x - $index * $feed_step)}] [expr {$north_y + [um 2.16]}] $input]
+  lappend trunk_nets $input
+}
+set split_net [add_clock_buffer clock_trunk_0 $trunk_buffer $mid_x $north_y $input]
+
+# Express lines. Node k of a side stands k steps from the split (node 0 is the split); its net
+# spans segment k + 1 and drives node k + 1 and that segment's branch buffer, at its middle. The
+# last node's net runs to the line's end.
+set nodes [dict create]
+foreach side {east west} sign {1 -1} {
+  set input $split_net
+  set line {}
+  for {set index 0} {$index < $segments} {incr index} {
+    set x [expr {round($mid_x + $sign * $index * $step)}]
+    if {$index > 0} {
+      set input [add_clock_buffer clock_trunk_${side}_$index $trunk_buffer $x $north_y $input]
+    }
+    set branch [add_clock_buffer clock_branch_${side}_$index $trunk_buffer \
+      [expr {round($mid_x + $sign * ($index + 0.5) * $step)}] [expr {$north_y + [um 1.08]}] $input]
+    lappend line [list $x $input $branch]
+    lappend trunk_nets $input $branch
   }
-  lappend nodes [list $x $input $branch]
+  dict set nodes $side $line
 }
 
 # The trunk's nets are 0.16 um wide on M6 and M7 at 0.072 um spacing. The kit allows only odd
@@ -132,31 +166,30 @@ foreach layer {M6 M7} {
     error "clock_trunk rule on $layer is not 0.16 um wide at 0.072 um spacing"
   }
 }
-foreach node $nodes {
-  foreach net [lrange $node 1 2] {
-    if {$net ne ""} {
-      assign_ndr -ndr clock_trunk -net [$net getName]
-    }
-  }
+foreach net [lsort -unique $trunk_nets] {
+  assign_ndr -ndr clock_trunk -net [$net getName]
 }
-assign_ndr -ndr clock_trunk -net [$root_net getName]
-report_value trunk [format "%d nodes, %.1f um apart" [llength $nodes] [expr {$step / $dbu}]]
+report_value trunk [format "%d feed buffers %.1f um apart, split at %.1f um, %d nodes and %d branches a side %.1f um apart" \
+  [expr {$feed_segments - 1}] [expr {$feed_step / $dbu}] [expr {$mid_x / double($dbu)}] \
+  [expr {$segments - 1}] $segments [expr {$step / $dbu}]]
 
-# The express net at x, and the branch whose segment holds x
+# The side of the split that holds x, and the segment of that side's line
+proc trunk_side {x} {
+  return [expr {$x >= $::mid_x ? "east" : "west"}]
+}
+
+proc trunk_segment {x} {
+  set index [expr {int(floor(abs($x - $::mid_x) / $::step))}]
+  return [expr {min(max($index, 0), $::segments - 1)}]
+}
+
+# The express net whose segment holds x, and that segment's branch
 proc trunk_net_at {x} {
-  foreach node $::nodes {
-    lassign $node node_x net
-    if {$node_x <= $x} {
-      return $net
-    }
-  }
-  return [lindex $::nodes end 1]
+  return [lindex [dict get $::nodes [trunk_side $x]] [trunk_segment $x] 1]
 }
 
 proc branch_net_at {x} {
-  set index [expr {int(floor(($::east_x - $x) / $::step))}]
-  set index [expr {min(max($index, 0), $::segments - 1)}]
-  return [lindex $::nodes $index 2]
+  return [lindex [dict get $::nodes [trunk_side $x]] [trunk_segment $x] 2]
 }
 
 # Partition taps
@@ -194,74 +227,15 @@ proc split_group {points} {
 }
 
 # Registers on the core ports' paths are grouped apart, so that their taps are balanced on their
-# own: sign-off holds each of them within 44.4 ps of the mean. They are found by walking the
-# logic from each port, forward from inputs and back from outputs, to the first register.
-proc is_register {inst} {
-  return [expr {[$inst findITerm CLK] ne "NULL"}]
-}
-
-proc port_registers {} {
-  set found [dict create]
-  set seen [dict create]
-  set front {}
-  foreach bterm [[ord::get_db_block] getBTerms] {
-    if {[regexp {^(cl|seq_|mem_)} [$bterm getName]] && [$bterm getNet] ne "NULL"} {
-      lappend front [list [$bterm getNet] [$bterm getIoType]]
-    }
-  }
-  while {[llength $front]} {
-    set next {}
-    foreach entry $front {
-      lassign $entry net direction
-      if {[dict exists $seen [$net getName]]} {
-        continue
-      }
-      dict set seen [$net getName] 1
-      foreach iterm [$net getITerms] {
-        set inst [$iterm getInst]
-        if {[[$inst getMaster] isBlock]} {
-          continue
-        }
-        set forward [expr {$direction eq "INPUT" && [$iterm isInputSignal]}]
-        set backward [expr {$direction eq "OUTPUT" && [$iterm isOutputSignal]}]
-        if {!$forward && !$backward} {
-          continue
-        }
-        if {[is_register $inst]} {
-          dict set found [$inst getName] 1
-          continue
-        }
-        foreach other [$inst getITerms] {
-          if {[$other getNet] eq "NULL" || [[$other getMTerm] getSigType] in {POWER GROUND}} {
-            continue
-          }
-          if {($forward && [$other isOutputSignal]) || ($backward && [$other isInputSignal])} {
-            lappend next [list [$other getNet] $direction]
-          }
-        }
-      }
-    }
-    set front $next
-  }
-  return $found
-}
+# own (port_registers in flow/kangaroo_srf/taps.tcl).
 set port_registers [port_registers]
 report_value port_registers [dict size $port_registers]
 
 set segment_groups [dict create]
 foreach point $registers {
-  set best 0
-  set distance Inf
-  for {set index 0} {$index < $segments} {incr index} {
-    set middle [expr {$east_x - ($index + 0.5) * $step}]
-    set here [expr {abs([lindex $point 0] - $middle)}]
-    if {$here < $distance} {
-      set distance $here
-      set best $index
-    }
-  }
+  set x [lindex $point 0]
   set kind [expr {[dict exists $port_registers [[[lindex $point 2] getInst] getName]] ? "port" : ""}]
-  dict lappend segment_groups $best$kind $point
+  dict lappend segment_groups [trunk_side $x]_[trunk_segment $x]$kind $point
 }
 
 # A group in the column has its centroid east of the trunk's end, under the PLL ring, where no
@@ -474,6 +448,7 @@ read_constraints
 estimate_parasitics -placement
 report_clock_tree tree_
 report_clock_slew tree_
+report_port_skew tree_
 report_corner_timing tree_
 
 # Setup and hold repair at both corners
@@ -488,6 +463,7 @@ estimate_parasitics -placement
 report_corner_timing
 report_clock_tree
 report_clock_slew
+report_port_skew
 report_cells
 report_paths cts 50
 write_stage

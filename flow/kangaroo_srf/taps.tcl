@@ -45,6 +45,110 @@ proc clock_root_tap {iterm} {
   return ""
 }
 
+# Registers on the core ports' paths
+# The tree stage gives them taps of their own: sign-off holds each of them within 44.4 ps of the
+# mean of the top's registers at every corner. They are found by walking the logic from each
+# port, forward from inputs and back from outputs, to the first register.
+proc is_register {inst} {
+  return [expr {[$inst findITerm CLK] ne "NULL"}]
+}
+
+proc port_registers {} {
+  set found [dict create]
+  set seen [dict create]
+  set front {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[regexp {^(cl|seq_|mem_)} [$bterm getName]] && [$bterm getNet] ne "NULL"} {
+      lappend front [list [$bterm getNet] [$bterm getIoType]]
+    }
+  }
+  while {[llength $front]} {
+    set next {}
+    foreach entry $front {
+      lassign $entry net direction
+      if {[dict exists $seen [$net getName]]} {
+        continue
+      }
+      dict set seen [$net getName] 1
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[[$inst getMaster] isBlock]} {
+          continue
+        }
+        set forward [expr {$direction eq "INPUT" && [$iterm isInputSignal]}]
+        set backward [expr {$direction eq "OUTPUT" && [$iterm isOutputSignal]}]
+        if {!$forward && !$backward} {
+          continue
+        }
+        if {[is_register $inst]} {
+          dict set found [$inst getName] 1
+          continue
+        }
+        foreach other [$inst getITerms] {
+          if {[$other getNet] eq "NULL" || [[$other getMTerm] getSigType] in {POWER GROUND}} {
+            continue
+          }
+          if {($forward && [$other isOutputSignal]) || ($backward && [$other isInputSignal])} {
+            lappend next [list [$other getNet] $direction]
+          }
+        }
+      }
+    }
+    set front $next
+  }
+  return $found
+}
+
+# The top's registers' latencies at each loaded corner, as the port budgets take them, and the
+# names of those on the core ports' paths
+proc register_latencies {} {
+  set latencies [::clock_arrival::latencies [::clock_arrival::macros]]
+  if {![dict exists $latencies clk_core]} {
+    error "no clk_core arrival at any register"
+  }
+  return [dict get $latencies clk_core]
+}
+
+proc instance_of {pin} {
+  set db_pin [sta::sta_to_db_pin $pin]
+  return [expr {$db_pin eq "NULL" ? "" : [[$db_pin getInst] getName]}]
+}
+
+# Each loaded corner's mean over the top's registers, and the port registers furthest from it
+proc report_port_skew {{prefix ""}} {
+  set pins [register_latencies]
+  set ports [port_registers]
+  foreach corner $::corners {
+    set values {}
+    dict for {pin times} $pins {
+      lappend values [dict get $times $corner]
+    }
+    set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+    set offsets {}
+    dict for {pin times} $pins {
+      set name [instance_of $pin]
+      if {[dict exists $ports $name]} {
+        lappend offsets [list [expr {[dict get $times $corner] - $mean}] $name]
+      }
+    }
+    if {![llength $offsets]} {
+      error "no port register among the clocked registers"
+    }
+    set over 0
+    foreach entry $offsets {
+      if {abs([lindex $entry 0]) > 44.4e-12} {
+        incr over
+      }
+    }
+    set ranked [lsort -real -decreasing -index 0 [lmap entry $offsets \
+      {list [expr {abs([lindex $entry 0])}] {*}$entry}]]
+    lassign [lindex $ranked 0] size offset name
+    report_value ${prefix}port_skew_${corner}_ps [format \
+      "%+.1f at %s from the mean %.1f, %d of %d port registers over 44.4" \
+      [expr {$offset * 1e12}] $name [expr {$mean * 1e12}] $over [llength $offsets]]
+  }
+}
+
 # Balance on the global route
 # The tree stage balances the taps on the placement estimate, which takes every clock net as a
 # Steiner tree at the trunk's extracted figures. Routed, the nets take other shapes: on route-16's
@@ -75,9 +179,42 @@ proc tap_chain {tap} {
   return $chain
 }
 
+# The delay chains' delay at the fast corner over their delay at the slow corner
+proc chain_corner_ratio {} {
+  set slow 0.0
+  set fast 0.0
+  foreach tap [[ord::get_db_block] getInsts] {
+    if {![string match clock_tap_* [$tap getName]]} {
+      continue
+    }
+    set chain [tap_chain $tap]
+    if {![llength $chain]} {
+      continue
+    }
+    set times {}
+    foreach pin [list [[lindex $chain 0] getName]/A [$tap getName]/A] {
+      set vertex [lindex [[sta::find_pin $pin] vertices] 0]
+      lappend times [dict get [::clock_arrival::at_vertex $vertex rise] clk_core]
+    }
+    lassign $times first last
+    set slow [expr {$slow + [dict get $last slow] - [dict get $first slow]}]
+    set fast [expr {$fast + [dict get $last fast] - [dict get $first fast]}]
+  }
+  if {$slow <= 0.0} {
+    error "no delay chain to measure"
+  }
+  return [expr {$fast / $slow}]
+}
+
 # Every tap's arrival at the slow corner: its registers' mean, or for a partition's tap the pin's
 # arrival and the partition's own insertion, or for the core_clk_out port's tap the arrival at the
 # port's buffer.
+# A tap of port registers is balanced at both corners. Its chain moves its registers by d at the
+# slow corner and by r d at the fast, r being the chains' ratio; the wire above it does not scale
+# so. Taken at the slow corner alone, a tap whose registers meet the mean M_s there misses the
+# fast mean M_f by u = (a_f - M_f) - r (a_s - M_s), which no chain removes. Such a tap counts as
+# arriving at a_s + u / (1 + r), so that the balance leaves it u / (1 + r) off the mean at each
+# corner, on opposite sides, in place of u at the fast corner.
 proc routed_tap_arrivals {} {
   set block [ord::get_db_block]
   set latencies [::clock_arrival::latencies [::clock_arrival::macros]]
@@ -94,11 +231,20 @@ proc routed_tap_arrivals {} {
     }
   }
   set sums [dict create]
+  set fast_sums [dict create]
+  set slow_all {}
+  set fast_all {}
   dict for {pin times} [dict get $latencies clk_core] {
+    lappend slow_all [dict get $times slow]
+    lappend fast_all [dict get $times fast]
     if {[dict exists $::tap_of_pin $pin] && [dict get $::tap_of_pin $pin] ne ""} {
       dict lappend sums [dict get $::tap_of_pin $pin] [dict get $times slow]
+      dict lappend fast_sums [dict get $::tap_of_pin $pin] [dict get $times fast]
     }
   }
+  set slow_mean [expr {[tcl::mathop::+ {*}$slow_all] / [llength $slow_all]}]
+  set fast_mean [expr {[tcl::mathop::+ {*}$fast_all] / [llength $fast_all]}]
+  set ratio [chain_corner_ratio]
   set arrivals [dict create]
   foreach tap [$block getInsts] {
     set name [$tap getName]
@@ -132,7 +278,14 @@ proc routed_tap_arrivals {} {
       dict set arrivals $name [dict get [::clock_arrival::at_vertex $vertex rise] clk_core slow]
     } elseif {[dict exists $sums $name]} {
       set values [dict get $sums $name]
-      dict set arrivals $name [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+      set arrival [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+      if {[string match clock_tap_group*port_* $name]} {
+        set values [dict get $fast_sums $name]
+        set fast [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+        set mismatch [expr {($fast - $fast_mean) - $ratio * ($arrival - $slow_mean)}]
+        set arrival [expr {$arrival + $mismatch / (1.0 + $ratio)}]
+      }
+      dict set arrivals $name $arrival
     } else {
       error "no register measured below tap $name"
     }
