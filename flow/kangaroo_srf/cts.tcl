@@ -111,7 +111,11 @@ report_value clock_sinks "[llength $partitions] partitions, [llength $registers]
 # halves.
 set north_y [expr {([[[$block findInst u_srf0] getBBox] yMax] + [$core yMax]) / 2}]
 set east_x [expr {[[[$block findInst u_srf3] getBBox] xMax] + [um 2.0]}]
-set west_x [tcl::mathfunc::min {*}[lmap point $partitions {lindex $point 0}]]
+# The west line reaches the westmost register. Ended at u_srf0's clock pin (x 110 um), it left the
+# registers west of that pin, the sequencer's among them, on the last branch 160 um east of
+# them, and their taps, at 663 to 676 ps, set the tree's target above u_srf0's 635 ps (run
+# kangaroo_srf-route-31).
+set west_x [tcl::mathfunc::min {*}[lmap point [concat $partitions $registers] {lindex $point 0}]]
 set mid_x [expr {round(($east_x + $west_x) / 2.0)}]
 set segments [expr {int(ceil(double($east_x - $mid_x) / [um 130.0]))}]
 set step [expr {double($east_x - $mid_x) / $segments}]
