@@ -143,6 +143,11 @@ kangaroo_srf-route-30    top        detail place -0.119    -2.1        -0.033   
 kangaroo_srf-route-30    top        clock tree   -0.111    -1.0        -0.019    n/a        n/a   6,024      1f90801
 kangaroo_srf-route-30    top        balance      -0.082    -2.9        -0.013    0          n/a   6,012      1f90801
 kangaroo_srf-route-30    top        first route  -0.153    -33.4       -0.016    0          n/a   n/a        c0eef13
+srf_part-route-14        srf_part   final        +0.008    0.000       +0.003    0          0     8,128      7c8fd85
+cs_switch-route-14       cs_switch  final        +0.004    0.000       +0.005    0          0     3,927      7c8fd85
+kangaroo_srf-route-31    top        detail place -0.125    -2.6        -0.033    n/a        n/a   5,318      7c8fd85
+kangaroo_srf-route-31    top        clock tree   -0.114    -1.0        +0.001    n/a        n/a   5,962      7c8fd85
+kangaroo_srf-route-32    top        clock tree   -0.119    -1.3        +0.010    n/a        n/a   5,907      a735c96
 ======================== ========== ============ ========= =========== ========= ========== ===== ========== ===========
 
 Records
@@ -259,3 +264,7 @@ Records
   timing and clock-tree check, the beat control's mask kept apart in synthesis (commit 1f90801),
   and ``kangaroo_srf-route-30`` on it (record: The top's ECO, its sign-off, and the beat
   control's own mask).
+- ``srf_part-route-14``, ``cs_switch-route-14``, ``kangaroo_srf-route-31`` and ``-32``: every
+  level built again from an empty build folder, and the top's tree fed at its middle, with its
+  port taps balanced at both corners, to its balance stage (record: The top's clock tree fed at
+  its middle).

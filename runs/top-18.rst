@@ -1,0 +1,93 @@
+The top's clock tree fed at its middle
+======================================
+
+Sign-off of commit 5b3dd61, built from an empty build folder with ``make signoff``, failed the
+top's clock check on items that no pending row covered:
+
+.. code-block:: text
+
+   kangaroo_srf:clocks:slew/func/TT: 62.331 ps (at most 60), scan_lockup_23_core/CLK; 6 of 5446 pins over
+   kangaroo_srf:clocks:port_skew/func/TT/clk_core: 0.049234 ns (at most 0.044445), u_reset_ready.q$_DFF_PN0_/CLK at 0.5584, mean 0.5091; 7 of 584 port registers over
+   kangaroo_srf:clocks:port_skew/func/FF/clk_core: 0.067823 ns (at most 0.044445), u_reset_ready.q$_DFF_PN0_/CLK at 0.5047, mean 0.4369; 21 of 584 port registers over
+   kangaroo_srf:clocks: 1 more items fail
+
+The fourth item is not named in that output, and the top's sign-off has not run since, so it is
+not known. Run ``kangaroo_srf-route-29`` (commit 8dd02dc) had passed the same check; runs
+``kangaroo_srf-route-21`` and ``-28`` had failed it in the same way (record: The mended top,
+routed).
+
+The cause
+---------
+
+``u_reset_ready`` drives ``seq_ready`` on the west edge. The tree stage of commit 5b3dd61 fed
+the trunk at its east end, beside the lock gate, and balanced every tap at SS, so the taps near
+the gate got long chains of delay buffers and those at the west end got none: their delay was
+the trunk's wire. Wire does not speed up from SS to FF as cells do, so the west end's registers
+came late at TT and FF. Against the mean, ``u_reset_ready`` was 1.097 times as late at TT and
+1.155 times at FF, which, with wire taken as unscaled and cells as scaling like the mean register's path, fits
+about 150 ps more wire on its path than on the mean register's.
+
+The lockup latch's clock slew: the balance stage moves each lockup latch up its tap's subtree and
+sends back down, one net a round for three rounds, any latch whose clock pin reads over 50 ps at
+SS on the global route's estimate. A latch still over it after the third round stayed where it
+was. Which latch the build of 5b3dd61 left there was not read, since its database is not at hand.
+
+The changes
+-----------
+
+Commit 7c8fd85:
+
+- The lock gate feeds a line of BUFx24 west along the north channel, two rows above the trunk,
+  to the middle of the span, where the trunk parts into an east and a west line, so that no tap
+  is more than half the span of trunk from the split.
+- At the balance stage on the global route, a tap of port registers counts as arriving at
+  a_s + u / (1 + r), where u = (a_f - M_f) - r (a_s - M_s) is the part of its fast-corner offset
+  from the top's register mean M_f that no chain removes and r is the chains' delay at FF over
+  their delay at SS. The balance then leaves such a tap u / (1 + r) off the mean at each corner,
+  on opposite sides, in place of u at FF (flow/kangaroo_srf/taps.tcl).
+- The tree and balance stages report the port registers against the top's register mean at
+  each loaded corner (``port_skew_slow_ps``, ``port_skew_fast_ps``).
+- Lockup latches over 40 ps at SS go down a net a round, and any still over it after three
+  rounds goes back to its own leaf net.
+
+Commit a735c96: the west line reaches the westmost register. On run ``kangaroo_srf-route-31``
+(commit 7c8fd85) it ended at ``u_srf0``'s clock pin (x 110 um), the registers west of it hung on
+the last branch 160 um east of them, and their taps (663 to 676 ps) set the tree's target above
+``u_srf0``'s 635 ps.
+
+The tree stage
+--------------
+
+Both partitions were built again from an empty build folder (runs ``srf_part-route-14`` and
+``cs_switch-route-14``, their RTL and flow unchanged since commit 8dd02dc: setup +8 ps and +4 ps,
+hold +3 ps and +5 ps in their final reports), and the top from its synthesis on them, at 14
+threads to its detailed placement and 11 threads from the tree stage. Run
+``kangaroo_srf-route-31`` (commit 7c8fd85) stopped at the end of its tree stage, since its
+script was edited while it ran; run ``kangaroo_srf-route-32`` (commit a735c96) took the tree
+stage again from the same detailed placement. The flow's placement estimate, registers of the
+top only:
+
+.. code-block:: text
+
+                               route-31 (7c8fd85)        route-32 (a735c96)
+   split                       431.1 um                  378.0 um, 3 feed buffers
+   tree target                 676.2 ps (west groups)    658.1 ps (core_clk_out's tap)
+   insertion, SS mean          679.1 ps                  659.5 ps
+   skew, SS / FF               108.6 / 102.2 ps          127.1 / 116.4 ps
+   port registers, SS          +33.8 ps, 0 over 44.4     +17.5 ps, 0 over
+   port registers, FF          +48.2 ps, 17 over         -23.4 ps, 0 over
+     (worst)                   u_active_pin.q[10]        g_out_slice[3].out_q[8]
+   clock pin slew              43.8 ps                   43.5 ps
+   setup SS, hold FF           -114 ps, +1 ps            -119 ps, +10 ps
+
+The skew at the tree stage includes the lockup latches' falling edges, which the balance stage
+raises (runs/index.rst lists earlier tree stages).
+
+What has not run
+----------------
+
+Run ``kangaroo_srf-route-32``'s balance stage, which balances the port taps at both corners and
+moves the lockup latches, had not ended at this record's commit; the run has not been routed, and the top's sign-off has not run on the new
+tree, so the clock check's items stay open in ``signoff/pending`` with the figures above. The
+figures here are the flow's estimates at SS and FF; TT, at which sign-off also holds the clock
+slew, is not loaded in the flow.

@@ -47,6 +47,21 @@ global route takes 8% more resistance and 35% more capacitance on its signal lay
 `kangaroo_srf-route-30` builds the top on both (see the record); no top of those commits is
 routed yet.
 
+Sign-off of commit 5b3dd61, built from an empty build folder, failed the top's clock check, which
+route-29 had passed: port registers 49.2 ps from the top's register mean at TT (7 of 584 over)
+and 67.8 ps at FF (21 over) against 44.4 ps, the latest `u_reset_ready` on the west edge, and
+62.3 ps of clock slew at TT on `scan_lockup_23_core` (6 of 5,446 pins over) against 60 ps, with
+one more item not named in its output. The tree fed its trunk from the east end and balanced at
+SS alone, where the near taps' delay chains, which are cells, stood for the far taps' trunk
+wire, which does not speed up at TT and FF. From commits 7c8fd85 and a735c96 the lock gate feeds
+the trunk at its middle, the west line reaches the westmost register, port taps are balanced at
+both corners, and lockup latches whose clock slew stays high go back to their own leaf net. On
+the tree stage's estimate the port registers then read +17.5 ps at SS and -23.4 ps at FF from the
+mean, none over (run `kangaroo_srf-route-32`; +33.8 and +48.2 ps, 17 over, with the line ending
+at `u_srf0`'s pin, route-31). That run had not ended its balance stage at this commit; it is not routed, and the top's sign-off has
+not run on the new tree, so the clock check's items stay open (record: The top's clock tree fed
+at its middle).
+
 The RTL was changed after its freeze (commit dce09b2) for the top's structural misses, each
 change reviewed once against the requirements and the plan (`doc/design_review.rst`, C-1 to
 C-20): the command, reset and status copies are kept apart in synthesis, which fails if one is
@@ -195,7 +210,8 @@ Closed:
   On route-29 it took functional hold from -32.6 ps at FF to passing at every corner.
 - The top's clock skew: 73.7 ps over the flat design's 48,775 registers at SS on route-29,
   within the 100 ps, with the lockup latches' falling edges among the flip-flops' rising edges
-  (commit 21699e0), and sign-off's clock check passes.
+  (commit 21699e0), and sign-off's clock check passed on route-29 (not on the build of commit
+  5b3dd61 from an empty folder: see Open).
 - CI: lock, configurations, bench, mutants and coverage at every level, both partitions through
   placement, early sign-off of every level, the floorplan check and its cases, the four-state
   simulation, the bench with its internal probes, the memory port's equivalence with commit
@@ -238,6 +254,12 @@ with their figures):
   router 6 after 64 rounds). Every short lies in the 0.25 um strip along a partition's east or
   west edge where its abstract leaves M4 open for the pins while M5 and M6 stay obstructed;
   leaving M4 open only beside the pins has not been tried.
+- Sign-off's clock check on the top, failed by the build of commit 5b3dd61 from an empty
+  folder: port registers 49.2 ps from the mean at TT and 67.8 ps at FF (`u_reset_ready`) against
+  44.4 ps, clock slew 62.3 ps at TT on `scan_lockup_23_core` against 60 ps, and one item not
+  named. The tree fed at its middle (commits 7c8fd85 and a735c96) reads the port registers
+  within the limit at SS and FF on its tree stage's estimate (run `kangaroo_srf-route-32`); it is
+  not routed or signed off.
 - Sign-off's record check: `runs/signoff.csv` holds the top's figures of run
   `kangaroo_srf-route-12`, from which route-29's cell area, synthesised cells and wire length
   differ; they are renewed with `--record` on the top's next full run.
