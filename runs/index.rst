@@ -148,6 +148,8 @@ cs_switch-route-14       cs_switch  final        +0.004    0.000       +0.005   
 kangaroo_srf-route-31    top        detail place -0.125    -2.6        -0.033    n/a        n/a   5,318      7c8fd85
 kangaroo_srf-route-31    top        clock tree   -0.114    -1.0        +0.001    n/a        n/a   5,962      7c8fd85
 kangaroo_srf-route-32    top        clock tree   -0.119    -1.3        +0.010    n/a        n/a   5,907      a735c96
+kangaroo_srf-route-32    top        first route  -0.078    -0.9        +0.007    0          n/a   n/a        a735c96
+kangaroo_srf-route-32    top        balance      -0.082    -1.5        -0.004    0          n/a   5,921      a735c96
 ======================== ========== ============ ========= =========== ========= ========== ===== ========== ===========
 
 Records

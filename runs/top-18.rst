@@ -83,11 +83,39 @@ top only:
 The skew at the tree stage includes the lockup latches' falling edges, which the balance stage
 raises (runs/index.rst lists earlier tree stages).
 
+The balance stage
+-----------------
+
+The balance stage's first global route (10 extra rounds) ended with no overflow, after the router
+had taken the clock_trunk rule off 7 clock nets, all on the east line, where the feed runs beside
+it: five register taps, the ``core_clk_out`` tap and a branch. On that route, before the lockup latches move:
+
+.. code-block:: text
+
+   first route        insertion 676.6 ps mean at SS, 477.4 ps at FF; setup -78 ps on 69, hold +7 ps at FF
+   routed balance     3 rounds, 12 buffers added and 47 removed, taps 661.9 to 676.4 ps at SS
+                      (a port tap counted at its two-corner arrival)
+   port registers     +19.5 ps at SS (g_load_lane[4].data_q[31]) and -16.8 ps at FF
+                      (g_load_lane[3].data_q[7]) from the mean, none of 584 over 44.4
+
+The lockup latches then moved: all 48 went up their subtrees, none read over 40 ps at SS, and
+their falling edges went from 754.5 to 786.0 ps to 681.6 to 735.6 ps, beside the flip-flops'
+rising edges at 695.7 to 735.8 ps. The stage's own report at its end:
+
+.. code-block:: text
+
+   insertion          670.7 ps mean at SS (652.6 to 692.3), 473.8 ps at FF; skew 39.6 ps at SS, 91.4 ps at FF
+   port registers     +19.2 ps at SS and -16.9 ps at FF from the mean, none over 44.4
+   clock pin slew     89.4 ps, the worst over every register's clock pin at SS (tree stage: 43.5 ps)
+   setup SS           -82 ps on 90; hold -8 ps at SS, -4 ps at FF
+
+The worst clock pin slew is over what the 60 ps at TT allows, and which pin it is was not read:
+it is not a lockup latch, since none of those read over 40 ps. It is open.
+
 What has not run
 ----------------
 
-Run ``kangaroo_srf-route-32``'s balance stage, which balances the port taps at both corners and
-moves the lockup latches, had not ended at this record's commit; the run has not been routed, and the top's sign-off has not run on the new
+Run ``kangaroo_srf-route-32`` has not been routed, and the top's sign-off has not run on the new
 tree, so the clock check's items stay open in ``signoff/pending`` with the figures above. The
 figures here are the flow's estimates at SS and FF; TT, at which sign-off also holds the clock
 slew, is not loaded in the flow.

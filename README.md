@@ -58,9 +58,10 @@ the trunk at its middle, the west line reaches the westmost register, port taps 
 both corners, and lockup latches whose clock slew stays high go back to their own leaf net. On
 the tree stage's estimate the port registers then read +17.5 ps at SS and -23.4 ps at FF from the
 mean, none over (run `kangaroo_srf-route-32`; +33.8 and +48.2 ps, 17 over, with the line ending
-at `u_srf0`'s pin, route-31). That run had not ended its balance stage at this commit; it is not routed, and the top's sign-off has
-not run on the new tree, so the clock check's items stay open (record: The top's clock tree fed
-at its middle).
+at `u_srf0`'s pin, route-31), and +19.2 ps at SS and -16.9 ps at FF at the end of its balance
+stage. That stage's worst clock pin slew reads 89.4 ps at SS, at a pin that is not a lockup
+latch and has not been found. The run is not routed, and the top's sign-off has not run on the
+new tree, so the clock check's items stay open (record: The top's clock tree fed at its middle).
 
 The RTL was changed after its freeze (commit dce09b2) for the top's structural misses, each
 change reviewed once against the requirements and the plan (`doc/design_review.rst`, C-1 to
@@ -258,8 +259,10 @@ with their figures):
   folder: port registers 49.2 ps from the mean at TT and 67.8 ps at FF (`u_reset_ready`) against
   44.4 ps, clock slew 62.3 ps at TT on `scan_lockup_23_core` against 60 ps, and one item not
   named. The tree fed at its middle (commits 7c8fd85 and a735c96) reads the port registers
-  within the limit at SS and FF on its tree stage's estimate (run `kangaroo_srf-route-32`); it is
-  not routed or signed off.
+  within the limit at SS and FF on its tree stage's estimate and at the end of its balance stage
+  (run `kangaroo_srf-route-32`, +19.2 and -16.9 ps), but that stage's worst clock pin slew reads
+  89.4 ps at SS, on a pin that is not a lockup latch and has not been found; it is not routed or
+  signed off.
 - Sign-off's record check: `runs/signoff.csv` holds the top's figures of run
   `kangaroo_srf-route-12`, from which route-29's cell area, synthesised cells and wire length
   differ; they are renewed with `--record` on the top's next full run.
