@@ -152,7 +152,13 @@ proc move_clock_pin {clock_pin driver} {
 # The moved latches whose clock pin's slew is over `limit` (s). A net high in the subtree can
 # stand far from the latch: on the release run's balance stage scan_lockup_38_core on
 # clock_drop_group1_1's net read 77.7 ps against the limit of 60 ps.
+# A vertex's slew is read as the timer last left it, so the timing is brought up to date first:
+# without that the check read the slews from before the latches moved, and found none of them
+# slow (run kangaroo_srf-route-32's balance stage: 0 latches over 40 ps, while its end report read
+# 89.4 ps and scan_lockup_7_core/CLK, on clock_drop_groupwest_1_1's net, read 109.3 ps on the
+# placement estimate of its database).
 proc slow_lockups {limit} {
+  sta::worst_slack_cmd max
   set slow {}
   dict for {name entry} $::lockup_paths {
     lassign $entry path index
