@@ -109,8 +109,13 @@ rising edges at 695.7 to 735.8 ps. The stage's own report at its end:
    clock pin slew     89.4 ps, the worst over every register's clock pin at SS (tree stage: 43.5 ps)
    setup SS           -82 ps on 90; hold -8 ps at SS, -4 ps at FF
 
-The worst clock pin slew is over what the 60 ps at TT allows, and which pin it is was not read:
-it is not a lockup latch, since none of those read over 40 ps. It is open.
+The worst clock pin slew is over what the 60 ps at TT allows. A session of its own on the stage's
+database, on the placement estimate, puts the worst at ``scan_lockup_7_core/CLK``, 109.3 ps, a
+lockup latch raised onto ``clock_drop_groupwest_1_1``'s net; the next are at 43.5 ps. The check
+of the latches' slew read each pin's slew as the timer had last left it, before the latches
+moved, so it found none slow; commit 5b3dd61 read it the same way, which fits the 62.3 ps at TT
+on ``scan_lockup_23_core`` in its sign-off. From commit 4135316 the check brings the timing up to
+date first. That commit's balance stage has not run.
 
 What has not run
 ----------------
