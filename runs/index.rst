@@ -150,6 +150,9 @@ kangaroo_srf-route-31    top        clock tree   -0.114    -1.0        +0.001   
 kangaroo_srf-route-32    top        clock tree   -0.119    -1.3        +0.010    n/a        n/a   5,907      a735c96
 kangaroo_srf-route-32    top        first route  -0.078    -0.9        +0.007    0          n/a   n/a        a735c96
 kangaroo_srf-route-32    top        balance      -0.082    -1.5        -0.004    0          n/a   5,921      a735c96
+kangaroo_srf-route-33    top        balance      -0.082    -1.5        -0.011    0          n/a   5,921      e3e987e
+kangaroo_srf-route-33    top        first route  -0.136    -23.9       -0.010    0          n/a   n/a        e3e987e
+kangaroo_srf-route-33    top        global route -0.189    -12.5       +0.000    36         n/a   6,540      e3e987e
 ======================== ========== ============ ========= =========== ========= ========== ===== ========== ===========
 
 Records
@@ -270,3 +273,6 @@ Records
   level built again from an empty build folder, and the top's tree fed at its middle, with its
   port taps balanced at both corners, to its balance stage (record: The top's clock tree fed at
   its middle).
+- ``kangaroo_srf-route-33``: the lockup latches' clock slew read on up-to-date timing at the
+  balance stage, and the global route stage on the tree fed at its middle (record: The top's
+  clock tree fed at its middle).

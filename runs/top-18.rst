@@ -111,16 +111,50 @@ rising edges at 695.7 to 735.8 ps. The stage's own report at its end:
 
 The worst clock pin slew is over what the 60 ps at TT allows. A session of its own on the stage's
 database, on the placement estimate, puts the worst at ``scan_lockup_7_core/CLK``, 109.3 ps, a
-lockup latch raised onto ``clock_drop_groupwest_1_1``'s net; the next are at 43.5 ps. The check
-of the latches' slew read each pin's slew as the timer had last left it, before the latches
-moved, so it found none slow; commit 5b3dd61 read it the same way, which fits the 62.3 ps at TT
-on ``scan_lockup_23_core`` in its sign-off. From commit 4135316 the check brings the timing up to
-date first. That commit's balance stage has not run.
+lockup latch raised onto ``clock_drop_groupwest_1_1``'s net; the next are at 43.5 ps. The stage's
+check of the latches' slew had read each pin's slew as the timer had last left it, before the
+latches moved, and found none slow; commit 4135316 brings the timing up to date before the check
+reads it (run ``kangaroo_srf-route-33`` below).
+
+Run kangaroo_srf-route-33
+-------------------------
+
+``make TOP_THREADS=14 kangaroo_srf-backend`` on commit e3e987e (the flow of commit 4135316), from
+route-32's shift-stage database, on the partitions of route-14 (their views written again, one
+corner a session). The balance stage's first route and routed balance repeat route-32's figures
+above. Its lockup check then found one latch over 40 ps at SS, sent it one net down, and found
+none in the next round:
+
+.. code-block:: text
+
+   lockup latches     48 raised; slow after the move: 1, after one round down: 0
+                      falling edges 709.8 to 742.8 ps, flip-flops' rising edges 695.7 to 735.8 ps
+   insertion          670.6 ps mean at SS (652.6 to 692.3), 473.8 ps at FF; skew 39.6 ps at SS, 91.4 ps at FF
+   port registers     +19.2 ps at SS and -16.9 ps at FF from the mean, none of 584 over 44.4
+   clock pin slew     42.3 ps, the worst over every register's clock pin at SS (route-32: 89.4 ps)
+   setup SS           -82 ps on 90; hold -8 ps at SS, -11 ps at FF, 17 endpoints
+
+The global route stage, on the estimate scaled to extraction (commit c0eef13), began at -136 ps
+of setup at SS on 978 endpoints. Its electrical repair put 3,439 buffers into 1,443 nets
+(route-29, unscaled: 2,423 into 1,031) and left setup at -294 ps, and its setup repair ended at
+-189 ps at SS (-12.5 ns on 264 endpoints) and -67 ps at FF, with hold met at both corners. Its
+route ends with 36 overflows (17 on M6, 11 on M7, 5 on M4, 3 on M2), where route-29's had none.
+The clock tree at its end, on that estimate:
+
+.. code-block:: text
+
+   insertion          687.5 ps mean at SS (663.9 to 712.7), 483.5 ps at FF; skew 48.8 ps at SS, 87.9 ps at FF
+   clock pin slew     52.0 ps at SS
+
+The detailed route began on that global route at 14 threads: 25,537 violations after its first
+pass (route-29: 19,888). The make chain went on to it with the global route's 36 overflows.
+It had not ended when this record was written.
 
 What has not run
 ----------------
 
-Run ``kangaroo_srf-route-32`` has not been routed, and the top's sign-off has not run on the new
-tree, so the clock check's items stay open in ``signoff/pending`` with the figures above. The
-figures here are the flow's estimates at SS and FF; TT, at which sign-off also holds the clock
-slew, is not loaded in the flow.
+The detailed route of run ``kangaroo_srf-route-33`` had not ended, and its ECO, final stage and the
+top's sign-off have not run on the new tree, so the clock check's items stay open in
+``signoff/pending`` with the figures above, and the fourth item of the failed check is still not
+known. The figures here are the flow's estimates at SS and FF; TT, at which sign-off also holds
+the clock slew, is not loaded in the flow.

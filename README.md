@@ -59,10 +59,13 @@ both corners, and lockup latches whose clock slew stays high go back to their ow
 the tree stage's estimate the port registers then read +17.5 ps at SS and -23.4 ps at FF from the
 mean, none over (run `kangaroo_srf-route-32`; +33.8 and +48.2 ps, 17 over, with the line ending
 at `u_srf0`'s pin, route-31), and +19.2 ps at SS and -16.9 ps at FF at the end of its balance
-stage. That stage's worst clock pin slew reads 89.4 ps at SS: a raised lockup latch, which the
-stage's slew check missed since it read the slews from before the latches moved, as in commit
-5b3dd61; commit 4135316 brings the timing up to date first, and has not run. The run is not routed, and the top's sign-off has not run on the
-new tree, so the clock check's items stay open (record: The top's clock tree fed at its middle).
+stage. The balance stage of commit 4135316 reads each lockup latch's clock slew on up-to-date
+timing: on run `kangaroo_srf-route-33` (commit e3e987e) it sent one latch a net down, and the worst clock pin slew
+at its end reads 42.3 ps at SS (route-32, whose check read the slews from before the latches
+moved: 89.4 ps), and 52.0 ps at SS at the end of the global route stage, on its estimate. That
+run's detailed route had not ended when these figures were written, and the top's sign-off has
+not run on the new tree, so the clock check's items stay open (record: The top's clock tree fed
+at its middle).
 
 The RTL was changed after its freeze (commit dce09b2) for the top's structural misses, each
 change reviewed once against the requirements and the plan (`doc/design_review.rst`, C-1 to
@@ -261,9 +264,11 @@ with their figures):
   44.4 ps, clock slew 62.3 ps at TT on `scan_lockup_23_core` against 60 ps, and one item not
   named. The tree fed at its middle (commits 7c8fd85 and a735c96) reads the port registers
   within the limit at SS and FF on its tree stage's estimate and at the end of its balance stage
-  (run `kangaroo_srf-route-32`, +19.2 and -16.9 ps), but that stage's worst clock pin slew reads
-  89.4 ps at SS on a raised lockup latch that the stage's check read stale (mended in commit
-  4135316, not yet run); it is not routed or signed off.
+  (run `kangaroo_srf-route-32`, +19.2 and -16.9 ps), and with the lockup latches' slew read on
+  up-to-date timing (commit 4135316) the worst clock pin slew reads 42.3 ps at SS at the end of
+  the balance stage and 52.0 ps at the end of the global route stage, on the flow's estimates
+  (run `kangaroo_srf-route-33`). Its detailed route has not ended, and the check has not run on
+  the new tree.
 - Sign-off's record check: `runs/signoff.csv` holds the top's figures of run
   `kangaroo_srf-route-12`, from which route-29's cell area, synthesised cells and wire length
   differ; they are renewed with `--record` on the top's next full run.
