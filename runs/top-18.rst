@@ -147,8 +147,9 @@ The clock tree at its end, on that estimate:
    clock pin slew     52.0 ps at SS
 
 The detailed route began on that global route at 14 threads: 25,537 violations after its first
-pass (route-29: 19,888). The make chain went on to it with the global route's 36 overflows.
-It had not ended when this record was written.
+pass (route-29: 19,888), then 3,225 after its second round, 1,896 after its third, 92 after
+its fifth and 23 after its ninth of 15 rounds. The make chain went on to it with the global
+route's 36 overflows. It had not ended when this record was written.
 
 What has not run
 ----------------
